@@ -1,0 +1,187 @@
+dpd_lse interface
+=================
+
+This is what is seen at the ports and registers of ``dpd_lse``, full enough
+to verify the block from its ports. Numbers and rules given here are given
+once. The arithmetic of the sums is in the specification (``plan.rst``).
+
+Ports
+-----
+
+=================  ===  =====  =========  =========================================
+port               dir  width  clock      function
+=================  ===  =====  =========  =========================================
+``clk_core``       in   1                 1228.8 MHz sample clock
+``clk_fab``        in   1                 400 MHz AHB clock, asynchronous
+``rst_core_n``     in   1      clk_core   core reset, active low, synchronous
+``rst_fab_n``      in   1      clk_fab    fabric reset (HRESETn), active low, synchronous
+``ref_tdata``      in   32     clk_core   reference sample, I in 15:0, Q in 31:16
+``ref_tvalid``     in   1      clk_core
+``ref_tready``     out  1      clk_core   registered
+``fb_tdata``       in   32     clk_core   feedback sample, I in 15:0, Q in 31:16
+``fb_tvalid``      in   1      clk_core
+``fb_tready``      out  1      clk_core   registered
+``hsel``           in   1      clk_fab    AHB-Lite slave select
+``haddr``          in   12     clk_fab
+``htrans``         in   2      clk_fab
+``hwrite``         in   1      clk_fab
+``hsize``          in   3      clk_fab    only 3'b010 (word) is accepted
+``hburst``         in   3      clk_fab    not used, every beat is decoded alone
+``hprot``          in   4      clk_fab    not used
+``hwdata``         in   32     clk_fab
+``hready``         in   1      clk_fab
+``hrdata``         out  32     clk_fab
+``hreadyout``      out  1      clk_fab
+``hresp``          out  1      clk_fab    0 OKAY, 1 ERROR (two-cycle response)
+``irq``            out  1      clk_fab    level, registered
+``scan_en``        in   1                 scan shift enable, 0 in function
+``scan_in``        in   8                 chains 0 to 6 on clk_core, 7 on clk_fab
+``scan_out``       out  8                 chain outputs
+=================  ===  =====  =========  =========================================
+
+Capture streams
+---------------
+
+Both streams are AXI4-Stream: a beat transfers at a rising edge of
+clk_core at which tvalid and tready are both high. The pairing rule, the
+tready equations and the abort rule are in the specification (Operation,
+Stream pairing). In summary, seen from the ports:
+
+* After a core reset both treadys are high until the first cycle in which
+  both streams transfer. That pair is reference beat 0 and feedback
+  beat 0.
+* From then on ``ref_tready`` is high and ``fb_tready`` is high only for
+  the transfer that partners reference beat 4m, unless one stream runs
+  ahead of the other in transfer count, in which case the stream that is
+  ahead sees its tready low until the other catches up.
+* The treadys never depend on whether a run is active.
+* A block is the 512 reference beats from a pair (reference beat 4m and
+  feedback beat m in one cycle) taken while armed, with the 128 feedback
+  beats of the same pairs. All 640 beats must arrive in consecutive cycles
+  of their stream's schedule. A tvalid that is low while its tready is
+  high during a block aborts it.
+* The capture is armed by ``START`` and again when a block is folded or
+  aborted. While not armed, beats are taken and discarded in pair order.
+
+Register map
+------------
+
+Only 32-bit accesses (``hsize`` = 3'b010) to word addresses are accepted.
+Any other access, an access to an unmapped address and a write to a
+read-only location complete with ERROR and have no effect.
+
+Addresses 0x000 to 0xBFF are the core window: they are carried to the core
+clock through the register bridge. 0xF00 to 0xF04 are fabric registers.
+
+=======  =================  ====  ========  ====================================
+address  name               type  reset     fields
+=======  =================  ====  ========  ====================================
+0x000    ``CTRL``           W     0         bit 0 ``START``: write 1 to start a run
+0x004    ``STATUS``         R     0         bit 0 ``BUSY``, bit 1 ``ALIGNED``,
+                                            bits 7:4 blocks folded in this run
+0x008    ``IRQ_STATUS``     R/W1C 0         bit 0 ``DONE``, bit 1 ``STREAM_ERROR``,
+                                            bit 2 ``CONFIG_IGNORED``
+0x00C    ``IRQ_ENABLE``     RW    0         bits 2:0, one for each status bit
+0x010    ``BLOCKS``         RW    1         bits 3:0, blocks in a run; a write
+                                            of 0 stores 1, above 8 stores 8
+0x014    ``BIN_OFFSET``     RW    0         bits 8:0, first in-band bin
+0x018    ``SHIFT_SCHED``    RW    0x1FF     bits 8:0, bit s-1 halves stage s
+0x01C    ``ERROR_COUNT``    R/W   0         bits 15:0, aborted blocks,
+                                            saturating; any write clears it
+0x020    ``CONFIG``         R     K, E      bits 2:0 ``NUM_BASIS``, bits 12:8 E
+0x400+8a ``WEIGHT_LO(a)``   RW    none      bits 15:0 Wg, bits 31:16 Wc_re
+0x404+8a ``WEIGHT_HI(a)``   RW    none      bits 15:0 Wc_im, bits 31:16 read 0
+0x800+16e ``SUM_RE_LO(e)``  R     0         bits 31:0 of the real sum
+0x804+16e ``SUM_RE_HI(e)``  R     0         bits 47:32, sign-extended
+0x808+16e ``SUM_IM_LO(e)``  R     0         bits 31:0 of the imaginary sum
+0x80C+16e ``SUM_IM_HI(e)``  R     0         bits 47:32, sign-extended
+0xF00    ``FAB_STATUS``     R/W1C 0         bit 0 ``CORE_RESET_SEEN`` (sticky),
+                                            bit 1 ``CORE_IN_RESET`` (live, read only)
+0xF04    ``FAB_IRQ_ENABLE`` RW    0         bit 0, enables ``CORE_RESET_SEEN``
+=======  =================  ====  ========  ====================================
+
+a is the bin address 0 to 127 and e the entry index 0 to E-1 (order in the
+specification, Gram lane). Reads of unused bits return 0. ``SUM_*`` beyond
+E-1 are unmapped.
+
+The weight table is 64 bits a word in one macro. A write to ``WEIGHT_LO(a)``
+is held in a staging register in the core. A write to ``WEIGHT_HI(a)``
+writes the macro word a with bits 15:0 of the data, the staged low word
+and zeros in bits 63:48. A read returns the addressed half of the word as
+the macro holds it. The table is not reset: it holds what was last written,
+and its content after power-up is undefined.
+
+``irq`` is high while any ``IRQ_STATUS`` bit is set with its enable, or
+``CORE_RESET_SEEN`` is set with ``FAB_IRQ_ENABLE``. The core status
+reaches the pin through a synchronizer, a few clk_fab cycles after the
+event.
+
+Runs
+----
+
+A write of 1 to ``START`` while not ``BUSY`` clears the sums and the
+block count, sets ``BUSY``, and arms the capture. ``BLOCKS``,
+``BIN_OFFSET`` and ``SHIFT_SCHED`` are read once at that point for the
+whole run. After the last block is folded ``BUSY`` falls and ``DONE`` is
+set. A run is cancelled only by a core reset.
+
+Requests that meet
+------------------
+
+=====================================================  =========================================
+case                                                   outcome
+=====================================================  =========================================
+``START`` while ``BUSY``                               ignored, ``CONFIG_IGNORED`` set, OKAY
+write to ``BLOCKS``, ``BIN_OFFSET``, ``SHIFT_SCHED``   ignored, ``CONFIG_IGNORED`` set, OKAY
+while ``BUSY``
+any access to ``WEIGHT_*`` or ``SUM_*`` while          ERROR, no effect
+``BUSY``
+read of ``STATUS``, ``IRQ_STATUS``, ``ERROR_COUNT``    OKAY, value at the time the core acts
+while ``BUSY``
+W1C of an ``IRQ_STATUS`` bit in the cycle its event    the event wins: the bit stays set
+sets it again
+write to ``ERROR_COUNT`` in the cycle of an abort      the count is cleared and the abort is
+                                                       not counted
+stream tvalid low while its tready is high, in a       block aborted, see Stream pairing
+block
+stream tvalid low outside a block                      no effect
+=====================================================  =========================================
+
+Resets
+------
+
+Each domain can be reset alone. No port accepts a transfer while the logic
+behind it is in reset.
+
+Core reset (``rst_core_n`` low for at least one clk_core edge):
+
+* Let E0 be the first clk_core edge that samples ``rst_core_n`` low. Both
+  treadys are low after edge E0 + 1 and no beat is taken at any edge from
+  E0 + 2 until the core leaves reset. A beat taken at E0 or E0 + 1 belongs
+  to a block that the reset aborts.
+* The internal core reset lasts at least 16 clk_core cycles, however short
+  the pulse. Every core register, including the ones behind closed clock
+  gates, takes its reset value. The run, the sums, the pairing and all core
+  registers are cleared. The weight table keeps its content unless an
+  access to it met the reset, which leaves that word undefined.
+* The fabric side sees the core reset as a level (``CORE_IN_RESET``)
+  through a synchronizer and sets ``CORE_RESET_SEEN``. While it is seen,
+  every access to the core window completes with ERROR and has no effect.
+  A core-window access already waiting for the core when the level is
+  seen completes with ERROR, and whether it took effect is undefined.
+* Treadys rise again after the core leaves reset, with the unit
+  unaligned.
+
+Fabric reset (``rst_fab_n`` low):
+
+* The AHB slave leaves reset on the same edge as the AHB master, because
+  ``rst_fab_n`` is used directly. While it is low ``hreadyout`` is high,
+  ``hresp`` is OKAY and no transfer is accepted.
+* An access in the first cycle after the reset ends is accepted. If it is
+  to the core window it waits (``hreadyout`` low) until the bridge has
+  seen the core side idle, and then completes normally.
+* A fabric reset drops any request in flight. The core side completes or
+  drops that request without acting on it again, and a write that met the
+  reset may or may not have taken effect.
+* The core keeps running. ``FAB_STATUS`` and ``FAB_IRQ_ENABLE`` are
+  cleared; the core registers are not.

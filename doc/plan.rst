@@ -1,0 +1,215 @@
+dpd_lse specification
+=====================
+
+dpd_lse is the sub-band least-squares estimator of the transmit predistorter.
+For every block it captures 512 samples of the reference stream with the
+time-aligned feedback, transforms the feedback and each of the K basis
+functions of the reference with one 512-point FFT, keeps 128 in-band bins of
+every spectrum, and folds weighted Gram and cross products of those bins into
+exact 48-bit sums over up to eight blocks. Software loads the weight table,
+starts a run and reads the sums over AHB-Lite. The block is hardened flat in
+ASAP7 at 1228.8 MHz.
+
+The ports, registers and the outcome of colliding requests are specified in
+the interface description (``interface.rst``). This document covers the
+function, the arithmetic, the pipeline and the physical plan. The reference
+model in ``model/`` is the executable form of the arithmetic below.
+
+Parameters
+----------
+
+==============  =========  ==============================================
+name            default    meaning
+==============  =========  ==============================================
+``NUM_BASIS``   4          K, number of basis functions, 3 to 5
+==============  =========  ==============================================
+
+The number of sums is E = K(K+1)/2 + K (9, 14 or 20).
+
+Operation
+---------
+
+A run is ``BLOCKS`` folded blocks (1 to 8). Sums are cleared when a run
+starts. For each block:
+
+1. Capture, 512 cycles. Reference sample n (n = 0..511) is written to the
+   capture buffer. Feedback sample m arrives with reference sample 4m and
+   enters the FFT as position 4m of a 512-point frame, with zeros at the
+   three positions after it.
+2. Basis passes, K x 512 cycles. The capture buffer is read once for each
+   basis function and the result streams through the basis generator into
+   the FFT, frame after frame with no gap.
+3. The FFT output is in bit-reversed order. Bins ``BIN_OFFSET`` to
+   ``BIN_OFFSET`` + 127 (modulo 512) of every frame are written into the
+   spectra store at address bin - ``BIN_OFFSET``.
+4. The Gram lane folds one complex product a cycle. When a spectrum is
+   complete in the store, its entries are queued and run in order, 128
+   cycles each, with no idle cycle between entries.
+5. After the last entry of the block has been added into the sums, the
+   block is folded and the capture is armed for the next block.
+
+After ``BLOCKS`` folded blocks the engine stops and sets ``DONE``.
+
+Stream pairing
+~~~~~~~~~~~~~~
+
+Pairing follows the transfer order. After a core reset the capture unit is
+unaligned and holds both treadys high. Beats taken alone are dropped, and
+the first cycle with a transfer on both streams pairs reference beat 0 with
+feedback beat 0. From then on reference beat 4m is the partner of feedback
+beat m, counted in transfers, whatever the cycle in which either arrives.
+
+Once aligned, the unit keeps a signed count D = 4F - R of the transfers
+taken (F feedback, R reference) and drives both treadys from registers
+computed a cycle ahead:
+
+* ``ref_tready`` is high while D >= 0 (the reference is not ahead);
+* ``fb_tready`` is high while D <= 0 (the next reference beat needs its
+  partner, or the feedback is behind).
+
+In normal flow D steps 3, 2, 1, 0, 3, ... and both streams are taken at the
+rate of the reference, the feedback every fourth cycle. The unit accepts and
+discards beats in this order whether or not a block is being captured, so a
+source that cannot pause is never held between blocks and no old beat is
+left waiting when the next block starts.
+
+A block starts (pair 0) at the first cycle in which the capture is armed,
+D = 0, and both streams transfer. During the 512 capture cycles every
+reference beat and every fourth feedback beat must arrive in its cycle. A
+tvalid that is low while its tready is high aborts the block. An aborted
+block is not folded, the error counter and ``STREAM_ERROR`` are set, D
+keeps counting, and the capture is armed again at once.
+
+Arithmetic
+----------
+
+All samples are signed 16-bit I/Q in two's complement, with I in bits 15:0
+and Q in bits 31:16 of a stream word.
+
+``rnd(v, s)`` is convergent rounding of the integer v by s bits: q =
+floor(v / 2^s), r = v - q 2^s; the result is q + 1 when r > 2^(s-1), or
+when r = 2^(s-1) and q is odd, else q. ``sat16`` and ``sat18`` clamp to
+the signed 16-bit and 18-bit range.
+
+Basis functions
+~~~~~~~~~~~~~~~
+
+Frames are numbered from 0 in the order they enter the FFT. Frame 0 is the
+zero-stuffed feedback Y. Frame k (k = 1..K) is basis function k:
+
+=====  ====================  =====================================
+frame  function              per sample
+=====  ====================  =====================================
+1      x(n)                  x
+2      x(n) abs(x(n))^2      c2(x)
+3      x(n-1)                x(n-1), with x(-1) = 0
+4      x(n-1) abs(x(n-1))^2  c2(x(n-1))
+5      x(n) abs(x(n))^4      c4(x)
+=====  ====================  =====================================
+
+For a sample with components I and Q:
+
+* m2 = I^2 + Q^2 (unsigned, at most 2^31),
+* g = rnd(m2, 15) (unsigned, at most 2^16),
+* c2 = (sat16(rnd(I g, 15)), sat16(rnd(Q g, 15))),
+* h = rnd(g^2, 15) (unsigned, at most 2^17),
+* c4 = (sat16(rnd(I h, 15)), sat16(rnd(Q h, 15))).
+
+FFT
+~~~
+
+The FFT is the radix-2^2 decimation-in-frequency signal-flow graph of 512
+points in nine butterfly stages, with a twiddle multiplier after stages 2,
+4, 6 and 8. The data X(q), q = 0..511, enter in natural order. With
+P_p = 512 / 4^(p-1) for p = 1..5:
+
+* stage 2p-1 (BF2I): in each block of P_p points, for q < P_p/2,
+  a = X(q), b = X(q + P_p/2); out(q) = a + b, out(q + P_p/2) = a - b;
+* stage 2p (BF2II, p <= 4): in each half-block of P_p/2 points, for
+  r < P_p/4, a = X(r), b = X(r + P_p/4); in the upper half-block of each
+  P_p block b is first multiplied by -j, that is (b_re, b_im) becomes
+  (b_im, -b_re); out(r) = a + b, out(r + P_p/4) = a - b;
+* twiddle after stage 2p (p <= 4): point q of each P_p block, with
+  t = floor(q / (P_p/4)) and u = q mod (P_p/4), is multiplied by
+  W = exp(-2 pi j e / P_p), e = u * bitrev2(t).
+
+Every butterfly result is formed exactly in 17 bits and then scaled:
+y = sat16(rnd(v, 1)) when bit s-1 of ``SHIFT_SCHED`` is set for stage s,
+else y = sat16(v). The twiddle ROM holds W_re = round(32767 cos(2 pi e /
+P_p)) and W_im = round(-32767 sin(2 pi e / P_p)), rounded to nearest, so
+e = 0 gives (32767, 0). A twiddle product is y_re = sat16(rnd(x_re W_re -
+x_im W_im, 15)), y_im = sat16(rnd(x_re W_im + x_im W_re, 15)).
+
+Output position n (n = 0..511 in time) carries bin bitrev9(n). Without
+rounding the graph equals the discrete Fourier transform, which the model's
+own self-test checks.
+
+Bins and spectra
+~~~~~~~~~~~~~~~~
+
+Bin b of frame f is in band when a = (b - ``BIN_OFFSET``) mod 512 < 128,
+and is then stored as S_f(a) (Y(a) for f = 0). Spectrum slot f lives in
+macro floor(f/2), in bits 31:0 for even f and 63:32 for odd f, as
+{Q, I}.
+
+Gram lane
+~~~~~~~~~
+
+Entries are taken in spectrum order. Spectrum k (k = 1..K) brings the
+entries G(1,k), G(2,k), ..., G(k,k) and C(k), k + 1 of them. The entry
+index e counts from 0 in that order; for K = 4 it runs G(1,1), C(1),
+G(1,2), G(2,2), C(2), G(1,3), ... up to C(4) = 13.
+
+For bin a of an entry the weight word of bin a gives Wg (unsigned 16 bits),
+Wc_re and Wc_im (signed 16 bits each).
+
+* G(i,k): A = (rnd(Wg S_k,re(a), 14), rnd(Wg S_k,im(a), 14)), which fits
+  in 18 bits without clamping.
+* C(k): A = (sat18(rnd(Wc_re Y_re - Wc_im Y_im, 14)),
+  sat18(rnd(Wc_re Y_im + Wc_im Y_re, 14))).
+* The product P = conj(S_i(a)) A (S_k for C(k)) is exact:
+  P_re = S_re A_re + S_im A_im, P_im = S_re A_im - S_im A_re.
+
+The 128 products of an entry are summed exactly in a bin accumulator and
+the sum is added into the entry's 48-bit stored sum. A product component
+fits in 35 bits, 128 bins add 7 bits and 8 blocks 3 more, so the 48-bit
+sums never wrap.
+
+Units and their boundaries
+--------------------------
+
+Every core unit runs on its own gated copy of clk_core and takes its own
+synchronous, active-high reset copy ``rst``. Units with macros take
+``scan_en``, which holds the macro enables low during shift. All boundary
+signals are registered on the driving side.
+
+Counters travel with the data as local copies: each unit keeps its own
+12-bit frame count {frame[2:0], position[8:0]} and derives it every cycle
+from its upstream copy by a constant offset, so no stage reads a shared
+counter. A count is valid while the block runs, because the upstream count
+then steps by one every cycle. Frames 6 and 7 mark no data.
+
+``fft512`` (FFT)
+  In: ``in_count[11:0]``, ``in_re[15:0]``, ``in_im[15:0]``,
+  ``shift_sched[8:0]``. Out: ``out_count[11:0]``, ``out_re``, ``out_im``.
+  out_count(t) = in_count(t - ``FFT_LATENCY``) and the data at out_count
+  is output position out_count[8:0] of frame out_count[11:9]. The FFT
+  runs every cycle while its clock runs and needs no start signal.
+
+``capture`` and ``basis_gen`` (front end)
+  Drive the FFT input: frame 0 during the capture, then frames 1..K back to
+  back, then frames counting on (unused) until the FFT is stopped. Report
+  ``block_start`` (pair 0 taken) and ``block_abort`` to the sequencer.
+
+``bin_select``, ``spectra_store``, ``weight_table``, ``gram_lane``, ``gram_sums`` (back end)
+  Take ``out_count`` and the FFT data. A spectrum is complete when its
+  frame's last position has been written. ``block_folded`` is reported when
+  the last entry of the block is in the sums.
+
+Latency
+-------
+
+L is counted from the cycle in which the capture buffer is read for sample
+n of frame k to the cycle in which that sample's bin is written into the
+spectra store. It must not exceed 554 cycles, because bin select and the
+weight table are addressed from the read counter by a constant offset.
