@@ -1,0 +1,190 @@
+# SETTINGS
+THREADS ?= 4
+BUILD ?= build
+RUN ?= $(BUILD)/dpd_lse
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+comma := ,
+SYNTH_TOOL := gatesyn
+PNR_TOOL := $(shell command -v laypnr)
+IMAGE_TOOL := openroad
+
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/dpd_lse/base
+ORFS_LOGS := $(BUILD)/orfs/logs/asap7/dpd_lse/base
+ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/dpd_lse/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(BUILD)/orfs) \
+  OPENROAD_EXE=$(PNR_TOOL) \
+  NUM_CORES=$(THREADS) \
+  FLOORPLAN_SIZE=$(abspath $(RUN)/floorplan.mk) \
+  RTL_FILES="$(abspath $(RTL_FILES))" \
+  DONT_USE_CELLS='$$(LAYOUT_DONT_USE)'
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs and settings changes, not when a date does.
+# stamp FILE,INPUTS,SETTINGS
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: synth floorplan place FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_NETLIST := $(RUN)/synth/dpd_lse.v
+SYNTH_INPUTS = $(RTL_FILES) constraints/dpd_lse.sdc tools/synth.tcl
+
+synth: $(SYNTH_NETLIST)
+
+$(RUN)/stamps/synth.key: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),$(shell $(SYNTH_TOOL) --version) $(THREADS))
+
+$(SYNTH_NETLIST): $(RUN)/stamps/synth.key
+	rm -rf $(RUN)/synth
+	mkdir -p $(RUN)/synth
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
+	  $(SYNTH_TOOL) tools/synth.tcl $(RUN)/synth constraints/dpd_lse.sdc $(RTL_FILES) > $(RUN)/synth/synth.log 2>&1 \
+	  || { tail -20 $(RUN)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042" $(RUN)/synth/synth.log || true
+
+# FLOORPLAN
+FLOORPLAN_DB := $(RUN)/floorplan.odb
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/dpd_lse.sdc flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/dont_use.tcl \
+  flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk
+
+floorplan: $(FLOORPLAN_DB)
+
+$(RUN)/stamps/floorplan.key: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(PNR_TOOL) $(shell $(PNR_TOOL) --version 2>&1 | head -1) $(THREADS))
+
+# The scan swap rebuilds every flop under its own name, and the timer drops exceptions on the
+# pins of the old flops, so the floorplan carries on with the constraints as synthesis read them.
+$(FLOORPLAN_DB): $(RUN)/stamps/floorplan.key
+	rm -rf $(BUILD)/orfs
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/dpd_lse.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/floorplan.tcl) RUN_LOG_NAME_STEM=2_0_size
+	$(ORFS) do-2_1_floorplan
+	cp $(ORFS_RESULTS)/1_synth.sdc $(ORFS_RESULTS)/2_1_floorplan.sdc
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(ORFS) 2_floorplan.odb.def
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+	cp $(ORFS_RESULTS)/2_floorplan.odb.def $(RUN)/floorplan.def
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(RUN)/floorplan.sdc
+
+# PLACEMENT
+PLACED_DB := $(RUN)/placed.odb
+PLACE_INPUTS = $(FLOORPLAN_DB) $(RUN)/floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl tools/flow.mk
+
+place: $(PLACED_DB)
+
+$(RUN)/stamps/place.key: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$@,$(PLACE_INPUTS),$(PNR_TOOL) $(shell $(PNR_TOOL) --version 2>&1 | head -1) $(THREADS))
+
+$(PLACED_DB): $(RUN)/stamps/place.key
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	$(ORFS) 3_6_place_repair_timing.odb.def
+	mkdir -p $(RUN)/reports
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_7_report \
+	  PLACE_REPORT=$(abspath $(RUN)/reports/place_timing.txt)
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $@
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb.def $(RUN)/placed.def
+	cp $(ORFS_RESULTS)/3_place.sdc $(RUN)/placed.sdc
+
+# CHECKS OF THE PLACED DESIGN
+.PHONY: check-place check-place-test check-floorplan check-floorplan-test ci-place eqcheck early image
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros, open supplies.
+check-place: $(PLACED_DB)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_8_check
+	@if grep -E "STA-0363|STA-0471|STA-3294|not found|does nothing" $(ORFS_LOGS)/3_8_check.log; then \
+	  echo "check-place: a constraint matches nothing"; exit 1; fi
+
+# Each case adds lines to a copy of the constraints, and the check must then fail.
+check-place-test: $(PLACED_DB)
+	@for case in tests/cases/check_place/*.sdc; do \
+	  cat constraints/dpd_lse.sdc $$case > $(RUN)/reports/bad.sdc; \
+	  if $(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_8_check_bad \
+	       SDC_FILE=$(abspath $(RUN)/reports/bad.sdc) > $(RUN)/reports/bad_place.txt 2>&1 \
+	     && ! grep -qE "STA-0363|STA-0471|STA-3294|not found|does nothing" $(RUN)/reports/bad_place.txt; then \
+	    echo "$$case: check-place passed bad constraints"; exit 1; fi; \
+	  echo "$$case: check-place fails as it should"; \
+	  grep -E "CHECK FAIL|STA-0363|STA-0471" $(RUN)/reports/bad_place.txt; \
+	done
+
+CHECK_FLOORPLAN = CHECK_SIZE=$(RUN)/floorplan.mk CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(IMAGE_TOOL) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DB)
+	CHECK_DEF=$(RUN)/placed.def $(CHECK_FLOORPLAN) > $(RUN)/reports/check_floorplan.txt 2>&1 \
+	  || { grep "FAIL\|Error" $(RUN)/reports/check_floorplan.txt; exit 1; }
+	grep "^ok\|chain\|check_floorplan" $(RUN)/reports/check_floorplan.txt
+
+# Each case damages a copy of the placed DEF, and the check must then fail.
+check-floorplan-test: $(PLACED_DB)
+	@for case in tests/cases/check_floorplan/*.sed; do \
+	  sed -f $$case $(RUN)/placed.def > $(RUN)/reports/bad.def; \
+	  if cmp -s $(RUN)/placed.def $(RUN)/reports/bad.def; then echo "$$case changes nothing"; exit 1; fi; \
+	  if CHECK_DEF=$(RUN)/reports/bad.def $(CHECK_FLOORPLAN) > $(RUN)/reports/bad.txt 2>&1; then \
+	    echo "$$case: check_floorplan passed a bad design"; exit 1; fi; \
+	  echo "$$case: check_floorplan fails as it should"; grep "^FAIL" $(RUN)/reports/bad.txt; \
+	done
+
+ci-place: check-place check-place-test check-floorplan check-floorplan-test eqcheck early
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with scan held off and the scan outputs
+# left out of both. Where the reference leaves values open (x, undriven, full_case), any
+# value of the netlist passes there. The checker refuses linked paths and inputs in its own
+# folder.
+PROOF_DIR = $(RUN)/eqcheck
+PROOF_LIBS = $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT RVT SLVT,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(flavour)_SS_nldm_*.lib*))) \
+  $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+eqcheck: $(PLACED_DB)
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)/ref $(PROOF_DIR)/net $(PROOF_DIR)/hints
+	$(SYNTH_TOOL) ref --top dpd_lse $(addprefix --lib ,$(PROOF_LIBS)) --remove-port scan_out \
+	  --findings $(PROOF_DIR)/ref/findings.txt -o $(PROOF_DIR)/ref/ref.v $(RTL_FILES)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/netlist_for_proof.tcl) RUN_LOG_NAME_STEM=3_9_netlist \
+	  PROOF_NETLIST=$(abspath $(PROOF_DIR)/net/placed.v)
+	cp -r $(RUN)/synth/hints/. $(PROOF_DIR)/hints/
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/placed.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'dpd_lse'"; \
+	  echo "verilog_design2_top: 'dpd_lse'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(PROOF_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(PROOF_DIR)/ref/findings.txt && echo dont_care || echo free)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_fab']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "hints: ['hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(PROOF_DIR)/job.yaml
+	cd $$(realpath $(PROOF_DIR)) && eqcheck --config job.yaml
+
+# SIGN-OFF CONSTRAINTS AND TAPS ON THE PLACED DEF
+early: $(PLACED_DB)
+	signoff run signoff/dpd_lse.toml --early $(RUN)/placed.def
+
+# PICTURE
+image: $(PLACED_DB)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(RUN)/placed.def IMAGE_FILE=doc/placed.png \
+	  $(IMAGE_TOOL) -exit -no_init -gui scripts/layout_image.tcl > $(RUN)/reports/image.log 2>&1 \
+	  || { tail $(RUN)/reports/image.log; exit 1; }

@@ -1,0 +1,130 @@
+# SIMULATOR RUNS OF OUR OWN CHECKS
+POPPY ?= poppy
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS := $(wildcard tb/models/*.v)
+
+.PHONY: reset-x
+reset-x:
+	@mkdir -p $(BUILD)/reset_x
+	cd $(BUILD)/reset_x && $(POPPY) sim --top reset_x_tb -nospecify \
+	  $(abspath tests/reset_x/reset_x_tb.sv) $(abspath $(RTL_FILES)) $(abspath $(MACRO_MODELS)) $(CELL_MODELS) \
+	  > run.log 2>&1 ; status=$$? ; tail -3 run.log ; \
+	  grep -q "RESET-X PASS" run.log && [ $$status -eq 0 ]
+
+# LAYOUT SNAPSHOT
+# The routed design once it exists, else the placed one. Every check reads one copy, so that
+# a layout written meanwhile cannot mix two designs. Scan chains exist from placement on.
+FINAL_DEF ?= $(RUN)/final.def
+FINAL_SPEF ?= $(RUN)/final.spef
+LAYOUT_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(RUN)/placed.def)
+LAYOUT_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(FINAL_SPEF)))
+CHECKS := $(BUILD)/checks
+SNAPSHOT_DEF := $(CHECKS)/layout.def
+SNAPSHOT_SPEF := $(CHECKS)/layout.spef
+LAYOUT_NETLIST := $(CHECKS)/dpd_lse.v
+
+$(SNAPSHOT_DEF): FORCE
+	@mkdir -p $(CHECKS)
+	@if [ ! -f $(LAYOUT_DEF) ]; then echo "no layout: $(LAYOUT_DEF)"; exit 1; fi
+	@if ! cmp -s $(LAYOUT_DEF) $@; then cp $(LAYOUT_DEF) $@; echo "layout: $(LAYOUT_DEF)"; fi
+	@rm -f $(SNAPSHOT_SPEF)
+	@if [ -n "$(LAYOUT_SPEF)" ]; then cp $(LAYOUT_SPEF) $(SNAPSHOT_SPEF); echo "parasitics: $(LAYOUT_SPEF)"; fi
+
+$(LAYOUT_NETLIST): $(SNAPSHOT_DEF) scripts/write_netlist.tcl
+	NETLIST_DEF=$(SNAPSHOT_DEF) NETLIST_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_TOOL) -exit -no_init scripts/write_netlist.tcl > $(CHECKS)/netlist.log 2>&1 \
+	  || { tail $(CHECKS)/netlist.log; rm -f $@; exit 1; }
+
+# CELL MODELS
+STDCELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS := $(CHECKS)/cells
+SIM_CELL_MODELS := $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,R L SL,$(SIM_CELLS)/cells_$(kind)_$(flavour).v)) \
+  $(SIM_CELLS)/cells_primitives.v
+
+$(SIM_CELLS)/cells_primitives.v: scripts/sim_cells.py
+	python3 scripts/sim_cells.py $(STDCELL_MODELS) $(SIM_CELLS)
+
+# SCAN FLUSH
+# scan_flush NETLIST,FOLDER: trace the chains, write the shift bench, run it
+SCAN_DIR := $(CHECKS)/scan
+define scan_flush
+	@mkdir -p $(2)
+	python3 scripts/scan_flush.py $(1) --bench $(2)/scan_flush_tb.sv > $(2)/chains.txt ; status=$$? ; \
+	  cat $(2)/chains.txt ; exit $$status
+	$(call scan_sim,$(2)/scan_flush_tb.sv,$(1),$(2))
+endef
+
+# scan_sim BENCH,NETLIST,FOLDER
+define scan_sim
+	cd $(3) && $(POPPY) sim --top scan_flush_tb -nospecify --threads $(THREADS) \
+	  $(abspath $(1) $(2) $(MACRO_MODELS) $(SIM_CELL_MODELS)) > run.log 2>&1 ; status=$$? ; \
+	  grep " out at shift \|rror" run.log | head -8 ; grep " flops, \|SCAN FLUSH" run.log ; \
+	  grep -q "SCAN FLUSH PASS" run.log && [ $$status -eq 0 ]
+endef
+
+.PHONY: scan-flush scan-flush-test
+scan-flush: $(LAYOUT_NETLIST) $(SIM_CELLS)/cells_primitives.v
+	$(call scan_flush,$(LAYOUT_NETLIST),$(SCAN_DIR))
+
+# Each case damages a copy of the netlist. The check must then fail, and so must the shift
+# bench of the undamaged netlist run on the copy.
+scan-flush-test: scan-flush
+	@for case in tests/cases/scan_flush/*.sed; do \
+	  folder=$(SCAN_DIR)/$$(basename $$case .sed); mkdir -p $$folder; \
+	  sed -f $$case $(LAYOUT_NETLIST) > $$folder/dpd_lse.v; \
+	  if cmp -s $(LAYOUT_NETLIST) $$folder/dpd_lse.v; then echo "$$case changes nothing"; exit 1; fi; \
+	  if python3 scripts/scan_flush.py $$folder/dpd_lse.v --bench $$folder/scan_flush_tb.sv > $$folder/chains.txt \
+	     && ( $(call scan_sim,$$folder/scan_flush_tb.sv,$$folder/dpd_lse.v,$$folder) ) > $$folder/check.txt 2>&1; then \
+	    echo "$$case: scan-flush passed a damaged netlist"; exit 1; fi; \
+	  echo "$$case: scan-flush fails as it should"; grep -hs "FAIL" $$folder/chains.txt $$folder/check.txt | head -4; \
+	  if ( $(call scan_sim,$(SCAN_DIR)/scan_flush_tb.sv,$$folder/dpd_lse.v,$$folder) ) > $$folder/good_bench.txt 2>&1; then \
+	    echo "$$case: the shift bench passed a damaged netlist"; exit 1; fi; \
+	  echo "$$case: the shift bench of the undamaged netlist fails as it should"; \
+	  grep "FAIL\|errors" $$folder/good_bench.txt | grep -v " 0 errors" | tail -4; \
+	done
+
+# POWER RATIO
+# Each window comes from a whole run of the bench on the netlist, which must pass. A second
+# run records the activity of that window alone, and the power tool reads it at the typical corner.
+POWER_DIR := $(CHECKS)/power
+POWER_CORNER ?= TT
+POWER_SCOPE ?= power_tb/bench/dut
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_SIM = $(POPPY) sim --top power_tb -nospecify --threads $(THREADS) tests/power/power_tb.sv $(BENCH_FILES) \
+  $(LAYOUT_NETLIST) $(MACRO_MODELS) $(SIM_CELL_MODELS)
+# power_report SAIF,SCOPE,WINDOW
+power_report = PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=$(POWER_CORNER) POWER_DEF=$(SNAPSHOT_DEF) \
+  POWER_SPEF=$(wildcard $(SNAPSHOT_SPEF)) POWER_SDC=constraints/dpd_lse.sdc \
+  POWER_SAIF=$(1) POWER_SCOPE=$(2) POWER_WINDOW="$(3)" \
+  $(IMAGE_TOOL) -exit -no_init -threads $(THREADS) scripts/power_window.tcl
+
+.PHONY: power-ratio power-ratio-test
+power-ratio: $(POWER_DIR)/workload.txt $(POWER_DIR)/idle.txt
+	python3 scripts/power_ratio.py ratio --workload $(POWER_DIR)/workload.txt --idle $(POWER_DIR)/idle.txt
+
+$(POWER_DIR)/%.txt: $(LAYOUT_NETLIST) $(SIM_CELLS)/cells_primitives.v tests/power/power_tb.sv $(BENCH_FILES) \
+    $(MACRO_MODELS) scripts/power_ratio.py scripts/power_window.tcl
+	@mkdir -p $(POWER_DIR)
+	run="$$(python3 scripts/power_ratio.py plusargs $*)" && \
+	  $(POWER_SIM) $$run > $(POWER_DIR)/$*_whole.log 2>&1 ; tail -2 $(POWER_DIR)/$*_whole.log
+	python3 scripts/power_ratio.py window $(POWER_DIR)/$*_whole.log $* > $(POWER_DIR)/$*.window
+	run="$$(python3 scripts/power_ratio.py plusargs $*)" && set -- $$(cat $(POWER_DIR)/$*.window) && \
+	  $(POWER_SIM) $$run +power_end_ns=$$2 --activity $(POWER_DIR)/$*_nets.saif \
+	  --activity-scope $(subst /,.,$(POWER_SCOPE)) --activity-from $$1 > $(POWER_DIR)/$*_window.log 2>&1 ; \
+	  tail -1 $(POWER_DIR)/$*_window.log
+	python3 scripts/power_ratio.py ended $(POWER_DIR)/$*_window.log $(POWER_DIR)/$*_whole.log
+	python3 scripts/power_ratio.py pins $(LAYOUT_NETLIST) $(POWER_DIR)/$*_nets.saif $(POWER_DIR)/$*.saif --scope $(POWER_SCOPE)
+	$(call power_report,$(POWER_DIR)/$*.saif,$(POWER_SCOPE),$$(cut -d' ' -f3- $(POWER_DIR)/$*.window)) > $@.log 2>&1 \
+	  || { tail $@.log; exit 1; }
+	grep "^POWER\|^Total\|^Macro\|^saif\|^unannotated" $@.log
+	mv $@.log $@
+
+# Bad inputs that must fail: the idle activity read at the wrong scope, and the two windows swapped.
+power-ratio-test: $(POWER_DIR)/workload.txt $(POWER_DIR)/idle.txt
+	$(call power_report,$(POWER_DIR)/idle.saif,power_tb/bench,wrong scope) > $(POWER_DIR)/wrong_scope.txt 2>&1
+	@if python3 scripts/power_ratio.py ratio --workload $(POWER_DIR)/workload.txt --idle $(POWER_DIR)/wrong_scope.txt; then \
+	  echo "power-ratio passed idle activity read at the wrong scope"; exit 1; fi
+	@echo "wrong scope: power-ratio fails as it should"
+	@if python3 scripts/power_ratio.py ratio --workload $(POWER_DIR)/idle.txt --idle $(POWER_DIR)/workload.txt; then \
+	  echo "power-ratio passed swapped windows"; exit 1; fi
+	@echo "swapped windows: power-ratio fails as it should"
