@@ -1,0 +1,1 @@
+include tools/flow.mk

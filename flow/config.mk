@@ -1,0 +1,51 @@
+export DESIGN_NAME = dpd_lse
+export DESIGN_NICKNAME = dpd_lse
+export PLATFORM = asap7
+
+# SOURCES
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(abspath constraints/dpd_lse.sdc)
+
+# LIBRARIES
+# LVT comes first, so flops and clock buffers are LVT. SLVT is there for repair to reach for,
+# and its share of cells is held under 32% by the check after placement.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_MASTERS = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells that layout may not choose: the platform's own list, flops without a scan twin,
+# latches and clock gates. The platform overwrites DONT_USE_CELLS, so the flow passes this
+# list on the command line, and the steps that repair without reading it get it by hook.
+export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+export PRE_FLOORPLAN_TCL = $(abspath flow/dont_use.tcl)
+export PRE_DETAIL_PLACE_TCL = $(abspath flow/dont_use.tcl)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(abspath flow/dont_use.tcl)
+
+# FLOORPLAN
+# Die and core come from the synthesized netlist (flow/floorplan.tcl writes floorplan.mk).
+-include $(FLOORPLAN_SIZE)
+export MACRO_PLACEMENT_TCL = $(abspath flow/macros.tcl)
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(abspath flow/pins.tcl)
+export PDN_TCL = $(abspath flow/pdn.tcl)
+export POST_FLOORPLAN_TCL = $(abspath flow/scan_swap.tcl)
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath flow/scan_stitch.tcl)
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100

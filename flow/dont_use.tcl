@@ -1,0 +1,1 @@
+set_dont_use $::env(LAYOUT_DONT_USE)

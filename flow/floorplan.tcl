@@ -1,0 +1,83 @@
+# Usage: RUN_SCRIPT for the flow, with FLOORPLAN_SIZE naming the make fragment to write.
+set utilization 0.54
+set aspect 1.4
+set row_height 0.27
+set site_width 0.054
+set margin 1.08
+set tap_distance 25.0
+
+set netlist $::env(RESULTS_DIR)/1_2_yosys.v
+read_db $::env(RESULTS_DIR)/1_synth.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# CELL AND MACRO AREA
+# Every flop counts as the scan flop it becomes after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  if {[regexp {^DFFHQN(x[0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive flavour]} {
+    set scan [$db findMaster SDFH${drive}_ASAP7_75t_$flavour]
+    if {$scan eq "NULL"} {
+      error "no scan flop for [$master getName]"
+    }
+    set master $scan
+    incr flops
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  incr cells
+}
+
+# TAPS
+# One tap every tap_distance along each row and an endcap at each end; the estimate feeds
+# back into the area once, which is enough because the taps are under 1% of it.
+set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set height [expr {sqrt($core_area / $aspect)}]
+  set width [expr {$height * $aspect}]
+  set rows [expr {int(ceil($height / $row_height))}]
+  set taps [expr {$rows * (2 + int(ceil($width / $tap_distance)))}]
+  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+}
+
+# SNAP TO ROWS AND SITES
+set height [expr {sqrt($core_area / $aspect)}]
+set width [expr {$height * $aspect}]
+set rows [expr {int(ceil($height / $row_height))}]
+set sites [expr {int(ceil($width / $site_width))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+set start_utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+# RECORD
+set hash [lindex [exec sha256sum $netlist] 0]
+set out [open $::env(FLOORPLAN_SIZE) w]
+puts $out "# Sized from $netlist"
+puts $out "# netlist sha256 $hash"
+puts $out [format "# cells %d (flops %d, as scan flops), cell area %.1f um2, macros %.1f um2, taps %d (%.1f um2)" \
+  $cells $flops $cell_area $macro_area $taps [expr {$taps * $tap_area}]]
+puts $out [format "# core %.3f x %.3f um (%d rows, %d sites), aspect %.3f, start utilization %.2f%%" \
+  $core_width $core_height $rows $sites [expr {$core_width / $core_height}] [expr {100 * $start_utilization}]]
+puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
+puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+close $out
+
+puts [format "floorplan: core %.3f x %.3f um, start utilization %.2f%%" $core_width $core_height [expr {100 * $start_utilization}]]

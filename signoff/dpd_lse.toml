@@ -1,0 +1,115 @@
+include = "signoff/dpd_lse.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dpd_lse/synth/dpd_lse.v"
+def = "build/dpd_lse/final.def"
+gds = "build/dpd_lse/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_lse.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_lse.sdc"]
+
+# PORT BUDGETS
+# What the limits leave open: resets and scan ports in both modes, and the streams and the
+# AHB-Lite ports in shift mode, where they keep their functional budgets.
+[[timing.port]]
+name = ["rst_core_n"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["rst_fab_n"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["ref_*", "fb_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["h*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# MACROS
+# The fakeram and fakeregfile views are typical-only; the models are our own, with the LEF pins.
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are chained after the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request"]
+reason = "bridge request, a level held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge", "u_bridge.core_busy"]
+reason = "bridge acknowledge and busy, levels held until the request drops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_in_reset"]
+reason = "stretched core reset, a level of at least 16 clk_core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.irq_core"]
+reason = "interrupt level of the core status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_addr", "u_bridge.held_wdata"]
+reason = "held from request to acknowledge; the core samples them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.result_data", "u_bridge.result_error"]
+reason = "held from acknowledge until the request drops; the fab side samples them after the synchronized acknowledge"
