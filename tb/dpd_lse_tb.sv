@@ -2133,7 +2133,7 @@ module dpd_lse_tb;
     for (int b = 0; b < case_blocks; b++) begin
       // periodic source into the slice on even blocks, bubbles behind a FIFO on odd ones
       wait_streams_empty(20000, "feedback slice");
-      if (b > 0) wait_core(spacing_generous - 700);
+      if (b > 0) wait_core(spacing_generous - 500);
       path_depth = b % 2 == 0 ? 0 : 16;
       path_period = b % 2 == 0 ? 4 : 3;
       path_bubble_percent = b % 2 == 0 ? 0 : 25;
