@@ -78,9 +78,14 @@
       "+test=ahb_collisions +seed=12"
     ]
   },
-  "spec": null,
-  "model": null,
-  "macros": [],
+  "spec": "doc/plan.rst",
+  "model": "model/dpd_lse_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
@@ -89,5 +94,8 @@
     ]
   },
   "goal": null,
-  "lineage": null
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
