@@ -1,1 +1,53 @@
 include tools/flow.mk
+include tools/sim.mk
+
+.PHONY: ci test-model test-checks reset-x-test bench-ci gating slvt latency
+
+# MODEL
+test-model:
+	python3 model/dpd_lse_model.py --self-test
+	python3 model/make_cases.py --check
+
+# OWN CHECKS ON BAD INPUTS
+# Each must fail on the damaged input kept with the cases.
+test-checks:
+	@if python3 scripts/check_gating.py tests/cases/netlists/gated_bad.v; then echo "check_gating passed a bad netlist"; exit 1; fi
+	@if python3 scripts/check_slvt.py tests/cases/netlists/gated_bad.v; then echo "check_slvt passed a bad netlist"; exit 1; fi
+	@echo "test-checks: both checks fail on the bad netlist as they should"
+
+# The register file loses the reset of BLOCKS in a copy of the RTL; the four-state check must see it.
+RESET_X_BAD := $(BUILD)/reset_x_bad
+reset-x-test:
+	@mkdir -p $(RESET_X_BAD)/rtl
+	sed -f tests/cases/reset_x/no_blocks_reset.sed rtl/csr.v > $(RESET_X_BAD)/rtl/csr.v
+	@if cmp -s rtl/csr.v $(RESET_X_BAD)/rtl/csr.v; then echo "the damage changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory reset-x BUILD=$(RESET_X_BAD) \
+	    RTL_FILES="$(filter-out rtl/csr.v,$(RTL_FILES)) $(RESET_X_BAD)/rtl/csr.v"; then \
+	  echo "reset-x passed a register without reset"; exit 1; fi
+	@echo "reset-x-test: the four-state check fails on the damaged copy as it should"
+
+# SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
+bench-ci:
+	signoff run signoff/dpd_lse.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
+# TARGETS THE COMMAND DOES NOT MEASURE
+gating: $(SYNTH_NETLIST)
+	python3 scripts/check_gating.py $(SYNTH_NETLIST)
+
+slvt: $(PLACED_DB)
+	$(MAKE) --no-print-directory $(LAYOUT_NETLIST)
+	python3 scripts/check_slvt.py $(LAYOUT_NETLIST)
+	python3 scripts/check_gating.py $(LAYOUT_NETLIST)
+
+latency:
+	scripts/measure_latency
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := test-model test-checks bench-ci reset-x reset-x-test latency ci-place gating slvt
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -1,0 +1,1 @@
+/^      cfg_blocks <= 4.d1;$/d
