@@ -49,7 +49,7 @@ Stream pairing). In summary, seen from the ports:
 
 * After a core reset both treadys are high until the first cycle in which
   both streams transfer. That pair is reference beat 0 and feedback
-  beat 0.
+  beat 0, and when the capture is armed it is also pair 0 of a block.
 * From then on ``ref_tready`` is high and ``fb_tready`` is high only for
   the transfer that partners reference beat 4m, unless one stream runs
   ahead of the other in transfer count, in which case the stream that is
@@ -76,7 +76,8 @@ clock through the register bridge. 0xF00 to 0xF04 are fabric registers.
 =======  =================  ====  ========  ====================================
 address  name               type  reset     fields
 =======  =================  ====  ========  ====================================
-0x000    ``CTRL``           W     0         bit 0 ``START``: write 1 to start a run
+0x000    ``CTRL``           W     0         bit 0 ``START``: write 1 to start a run;
+                                            reads return 0
 0x004    ``STATUS``         R     0         bit 0 ``BUSY``, bit 1 ``ALIGNED``,
                                             bits 7:4 blocks folded in this run
 0x008    ``IRQ_STATUS``     R/W1C 0         bit 0 ``DONE``, bit 1 ``STREAM_ERROR``,
@@ -113,8 +114,9 @@ and its content after power-up is undefined.
 
 ``irq`` is high while any ``IRQ_STATUS`` bit is set with its enable, or
 ``CORE_RESET_SEEN`` is set with ``FAB_IRQ_ENABLE``. The core status
-reaches the pin through a synchronizer, a few clk_fab cycles after the
-event.
+reaches the pin through a synchronizer, at most 6 clk_fab cycles after the
+event. ``CORE_RESET_SEEN`` is set after power-up, since the core is reset
+then too.
 
 Runs
 ----
@@ -132,6 +134,7 @@ Requests that meet
 case                                                   outcome
 =====================================================  =========================================
 ``START`` while ``BUSY``                               ignored, ``CONFIG_IGNORED`` set, OKAY
+write of 0 to ``CTRL``                                 no effect and no flag, OKAY
 write to ``BLOCKS``, ``BIN_OFFSET``, ``SHIFT_SCHED``   ignored, ``CONFIG_IGNORED`` set, OKAY
 while ``BUSY``
 any access to ``WEIGHT_*`` or ``SUM_*`` while          ERROR, no effect
@@ -168,7 +171,11 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   through a synchronizer and sets ``CORE_RESET_SEEN``. While it is seen,
   every access to the core window completes with ERROR and has no effect.
   A core-window access already waiting for the core when the level is
-  seen completes with ERROR, and whether it took effect is undefined.
+  seen completes with ERROR, and whether it took effect is undefined. A
+  read that meets the reset and still completes OKAY returns either the
+  value before the reset or the reset value. A ``WEIGHT_HI`` write that
+  completes OKAY after a core reset cleared the staged low word writes
+  either the staged value or 0 into the low half.
 * Treadys rise again after the core leaves reset, with the unit
   unaligned.
 

@@ -150,7 +150,22 @@ Bins and spectra
 Bin b of frame f is in band when a = (b - ``BIN_OFFSET``) mod 512 < 128,
 and is then stored as S_f(a) (Y(a) for f = 0). Spectrum slot f lives in
 macro floor(f/2), in bits 31:0 for even f and 63:32 for odd f, as
-{Q, I}.
+{Q, I}, written with the bit mask.
+
+While spectrum k is written, the lane reads older spectra, and with five
+or six slots in three macros it can read the other half of the word being
+written in the same cycle. The macro does not define that read, so the
+store holds such a write for one cycle. One hold register is enough:
+
+* outputs n and n + 1 with n even carry bins 256 apart, so at most one of
+  them is in band;
+* a pair of in-band writes in consecutive cycles (n odd) lies 3 x 2^m
+  addresses apart, so it is never at the lane's next read address, and
+  three in a row cannot occur.
+
+The 18-bit clamp of C(k) cannot act for any Y that the FFT produces, since
+the last stage leaves Y within -32767 to 32766. It is kept so that the lane
+does not depend on that property.
 
 Gram lane
 ~~~~~~~~~
@@ -206,10 +221,125 @@ then steps by one every cycle. Frames 6 and 7 mark no data.
   frame's last position has been written. ``block_folded`` is reported when
   the last entry of the block is in the sums.
 
-Latency
--------
+Pipeline and latency
+--------------------
 
 L is counted from the cycle in which the capture buffer is read for sample
 n of frame k to the cycle in which that sample's bin is written into the
 spectra store. It must not exceed 554 cycles, because bin select and the
 weight table are addressed from the read counter by a constant offset.
+
+=====================================  ==========  =================================
+step                                   cycles      note
+=====================================  ==========  =================================
+capture-buffer read and output register  2
+unpack and delay select                1
+basis generator                        5 (7 at K = 5)  multipliers split over stages
+FFT input register                     1
+FFT structural delay                   511
+FFT butterfly registers                9
+twiddle multipliers                    4 x 4
+bin select and store write             3           4 when the write is held
+total                                  550         551 with a held write, K = 5
+=====================================  ==========  =================================
+
+``scripts/measure_latency`` binds a probe into the top, runs the short case
+and reports 550 to 551 cycles at K = 5. The feedback enters the FFT at the
+same pipeline position as the basis generator's output.
+
+Block timeline
+~~~~~~~~~~~~~~
+
+Counted from the edge T0 at which pair 0 is taken, at K = 5:
+
+* frame k position 0 enters the FFT at T0 + 12 + 512k;
+* capture-buffer writes fall on even cycles T0 + 2 to T0 + 512, reads of
+  sample n of frame k on cycle T0 + 514 + 512(k - 1) + n, so the single
+  port never sees both;
+* the lane takes spectrum k's k + 1 entries as soon as it is complete;
+  spectrum 4 brings five entries (640 cycles), 128 more than the next pass,
+  and the lane runs without a break from there on;
+* ``block_folded`` comes at T0 + 4533 and the capture is armed one cycle
+  later.
+
+The workload run of the testbench measures 4,542 cycles from pair 0 to
+``DONE`` and spaces its blocks 4,550 cycles apart, against the limit of
+4,600. At K = 4 a block takes 3,766 cycles and at K = 3 3,126.
+
+Size and NUM_BASIS
+------------------
+
+The requirements ask for about 52,000 placed cells with NUM_BASIS set
+within 3 to 5 after trial synthesis. Synthesis at K = 4 gave 44,583 cells
+and placement 47,023; at K = 5 synthesis gave 49,032 and placement 51,431
+(run p7). We set NUM_BASIS = 5, which leaves 50 cycles of the throughput
+margin and 3 cycles of the latency bound.
+
+Clocking, gating and reset
+--------------------------
+
+Each unit has one root clock gate on clk_core (capture, basis, FFT, store,
+weights, lane, sums, csr, and a run gate for the sequencer). The enable of
+each gate comes from a register in the sequencer computed a cycle early
+and is ORed with that unit's reset copy, so a synchronous reset reaches
+every gated flop. Synthesis adds leaf gates on register banks with a shared
+enable. The gate's test enable is ``scan_en``.
+
+About 85 flops stay on the free clock: the reset pipeline and stretcher,
+the gate-enable registers, the pairing count of the capture unit and the
+core side of the bridge. The pairing count must run whenever the core is
+out of reset, because beats are accepted and discarded in pair order even
+with no run.
+
+``rst_core_n`` is registered at the port, stretched to at least 16 cycles
+and distributed as registered per-unit copies. The stream treadys are
+cleared one stage ahead of the capture logic. ``rst_fab_n`` is the
+fabric's HRESETn and is used directly in the fabric domain.
+
+The clocks are asynchronous. Every crossing is in the register bridge: the
+request, acknowledge, busy, core-reset and interrupt levels pass through
+two-flop synchronizers, and the held address, data and read result are
+sampled only while their handshake level says they are stable.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist with every flop counted as
+its scan flop, plus the taps and 2,735 um2 of macros, divided by 0.54, at
+1.4:1 and snapped to 0.27 um rows and 0.054 um sites. For the K = 5 netlist
+that is 8,177 um2 of cells and 117.6 um2 of taps, so the core is 169.1 x
+121.0 um (53.9%) inside a 171.3 x 123.1 um die.
+
+Data flows from west to east:
+
+* the stream pins sit in the middle third of the west edge, and the capture
+  buffer is flush with the south-west corner, pins facing east;
+* the three FFT delay-line macros stand on the south edge in stage order,
+  then the weight macro, all with their pins facing east toward their logic;
+* the three spectra macros are stacked on the east edge (100.8 um of the
+  121 um height), pins facing west toward the Gram lane;
+* AHB-Lite and ``irq`` pins are in the east half of the north edge, scan
+  pins in the west half, clocks and resets between.
+
+Every pin edge has a channel of at least 14 um, so the rows there keep their
+taps, and every macro has a halo.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5, M6 and M7 carry straps at a 5.4 um pitch,
+and the block's supply pins are the M7 straps. M8 and M9 stay empty for the
+top's grid. The macros' supply pins run on M4, so M5 and M6 straps cross
+every macro. The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um
+for the deck's V6 spacing. Sign-off counts each SRAM at 2 mW.
+
+Scan
+----
+
+Full scan, with synchronous resets only. Flops are swapped for SDFH after
+the floorplan and stitched by location after the first global placement
+into eight chains: ``scan_in[0..6]`` on clk_core flops and ``scan_in[7]``
+on clk_fab flops, so no chain mixes clocks and none ends on a synchronizer's
+first stage. ASAP7's SDFHx1 has only QN, so each chain inverts at every
+flop. ``scan_en`` reaches every flop through a buffer tree and holds the
+macro enables low.
