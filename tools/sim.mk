@@ -12,25 +12,34 @@ reset-x:
 	  grep -q "RESET-X PASS" run.log && [ $$status -eq 0 ]
 
 # LAYOUT SNAPSHOT
-# The routed design once it exists, else the placed one. Every check reads one copy, so that
-# a layout written meanwhile cannot mix two designs. Scan chains exist from placement on.
+# The routed design when it is newer than the placed one, else the placed one. Every check
+# reads one copy, so that a layout written meanwhile cannot mix two designs.
 FINAL_DEF ?= $(RUN)/final.def
 FINAL_SPEF ?= $(RUN)/final.spef
-LAYOUT_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(RUN)/placed.def)
-LAYOUT_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(FINAL_SPEF)))
+ifeq ($(origin LAYOUT_DEF),undefined)
+LAYOUT_DEF := $(shell if [ $(FINAL_DEF) -nt $(RUN)/placed.def ]; then echo $(FINAL_DEF); else echo $(RUN)/placed.def; fi)
+endif
+ifeq ($(origin LAYOUT_SPEF),undefined)
+LAYOUT_SPEF := $(if $(filter $(FINAL_DEF),$(LAYOUT_DEF)),$(shell [ -f $(FINAL_SPEF) ] && [ ! $(FINAL_DEF) -nt $(FINAL_SPEF) ] && echo $(FINAL_SPEF)))
+endif
 CHECKS := $(BUILD)/checks
+LAYOUT_NOTE := $(CHECKS)/layout.txt
 SNAPSHOT_DEF := $(CHECKS)/layout.def
 SNAPSHOT_SPEF := $(CHECKS)/layout.spef
 LAYOUT_NETLIST := $(CHECKS)/dpd_lse.v
 
-$(SNAPSHOT_DEF): FORCE
+$(LAYOUT_NOTE): FORCE
 	@mkdir -p $(CHECKS)
 	@if [ ! -f $(LAYOUT_DEF) ]; then echo "no layout: $(LAYOUT_DEF)"; exit 1; fi
-	@if ! cmp -s $(LAYOUT_DEF) $@; then cp $(LAYOUT_DEF) $@; echo "layout: $(LAYOUT_DEF)"; fi
-	@rm -f $(SNAPSHOT_SPEF)
-	@if [ -n "$(LAYOUT_SPEF)" ]; then cp $(LAYOUT_SPEF) $(SNAPSHOT_SPEF); echo "parasitics: $(LAYOUT_SPEF)"; fi
+	@{ echo "layout: $(LAYOUT_DEF), written $$(date -r $(LAYOUT_DEF) '+%F %T')"; \
+	  if [ -n "$(LAYOUT_SPEF)" ]; then echo "parasitics: $(LAYOUT_SPEF), written $$(date -r $(LAYOUT_SPEF) '+%F %T')"; \
+	  else echo "parasitics: none extracted"; fi; } > $@.new
+	@if cmp -s $@.new $@ && cmp -s $(LAYOUT_DEF) $(SNAPSHOT_DEF); then rm $@.new; else \
+	  cp $(LAYOUT_DEF) $(SNAPSHOT_DEF); rm -f $(SNAPSHOT_SPEF); \
+	  if [ -n "$(LAYOUT_SPEF)" ]; then cp $(LAYOUT_SPEF) $(SNAPSHOT_SPEF); fi; mv $@.new $@; fi
+	@cat $@
 
-$(LAYOUT_NETLIST): $(SNAPSHOT_DEF) scripts/write_netlist.tcl
+$(LAYOUT_NETLIST): $(LAYOUT_NOTE) scripts/write_netlist.tcl
 	NETLIST_DEF=$(SNAPSHOT_DEF) NETLIST_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_TOOL) -exit -no_init scripts/write_netlist.tcl > $(CHECKS)/netlist.log 2>&1 \
 	  || { tail $(CHECKS)/netlist.log; rm -f $@; exit 1; }
@@ -58,7 +67,7 @@ endef
 define scan_sim
 	cd $(3) && $(POPPY) sim --top scan_flush_tb -nospecify --threads $(THREADS) \
 	  $(abspath $(1) $(2) $(MACRO_MODELS) $(SIM_CELL_MODELS)) > run.log 2>&1 ; status=$$? ; \
-	  grep " out at shift \|rror" run.log | head -8 ; grep " flops, \|SCAN FLUSH" run.log ; \
+	  grep " out at shift \|rror:\|^ERROR" run.log | head -8 ; grep " flops, \|SCAN FLUSH" run.log ; \
 	  grep -q "SCAN FLUSH PASS" run.log && [ $$status -eq 0 ]
 endef
 
@@ -85,25 +94,29 @@ scan-flush-test: scan-flush
 
 # POWER RATIO
 # Each window comes from a whole run of the bench on the netlist, which must pass. A second
-# run records the activity of that window alone, and the power tool reads it at the typical corner.
+# run records the activity of that window alone, and the power tool reads it in a session of
+# its own, so that no pin keeps the activity of the other window.
 POWER_DIR := $(CHECKS)/power
 POWER_CORNER ?= TT
 POWER_SCOPE ?= power_tb/bench/dut
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 POWER_SIM = $(POPPY) sim --top power_tb -nospecify --threads $(THREADS) tests/power/power_tb.sv $(BENCH_FILES) \
   $(LAYOUT_NETLIST) $(MACRO_MODELS) $(SIM_CELL_MODELS)
-# power_report SAIF,SCOPE,WINDOW
+# power_report WINDOW,SAIF,SCOPE
 power_report = PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=$(POWER_CORNER) POWER_DEF=$(SNAPSHOT_DEF) \
   POWER_SPEF=$(wildcard $(SNAPSHOT_SPEF)) POWER_SDC=constraints/dpd_lse.sdc \
-  POWER_SAIF=$(1) POWER_SCOPE=$(2) POWER_WINDOW="$(3)" \
+  POWER_WINDOW=$(1) POWER_SAIF=$(2) POWER_SCOPE=$(3) \
   $(IMAGE_TOOL) -exit -no_init -threads $(THREADS) scripts/power_window.tcl
+POWER_RATIO = python3 scripts/power_ratio.py ratio --workload-window $(POWER_DIR)/workload.window \
+  --idle-window $(POWER_DIR)/idle.window --layout $(LAYOUT_NOTE)
 
 .PHONY: power-ratio power-ratio-test
-power-ratio: $(POWER_DIR)/workload.txt $(POWER_DIR)/idle.txt
-	python3 scripts/power_ratio.py ratio --workload $(POWER_DIR)/workload.txt --idle $(POWER_DIR)/idle.txt
+.PRECIOUS: $(POWER_DIR)/%.saif
+power-ratio: $(POWER_DIR)/workload.power $(POWER_DIR)/idle.power
+	$(POWER_RATIO) $^
 
-$(POWER_DIR)/%.txt: $(LAYOUT_NETLIST) $(SIM_CELLS)/cells_primitives.v tests/power/power_tb.sv $(BENCH_FILES) \
-    $(MACRO_MODELS) scripts/power_ratio.py scripts/power_window.tcl
+$(POWER_DIR)/%.saif: $(LAYOUT_NETLIST) $(SIM_CELLS)/cells_primitives.v tests/power/power_tb.sv $(BENCH_FILES) \
+    $(MACRO_MODELS) scripts/power_ratio.py
 	@mkdir -p $(POWER_DIR)
 	run="$$(python3 scripts/power_ratio.py plusargs $*)" && \
 	  $(POWER_SIM) $$run > $(POWER_DIR)/$*_whole.log 2>&1 ; tail -2 $(POWER_DIR)/$*_whole.log
@@ -113,18 +126,20 @@ $(POWER_DIR)/%.txt: $(LAYOUT_NETLIST) $(SIM_CELLS)/cells_primitives.v tests/powe
 	  --activity-scope $(subst /,.,$(POWER_SCOPE)) --activity-from $$1 > $(POWER_DIR)/$*_window.log 2>&1 ; \
 	  tail -1 $(POWER_DIR)/$*_window.log
 	python3 scripts/power_ratio.py ended $(POWER_DIR)/$*_window.log $(POWER_DIR)/$*_whole.log
-	python3 scripts/power_ratio.py pins $(LAYOUT_NETLIST) $(POWER_DIR)/$*_nets.saif $(POWER_DIR)/$*.saif --scope $(POWER_SCOPE)
-	$(call power_report,$(POWER_DIR)/$*.saif,$(POWER_SCOPE),$$(cut -d' ' -f3- $(POWER_DIR)/$*.window)) > $@.log 2>&1 \
-	  || { tail $@.log; exit 1; }
-	grep "^POWER\|^Total\|^Macro\|^saif\|^unannotated" $@.log
+	python3 scripts/power_ratio.py pins $(LAYOUT_NETLIST) $(POWER_DIR)/$*_nets.saif $@ --scope $(POWER_SCOPE)
+
+$(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(LAYOUT_NOTE) scripts/power_window.tcl
+	$(call power_report,$*,$<,$(POWER_SCOPE)) > $@.log 2>&1 || { tail $@.log; exit 1; }
 	mv $@.log $@
 
-# Bad inputs that must fail: the idle activity read at the wrong scope, and the two windows swapped.
-power-ratio-test: $(POWER_DIR)/workload.txt $(POWER_DIR)/idle.txt
-	$(call power_report,$(POWER_DIR)/idle.saif,power_tb/bench,wrong scope) > $(POWER_DIR)/wrong_scope.txt 2>&1
-	@if python3 scripts/power_ratio.py ratio --workload $(POWER_DIR)/workload.txt --idle $(POWER_DIR)/wrong_scope.txt; then \
-	  echo "power-ratio passed idle activity read at the wrong scope"; exit 1; fi
+# Bad inputs that must fail: idle activity read at the wrong scope, and the two windows swapped.
+power-ratio-test: $(POWER_DIR)/workload.power $(POWER_DIR)/idle.power
+	$(call power_report,idle,$(POWER_DIR)/idle.saif,power_tb/bench) > $(POWER_DIR)/wrong_scope.power 2>&1
+	@if $(POWER_RATIO) $(POWER_DIR)/workload.power $(POWER_DIR)/wrong_scope.power; then \
+	  echo "power-ratio passed activity read at the wrong scope"; exit 1; fi
 	@echo "wrong scope: power-ratio fails as it should"
-	@if python3 scripts/power_ratio.py ratio --workload $(POWER_DIR)/idle.txt --idle $(POWER_DIR)/workload.txt; then \
+	sed 's/^POWER window workload/POWER window idle/' $(POWER_DIR)/workload.power > $(POWER_DIR)/swapped_idle.power
+	sed 's/^POWER window idle/POWER window workload/' $(POWER_DIR)/idle.power > $(POWER_DIR)/swapped_workload.power
+	@if $(POWER_RATIO) $(POWER_DIR)/swapped_workload.power $(POWER_DIR)/swapped_idle.power; then \
 	  echo "power-ratio passed swapped windows"; exit 1; fi
 	@echo "swapped windows: power-ratio fails as it should"
