@@ -188,3 +188,141 @@ image: $(PLACED_DB)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(RUN)/placed.def IMAGE_FILE=doc/placed.png \
 	  $(IMAGE_TOOL) -exit -no_init -gui scripts/layout_image.tcl > $(RUN)/reports/image.log 2>&1 \
 	  || { tail $(RUN)/reports/image.log; exit 1; }
+
+# LAYOUT STAGES AFTER PLACEMENT
+# Each stage starts from the previous stage's saved database, so a stage reruns from
+# placed.odb without the earlier ones, and leaves its database, DEF and constraints in $(RUN).
+.PHONY: cts grt route final eco signoff signoff-quick route-image
+
+STAGE_VERSION = $(PNR_TOOL) $(shell $(PNR_TOOL) --version 2>&1 | head -1) $(THREADS)
+
+# stage_report DB,SDC,NAME
+define stage_report
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=$(3)_report \
+	  STAGE_DB=$(1) STAGE_SDC=$(2) STAGE_REPORT=$(abspath $(RUN)/reports/$(3)_timing.txt)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_clock.tcl) RUN_LOG_NAME_STEM=$(3)_clock \
+	  CLOCK_DB=$(1) CLOCK_SDC=$(2) CLOCK_REPORT=$(abspath $(RUN)/reports/$(3)_clock.txt)
+endef
+
+# CLOCK TREE
+CTS_DB := $(RUN)/cts.odb
+CTS_INPUTS = $(PLACED_DB) $(RUN)/placed.sdc constraints/dpd_lse.sdc flow/config.mk flow/cts.tcl \
+  flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
+
+cts: $(CTS_DB)
+
+$(RUN)/stamps/cts.key: $(PLACED_DB) FORCE
+	$(call stamp,$@,$(CTS_INPUTS),$(STAGE_VERSION))
+
+$(CTS_DB): $(RUN)/stamps/cts.key
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	cp $(PLACED_DB) $(ORFS_RESULTS)/4_0_placed.odb
+	cp $(RUN)/placed.sdc $(ORFS_RESULTS)/4_0_placed.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts
+	$(call stage_report,4_cts.odb,4_cts.sdc,cts)
+	cp $(ORFS_RESULTS)/4_cts.def $(RUN)/cts.def
+	cp $(ORFS_RESULTS)/4_cts.sdc $(RUN)/cts.sdc
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTE
+GRT_DB := $(RUN)/grt.odb
+GRT_INPUTS = $(CTS_DB) $(RUN)/cts.sdc flow/config.mk flow/route.tcl flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
+
+grt: $(GRT_DB)
+
+$(RUN)/stamps/grt.key: $(CTS_DB) FORCE
+	$(call stamp,$@,$(GRT_INPUTS),$(STAGE_VERSION))
+
+$(GRT_DB): $(RUN)/stamps/grt.key
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	cp $(CTS_DB) $(ORFS_RESULTS)/4_cts.odb
+	cp $(RUN)/cts.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/route.tcl) RUN_LOG_NAME_STEM=5_1_grt
+	$(call stage_report,5_1_grt.odb,5_1_grt.sdc,grt)
+	cp $(ORFS_RESULTS)/5_1_grt.def $(RUN)/grt.def
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(RUN)/grt.sdc
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTE AND FILL
+# The flow's own detailed-route and fill steps, on the global routes of grt.odb.
+ROUTED_DB := $(RUN)/route.odb
+ROUTE_INPUTS = $(GRT_DB) $(RUN)/grt.sdc flow/config.mk flow/write_def.tcl flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
+
+route: $(ROUTED_DB)
+
+$(RUN)/stamps/route.key: $(GRT_DB) FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS),$(STAGE_VERSION))
+
+$(ROUTED_DB): $(RUN)/stamps/route.key
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	cp $(GRT_DB) $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(RUN)/grt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=5_4_def \
+	  DEF_DB=5_route.odb DEF_FILE=$(abspath $(RUN)/route.def)
+	$(call stage_report,5_route.odb,5_route.sdc,route)
+	cp $(ORFS_RESULTS)/5_route.sdc $(RUN)/route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+# ECO ON THE ROUTED DESIGN
+# Hold repair on extracted parasitics, with the changed nets routed again; with nothing to
+# repair it passes the routed design on unchanged.
+ECO_DB := $(RUN)/eco.odb
+ECO_INPUTS = $(ROUTED_DB) $(RUN)/route.sdc flow/config.mk flow/eco.tcl flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
+
+eco: $(ECO_DB)
+
+$(RUN)/stamps/eco.key: $(ROUTED_DB) FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(STAGE_VERSION))
+
+$(ECO_DB): $(RUN)/stamps/eco.key
+	rm -f $(ORFS_RESULTS)/5_5_* $(ORFS_RESULTS)/6_*
+	cp $(ROUTED_DB) $(ORFS_RESULTS)/5_route.odb
+	cp $(RUN)/route.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco
+	$(call stage_report,5_5_eco.odb,5_5_eco.sdc,eco)
+	cp $(ORFS_RESULTS)/5_5_eco.def $(RUN)/eco.def
+	cp $(ORFS_RESULTS)/5_5_eco.sdc $(RUN)/eco.sdc
+	cp $(ORFS_RESULTS)/5_5_eco.odb $@
+
+# FINAL VIEWS AND GDS
+# The GDS merges the cells' layouts; the fakeram and fakeregfile macros have none and stay
+# empty (GDS_ALLOW_EMPTY).
+FINAL_DB := $(RUN)/final.odb
+FINAL_INPUTS = $(ECO_DB) $(RUN)/eco.sdc flow/config.mk flow/final.tcl tools/flow.mk
+
+final: $(RUN)/final.gds
+
+$(RUN)/stamps/final.key: $(ECO_DB) FORCE
+	$(call stamp,$@,$(FINAL_INPUTS),$(STAGE_VERSION))
+
+$(FINAL_DB): $(RUN)/stamps/final.key
+	rm -f $(ORFS_RESULTS)/6_*
+	cp $(ECO_DB) $(ORFS_RESULTS)/5_route.odb
+	cp $(RUN)/eco.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_report \
+	  FINAL_REPORT=$(abspath $(RUN)/reports/final_timing.txt)
+	cp $(ORFS_RESULTS)/6_final.def $(RUN)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(RUN)/final.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(RUN)/final.sdc
+	cp $(ORFS_RESULTS)/6_final.spef $(RUN)/final.spef
+	cp $(ORFS_RESULTS)/6_final.odb $@
+
+$(RUN)/final.gds: $(FINAL_DB)
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# SIGN-OFF
+# A whole run takes up to 40 minutes and 36 GB: one at a time. The quick run keeps its own
+# folder, since every run empties its folder first.
+signoff: $(RUN)/final.gds
+	signoff run signoff/dpd_lse.toml
+
+signoff-quick: $(RUN)/final.gds
+	signoff run signoff/dpd_lse.toml --only slack,electrical,clocks --out $(BUILD)/signoff_quick
+
+# PICTURE OF THE ROUTED DESIGN
+route-image: $(RUN)/final.gds
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(RUN)/final.def IMAGE_FILE=doc/layout.png \
+	  IMAGE_ROUTING=1 $(IMAGE_TOOL) -exit -no_init -gui scripts/layout_image.tcl > $(RUN)/reports/route_image.log 2>&1 \
+	  || { tail $(RUN)/reports/route_image.log; exit 1; }
