@@ -49,3 +49,16 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The tree step reads the committed constraints again once the tree stands, so that port
+# budgets count from the registers' mean clock arrival.
+export DESIGN_SDC = $(abspath constraints/dpd_lse.sdc)
+export CTS_MAX_SKEW = 30
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# ECO
+# Hold on the extracted, routed design is repaired to this margin, for the difference between
+# the flow's extraction and sign-off's at the fast corner.
+export ECO_HOLD_MARGIN = 5

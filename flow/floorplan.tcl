@@ -3,7 +3,11 @@ set utilization 0.54
 set aspect 1.4
 set row_height 0.27
 set site_width 0.054
-set margin 1.08
+# The macros' M4 pins meet the M4 tracks (0.048 um pitch) only where a macro edge lies on a
+# multiple of that pitch, and the macros stand flush with the core's south and north edges.
+# Both edges are therefore on the common grid of rows and M4 tracks (2.16 um, eight rows).
+set margin 2.16
+set rows_per_grid 8
 set tap_distance 25.0
 
 set netlist $::env(RESULTS_DIR)/1_2_yosys.v
@@ -57,7 +61,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # SNAP TO ROWS AND SITES
 set height [expr {sqrt($core_area / $aspect)}]
 set width [expr {$height * $aspect}]
-set rows [expr {int(ceil($height / $row_height))}]
+set rows [expr {$rows_per_grid * int(ceil($height / $row_height / $rows_per_grid))}]
 set sites [expr {int(ceil($width / $site_width))}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]

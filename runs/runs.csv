@@ -6,3 +6,13 @@ p4,dpd_lse,placed,23.9,0.0,1.5,,,7612.0,47023,8.5,layout dont-use list applied i
 p5,dpd_lse,placed,25.6,0.0,1.6,0.099,,7568.8,46687,9.9,clk_fab timed at 3 x 813.8 ps; crossing bounds by capture clock
 p6,dpd_lse,placed,25.3,0.0,2.4,0.100,,7665.2,47598,6.7,RTL update (9488 flops); placed netlist proved equal to the RTL
 p7,dpd_lse,placed,17.7,0.0,5.2,0.099,,8367.3,51431,7.5,RTL update (10494 flops); core 169.1 x 121.0 um
+p8,dpd_lse with split multipliers (trial),placed,16.9,0.0,1.6,,,,,,"stage-1 products cut into 16x6 pieces; 254 endpoints after 685 ps against 523; WNS unchanged, not adopted"
+c1,dpd_lse,cts,21.6,0.0,10.0,,,,,,"old floorplan; macro clock pins joined to the nearest register leaf net; spectra macros clocked up to 90 ps after their registers; 2021 hold buffers"
+c2,dpd_lse,cts,24.0,0.0,10.0,,,8797.7,53873,8.9,"old floorplan; a BUFx12f leaf buffer for each macro; design repair after hold repair; 1412 hold buffers"
+r1,dpd_lse,grt,,,,,,,,,"stopped at pin access (DRT-0073): macro M4 pins half a track off with the core edge at 1.08 um"
+r2,dpd_lse,placed,16.1,0.0,5.7,,,8368.8,51513,7.5,"core margin 2.16 um puts the macro pins on M4 tracks; die 173.4 x 125.3 um"
+r2,dpd_lse,cts,18.9,0.0,10.0,,,8821.2,53955,8.0,"clk_core insertion 293 ps and skew 18.8 ps by the placement estimate"
+r2,dpd_lse,grt,18.5,0.0,10.1,0,,8887.6,54863,10.7,"first routes overflowed 477 tracks, final routes none"
+r2,dpd_lse,route,22.5,0.0,9.4,0,0,8887.6,54863,10.7,"extracted; 0 router and 0 antenna violations"
+r2,dpd_lse,eco,22.5,0.0,9.9,0,0,8893.8,54941,10.7,"78 hold buffers on ends that met hold narrowly"
+r2,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,,,"whole run: SIGNOFF OPEN, 26 checks pass; structure and crossings open outside the layout; figures recorded in runs/signoff.csv"

@@ -1,4 +1,4 @@
-# Usage: IMAGE_DEF=placed.def IMAGE_FILE=out.png openroad -exit -no_init -gui scripts/layout_image.tcl
+# Usage: IMAGE_DEF=placed.def IMAGE_FILE=out.png [IMAGE_ROUTING=1] openroad -exit -no_init -gui scripts/layout_image.tcl
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -18,6 +18,15 @@ gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+# A routed design shows its signal and clock wires over the macros, without the cells and
+# fill, which would cover them, and still without the supply grid.
+if {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)} {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+}
 # The area is given because a window that was never shown has no size to fit to.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

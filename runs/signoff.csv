@@ -1,0 +1,21 @@
+name,figure,value
+dpd_lse,bench_block_cycles,4550
+dpd_lse,bench_cycles,36392
+dpd_lse,bench_done_cycles,4542
+dpd_lse,bench_idle_end_ns,45718
+dpd_lse,bench_idle_start_ns,40835
+dpd_lse,bench_workload_end_ns,39088
+dpd_lse,bench_workload_start_ns,9448
+dpd_lse,cell_area_um2,8893.83
+dpd_lse,core_area_um2,20457.7
+dpd_lse,die_area_um2,21729.6
+dpd_lse,excepted_endpoints,324
+dpd_lse,exceptions,10
+dpd_lse,hold_slack_ns,0.009916
+dpd_lse,max_delays_ns,0.8138
+dpd_lse,period_ns,0.8138
+dpd_lse,power_mw,68.6574
+dpd_lse,setup_slack_ns,0.028019
+dpd_lse,synth_cells,49024
+dpd_lse,timed_endpoints,44892
+dpd_lse,wire_length_um,250430
