@@ -1,6 +1,12 @@
 include tools/flow.mk
 include tools/sim.mk
 
+.PHONY: picture
+# The README's picture: the routed layout drawn by the layout flow, halved and cut to 16 colours.
+picture:
+	$(MAKE) --no-print-directory route-image
+	python3 scripts/shrink_png.py doc/layout.png doc/layout_small.png --factor 2 --colours 16
+
 .PHONY: ci test-model test-checks reset-x-test bench-ci gating slvt latency
 
 # MODEL

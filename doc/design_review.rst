@@ -25,7 +25,11 @@ so, and the item is listed in ``signoff/pending``.
      - Every gate enable is ORed with its unit's reset copy, the internal
        core reset lasts at least 16 cycles, leaf gates give reset priority.
      - Bench run ``core_reset`` (non-default registers, reset while idle,
-       read back every register). Four-state reset simulation from all-X.
+       read back every register), passing. ``make reset-x``: no unknown
+       output or register after one-cycle resets from all-X, passing; it
+       fails on a copy with one reset removed. In four states an unknown
+       gate enable lets clock edges through, so that run alone cannot show
+       a missing enable OR; the bench's runs from random starts can.
    * - R2
      - A reset synchronizer on ``rst_fab_n`` lets the master leave reset
        two edges before the slave, so the first write completes OKAY with
@@ -35,7 +39,7 @@ so, and the item is listed in ``signoff/pending``.
      - ``rst_fab_n`` is HRESETn and used directly. Treadys fall one stage
        ahead of the capture unit's reset.
      - Bench runs ``core_reset`` and ``fab_reset``: access and beat in the
-       first cycle after each reset, no beat taken from E0 + 2.
+       first cycle after each reset, no beat taken from E0 + 2. Both pass.
    * - R3
      - A toggle handshake replays or tears an access when either domain is
        reset alone; a short core reset can be missed by the fabric.
@@ -43,52 +47,59 @@ so, and the item is listed in ``signoff/pending``.
      - Four-phase level handshake, held fields not reset, core reset
        stretched and sent to the fabric as a level, ERROR while it is seen,
        core re-arms after seeing the request low.
-     - Bench run ``bridge_sweep`` with a watchdog on ``hreadyout``.
+     - Bench run ``bridge_sweep`` (54 core-reset offsets over a read and a
+       weight write, fabric resets over both) with a watchdog on
+       ``hreadyout``, passing.
    * - R4
      - Pairing by tvalid timing pairs feedback beat 129 with reference
        beat 1 when a register slice on the feedback has filled.
      - high
      - Pairing by transfer order with the count D, ``fb_tready`` only for
        the partner of reference beat 4m.
-     - Bench run ``fb_slice``.
+     - Bench run ``fb_slice`` on eight blocks, every block matching the
+       model, passing.
    * - R5
      - 720 ps of logic per stage leaves no room for clock-to-Q, setup and
        OCV; the first twiddle multiplier stage needs about 640 ps.
      - high
      - About 600 ps a stage inside a unit, 550 ps between units, 530 ps on
        a gate enable; four stages per twiddle multiplier.
-     - Placed timing at SS with scan flops in ``runs/``; sign-off slack and
-       clocks on the first routed design.
+     - Placed WNS +17.7 ps at SS with scan flops (run p7); sign-off slack
+       and clocks pass on the routed design, setup +28.0 ps, hold +9.9 ps,
+       gated subtrees within 3 to 21 ps of skew (run r2).
    * - R6
      - The weight macro does not fit in the east column beside the three
        spectra macros, and west of them it blocks their pins.
      - medium
      - Weight macro on the south edge east of the FFT macros, pins facing
        east; channels of at least 14 um beside pin edges.
-     - Floorplan check in CI, ``signoff --early`` taps, global-route
-       overflow beside the stack.
+     - ``make check-floorplan`` in CI (channels of 14 um, orientation),
+       ``signoff --early`` taps, no global-route overflow at the end of
+       global routing (run r2).
    * - R7
      - With spectra numbered from 0 the entry count per spectrum reads
        k + 2; at K = 5 a block leaves about 70 cycles of margin.
      - medium
      - Count restated from 1 (k + 1 entries for spectrum k), the lane
        switches entries with no idle cycle.
-     - Assertion in the Gram lane; ``FIGURE block_cycles`` of the
-       workload run.
+     - Assertion in the Gram lane in every bench run; the workload run at
+       K = 5 spaces blocks 4,550 cycles apart and folds each one.
    * - R8
      - Stage-local control copies in the ungated sequencer leave 500 to
        600 always-on flops, 93 to 95% gated.
      - medium
      - Copies live in their own units behind their gates; the sequencer's
        counters get a run gate.
-     - ``scripts/check_gating.py`` on the synthesized and final netlists.
+     - ``scripts/check_gating.py``: 99.1% on the synthesized netlist, and
+       on the routed one in ``make slvt``.
    * - R9
      - 9,500 um2 in 160 x 115 um is 51.6%, and the scan swap adds about
        620 um2 after sizing.
      - medium
      - Core sized from cell area with scan flops, taps and macros over
        0.54, snapped to rows and sites.
-     - Floorplan check in CI and sign-off's utilisation after the swap.
+     - ``make check-floorplan``: 53.9% start utilization from the netlist
+       with scan flops, 54.7% placed.
    * - S1
      - While spectrum k is written, the lane reads an older spectrum in the
        same macro; the same word can be read and written in one cycle and
@@ -97,22 +108,24 @@ so, and the item is listed in ``signoff/pending``.
      - A write whose word the lane reads in that cycle is held one cycle in
        the spectra store. The macro model returns unknown data for a
        same-word read and write.
-     - Assertion in the spectra store; every bench run, with the
-       ``wrap`` case.
+     - Assertions in the spectra store in every bench run; the unit bench
+       swept all 512 bin offsets at K = 3, 4 and 5 and held 951 writes
+       without a conflict.
    * - S2
      - After an abort the capture re-armed with both treadys high and
        paired a waiting feedback beat with the wrong reference beat.
      - high
      - The count D survives an abort; pairing continues in transfer order.
      - Bench run ``stream_errors`` (feedback beat waiting in a FIFO when
-       the reference has a gap).
+       the reference has a gap; the next block matches), passing.
    * - S3
      - Treadys low between blocks leave old beats waiting that pair wrongly
        when the capture is armed again.
      - high
      - Beats are accepted and discarded in pair order between blocks and
        while stopped.
-     - Bench runs ``idle`` and ``workload``.
+     - Bench runs ``idle`` and ``workload``, whose monitor checks the
+       pairing rule in every cycle, passing.
    * - S4
      - After a one-cycle fabric reset an acknowledge from before the reset
        completes a new read with old data.
@@ -120,4 +133,5 @@ so, and the item is listed in ``signoff/pending``.
      - After a fabric reset, core-window accesses wait with the request low
        until the bridge has seen the core side idle.
      - Bench run ``fab_reset`` (one-cycle pulse, read in the first cycle
-       after).
+       after), passing. The slave waits seven clk_fab cycles after a
+       fabric reset and also waits for the core's busy level to fall.

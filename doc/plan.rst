@@ -308,7 +308,10 @@ The core is sized from the synthesized netlist with every flop counted as
 its scan flop, plus the taps and 2,735 um2 of macros, divided by 0.54, at
 1.4:1 and snapped to 0.27 um rows and 0.054 um sites. For the K = 5 netlist
 that is 8,177 um2 of cells and 117.6 um2 of taps, so the core is 169.1 x
-121.0 um (53.9%) inside a 171.3 x 123.1 um die.
+121.0 um (53.9%). The core edges sit 2.16 um inside the die, on the common
+grid of the rows and the M4 tracks, so that the macros' M4 pins, flush with
+the core edges, lie on tracks. The die is 173.4 x 125.3 um. The outline was
+fixed at RTL freeze in ``flow/floorplan.tcl``.
 
 Data flows from west to east:
 

@@ -61,8 +61,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # SNAP TO ROWS AND SITES
 set height [expr {sqrt($core_area / $aspect)}]
 set width [expr {$height * $aspect}]
-set rows [expr {$rows_per_grid * int(ceil($height / $row_height / $rows_per_grid))}]
-set sites [expr {int(ceil($width / $site_width))}]
+set sized_rows [expr {$rows_per_grid * int(ceil($height / $row_height / $rows_per_grid))}]
+set sized_sites [expr {int(ceil($width / $site_width))}]
+
+# FROZEN OUTLINE
+# Fixed at RTL freeze from the NUM_BASIS = 5 netlist: a core of 169.128 x 120.960 um in a die of
+# 173.448 x 125.280 um. The sizing above is still run and recorded next to it.
+set rows 448
+set sites 3132
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set start_utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
@@ -77,6 +83,7 @@ puts $out "# Sized from $netlist"
 puts $out "# netlist sha256 $hash"
 puts $out [format "# cells %d (flops %d, as scan flops), cell area %.1f um2, macros %.1f um2, taps %d (%.1f um2)" \
   $cells $flops $cell_area $macro_area $taps [expr {$taps * $tap_area}]]
+puts $out [format "# sized core %d rows, %d sites; frozen core %d rows, %d sites" $sized_rows $sized_sites $rows $sites]
 puts $out [format "# core %.3f x %.3f um (%d rows, %d sites), aspect %.3f, start utilization %.2f%%" \
   $core_width $core_height $rows $sites [expr {$core_width / $core_height}] [expr {100 * $start_utilization}]]
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]

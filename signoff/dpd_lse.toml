@@ -76,6 +76,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot"]
+reason = "AHB-Lite signals the slave has no use for: every beat is decoded alone and protection is not checked"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -87,7 +93,8 @@ reason = "flops become scan flops after the floorplan and are chained after the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.request"]
-reason = "bridge request, a level held until the acknowledge is seen"
+gated_by = ["u_reset.rst_bridge"]
+reason = "bridge request, a level held until the acknowledge is seen; the core reset copy clears the synchronizer so that the core re-arms only after it has seen the request low"
 
 [[crossing]]
 scheme = "synchroniser"
