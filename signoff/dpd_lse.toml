@@ -79,8 +79,8 @@ model = ["tb/models/fakeregfile_128x64.v"]
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot"]
-reason = "AHB-Lite signals the slave has no use for: every beat is decoded alone and protection is not checked"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "AHB-Lite signals the slave has no use for: every beat is decoded alone, protection is not checked, and htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike"
 
 # SCAN
 [[inserted]]

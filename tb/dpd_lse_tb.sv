@@ -2100,16 +2100,29 @@ module dpd_lse_tb;
       repeat (3) ref_queue.push_back(beat_entry(random32(), 1'b0, 0));
       wait_streams_empty(100, "repeated aborts");
     end
-    expect_reg(ERROR_COUNT, 32'h3, "three aborts after pair 0");
-    expect_reg(STATUS, status_value(1'b1, 1'b1, 0), "after three aborts");
-    expect_reg(IRQ_STATUS, STREAM_ERROR, "after three aborts");
+
+    // a fourth abort in the second half of the capture
+    balance_streams("late abort");
+    for (int n = 0; n <= 400; n++) begin
+      ref_queue.push_back(beat_entry(random32(), 1'b0, n == 0 ? core_edge + 6 : 0));
+      if (n % 4 == 0) begin
+        fb_queue.push_back(beat_entry(random32(), 1'b0, n == 0 ? core_edge + 6 : 0));
+        if (n < 400) repeat (3) fb_queue.push_back(gap_entry());
+      end
+    end
+    ref_queue.push_back(gap_entry());
+    wait_streams_empty(1000, "late abort");
+    check(monitor_d == 3, $sformatf("late abort: D %0d, expected 3", monitor_d));
+    expect_reg(ERROR_COUNT, 32'h4, "three aborts after pair 0 and one late");
+    expect_reg(STATUS, status_value(1'b1, 1'b1, 0), "after four aborts");
+    expect_reg(IRQ_STATUS, STREAM_ERROR, "after four aborts");
     reg_write(IRQ_STATUS, STREAM_ERROR);
     irq_rise_edge = -1;
     send_blocks(0, case_blocks, spacing_generous, first_go);
     wait_irq(1'b1, (case_blocks * spacing_generous + 8000) * 2 / 5, "run after aborts", ok);
     wait_streams_empty(1000, "run after aborts");
     check_block_marks(case_blocks, first_go, spacing_generous, "run after aborts");
-    finish_run(case_blocks, 3, DONE, "run after aborts");
+    finish_run(case_blocks, 4, DONE, "run after aborts");
   endtask
 
   // TEST: FEEDBACK REGISTER SLICE
