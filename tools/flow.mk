@@ -192,7 +192,7 @@ image: $(PLACED_DB)
 # LAYOUT STAGES AFTER PLACEMENT
 # Each stage starts from the previous stage's saved database, so a stage reruns from
 # placed.odb without the earlier ones, and leaves its database, DEF and constraints in $(RUN).
-.PHONY: cts grt route final eco signoff signoff-quick route-image
+.PHONY: cts grt route final eco signoff-run signoff-quick route-image
 
 STAGE_VERSION = $(PNR_TOOL) $(shell $(PNR_TOOL) --version 2>&1 | head -1) $(THREADS)
 
@@ -315,7 +315,7 @@ $(RUN)/final.gds: $(FINAL_DB)
 # SIGN-OFF
 # A whole run takes up to 40 minutes and 36 GB: one at a time. The quick run keeps its own
 # folder, since every run empties its folder first.
-signoff: $(RUN)/final.gds
+signoff-run: $(RUN)/final.gds
 	signoff run signoff/dpd_lse.toml
 
 signoff-quick: $(RUN)/final.gds
