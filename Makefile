@@ -1,5 +1,6 @@
 include tools/flow.mk
 include tools/sim.mk
+include tools/views.mk
 
 .PHONY: picture
 # The README's picture: the routed layout drawn by the layout flow, halved and cut to 16 colours.
@@ -47,6 +48,23 @@ slvt: $(PLACED_DB)
 
 latency:
 	scripts/measure_latency
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then our own checks of the targets it does not
+# measure; every step runs, and any failure fails the target.
+OWN_CHECKS := reset-x reset-x-test latency slvt check-floorplan scan-flush scan-flush-test power-ratio power-ratio-test
+.PHONY: signoff own-checks
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks:
+	@passed=0; failed=0; for step in $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := test-model test-checks bench-ci reset-x reset-x-test latency ci-place gating slvt

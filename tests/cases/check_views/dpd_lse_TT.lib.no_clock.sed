@@ -1,0 +1,1 @@
+/pin("clk_fab")/,/timing()/{/clock : true;/d}
