@@ -48,6 +48,10 @@ VIEW_MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_64
 view_libs = $(foreach flavour,LVT RVT SLVT,$(foreach kind,$(VIEW_CELL_LIBS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(flavour)_$(1),$(kind))))
 
+# The parasitics that sign-off extracted for the corner, once it has run, so that the views
+# agree with the signed-off timing; else the flow's own extraction.
+view_spef = $(firstword $(wildcard $(BUILD)/signoff/dpd_lse/parasitics/$(1).spef) $(RUN)/final.spef)
+
 $(VIEW_SDC): constraints/dpd_lse.sdc
 	@mkdir -p $(dir $@)
 	grep -v "^ *set_driving_cell" $< > $@
@@ -56,7 +60,7 @@ $(VIEW_SDC): constraints/dpd_lse.sdc
 $(VIEWS)/dpd_lse_%.lib: $(RUN)/final.gds $(VIEW_SDC) flow/timing_view.tcl
 	@mkdir -p $(VIEW_WORK)
 	SIGNOFF_MODE=func TIMING_LIBS="$(call view_libs,$*) $(VIEW_MACRO_LIBS)" \
-	  TIMING_DB=$(RUN)/final.odb TIMING_SPEF=$(RUN)/final.spef TIMING_SDC=$(VIEW_SDC) \
+	  TIMING_DB=$(RUN)/final.odb TIMING_SPEF=$(call view_spef,$*) TIMING_SDC=$(VIEW_SDC) \
 	  TIMING_VIEW=$@ TIMING_LIBRARY=dpd_lse_$* \
 	  $(PNR_TOOL) -exit -no_init -threads $(THREADS) flow/timing_view.tcl > $(VIEW_WORK)/lib_$*.log 2>&1 \
 	  || { tail $(VIEW_WORK)/lib_$*.log; exit 1; }
