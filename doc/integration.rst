@@ -23,8 +23,14 @@ view                   content
 ``dpd_lse.sdc``        the constraints as signed off, both modes
 =====================  =====================================================
 
-Paths through the SRAMs rest on typical-only views derated by 10%, so the
-timing views are estimates on those arcs.
+The timing views are written from sign-off's extracted parasitics of each
+corner when a sign-off run has left them, so that they agree with the
+signed-off timing; the slow view then gives clk_core a minimum period of
+810.5 ps. Paths through the SRAMs rest on typical-only views derated by 10%,
+so the timing views are estimates on those arcs. The constraints file sources
+the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port
+budgets, so reading it needs that helper or an equivalent
+``at_mean_arrival``.
 
 Placement at the top
 --------------------

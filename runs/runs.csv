@@ -15,4 +15,6 @@ r2,dpd_lse,cts,18.9,0.0,10.0,,,8821.2,53955,8.0,"clk_core insertion 293 ps and s
 r2,dpd_lse,grt,18.5,0.0,10.1,0,,8887.6,54863,10.7,"first routes overflowed 477 tracks, final routes none"
 r2,dpd_lse,route,22.5,0.0,9.4,0,0,8887.6,54863,10.7,"extracted; 0 router and 0 antenna violations"
 r2,dpd_lse,eco,22.5,0.0,9.9,0,0,8893.8,54941,10.7,"78 hold buffers on ends that met hold narrowly"
-r2,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,,,"whole run: SIGNOFF OPEN, 26 checks pass; structure and crossings open outside the layout; figures recorded in runs/signoff.csv"
+s1,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,,,"whole run: SIGNOFF OPEN, 26 checks pass; structure and crossings open outside the layout; figures recorded in runs/signoff.csv"
+s2,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"whole run: htrans[0] still unread and not allowed"
+s3,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"whole run: SIGNOFF PASS"
