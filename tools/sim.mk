@@ -12,12 +12,14 @@ reset-x:
 	  grep -q "RESET-X PASS" run.log && [ $$status -eq 0 ]
 
 # LAYOUT SNAPSHOT
-# The routed design when it is newer than the placed one, else the placed one. Every check
-# reads one copy, so that a layout written meanwhile cannot mix two designs.
+# The routed design, which sign-off judges, wherever it exists, else the placed one. A date
+# can't choose between them: a rerun placement is newer than the routed design built from an
+# identical one. Every check reads one copy, so that a layout written meanwhile cannot mix
+# two designs.
 FINAL_DEF ?= $(RUN)/final.def
 FINAL_SPEF ?= $(RUN)/final.spef
 ifeq ($(origin LAYOUT_DEF),undefined)
-LAYOUT_DEF := $(shell if [ $(FINAL_DEF) -nt $(RUN)/placed.def ]; then echo $(FINAL_DEF); else echo $(RUN)/placed.def; fi)
+LAYOUT_DEF := $(firstword $(wildcard $(FINAL_DEF)) $(RUN)/placed.def)
 endif
 ifeq ($(origin LAYOUT_SPEF),undefined)
 LAYOUT_SPEF := $(if $(filter $(FINAL_DEF),$(LAYOUT_DEF)),$(shell [ -f $(FINAL_SPEF) ] && [ ! $(FINAL_DEF) -nt $(FINAL_SPEF) ] && echo $(FINAL_SPEF)))
