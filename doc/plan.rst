@@ -271,9 +271,10 @@ Size and NUM_BASIS
 
 The requirements ask for about 52,000 placed cells with NUM_BASIS set
 within 3 to 5 after trial synthesis. Synthesis at K = 4 gave 44,583 cells
-and placement 47,023 (run p4); at K = 5 synthesis gave 49,032 and placement
-51,431 (run p7), and the final placement 51,513 (run r2). We set NUM_BASIS = 5, which leaves 50 cycles of the throughput
-margin and 3 cycles of the latency bound.
+and placement 47,023 to 47,598 (runs p4 to p6, as the RTL settled). At
+K = 5 synthesis gave 49,032 cells, placement 51,431 (run p7) and the final
+placement 51,513 (run r2). We set NUM_BASIS = 5, which leaves 50 cycles of
+the throughput margin and 3 cycles of the latency bound.
 
 Clocking, gating and reset
 --------------------------
