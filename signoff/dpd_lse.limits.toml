@@ -62,3 +62,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 4600                     # one block folded into the sums
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 21730                    # die fixed at RTL freeze: 173.448 x 125.280 um, core at 54% utilization, 1.4:1
