@@ -142,31 +142,31 @@ check-floorplan-test: $(PLACED_DB)
 ci-place: check-place check-place-test check-floorplan check-floorplan-test eqcheck early
 
 # EQUIVALENCE
-# The last netlist of the flow against the RTL, with scan held off and the scan outputs
-# left out of both. Where the reference leaves values open (x, undriven, full_case), any
-# value of the netlist passes there. The checker refuses linked paths and inputs in its own
-# folder.
-PROOF_DIR = $(RUN)/eqcheck
+# A netlist of the flow against the RTL, with scan held off and the scan outputs left out of
+# both. Where the reference leaves values open (x, undriven, full_case), any value of the
+# netlist passes there. The checker refuses linked paths and inputs in its own folder, and
+# only its exit 0 passes: a timed-out or undecided proof fails the target.
 PROOF_LIBS = $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,LVT RVT SLVT,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(flavour)_SS_nldm_*.lib*))) \
   $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-eqcheck: $(PLACED_DB)
-	rm -rf $(PROOF_DIR)
-	mkdir -p $(PROOF_DIR)/ref $(PROOF_DIR)/net $(PROOF_DIR)/hints
+# proof FOLDER,DATABASE,NAME
+define proof
+	rm -rf $(1)
+	mkdir -p $(1)/ref $(1)/net $(1)/hints
 	$(SYNTH_TOOL) ref --top dpd_lse $(addprefix --lib ,$(PROOF_LIBS)) --remove-port scan_out \
-	  --findings $(PROOF_DIR)/ref/findings.txt -o $(PROOF_DIR)/ref/ref.v $(RTL_FILES)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/netlist_for_proof.tcl) RUN_LOG_NAME_STEM=3_9_netlist \
-	  PROOF_NETLIST=$(abspath $(PROOF_DIR)/net/placed.v)
-	cp -r $(RUN)/synth/hints/. $(PROOF_DIR)/hints/
+	  --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(RTL_FILES)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/netlist_for_proof.tcl) RUN_LOG_NAME_STEM=$(3)_netlist \
+	  PROOF_DB=$(abspath $(2)) PROOF_NETLIST=$(abspath $(1)/net/$(3).v)
+	cp -r $(RUN)/synth/hints/. $(1)/hints/
 	{ echo "input_paths:"; \
 	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
-	  echo "  - ['net/placed.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/$(3).v', 'ref/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'dpd_lse'"; \
 	  echo "verilog_design2_top: 'dpd_lse'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(PROOF_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(PROOF_DIR)/ref/findings.txt && echo dont_care || echo free)"; \
+	  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/ref/findings.txt && echo dont_care || echo free)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk_core', 'clk_fab']"; \
 	  echo "constants: {scan_en: 0}"; \
@@ -176,8 +176,35 @@ eqcheck: $(PLACED_DB)
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(PROOF_DIR)/job.yaml
-	cd $$(realpath $(PROOF_DIR)) && eqcheck --config job.yaml
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	$(call proof_run,$(1))
+endef
+
+# proof_run FOLDER
+define proof_run
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep "Verdict" eqcheck.log || tail -5 run.log; exit $$status
+endef
+
+.PHONY: equivalence-final
+eqcheck: $(PLACED_DB)
+	$(call proof,$(RUN)/eqcheck,$(PLACED_DB),placed)
+
+# The handed-over netlist: after the clock tree, hold repair and the ECO stage.
+equivalence-final: $(FINAL_DB)
+	$(call proof,$(RUN)/eqcheck_final,$(FINAL_DB),final)
+
+# Each case changes one cell of a copy of the final netlist, and the same job must then fail.
+.PHONY: equivalence-final-test
+equivalence-final-test: equivalence-final
+	@for case in tests/cases/equivalence/*.sed; do \
+	  folder=$(RUN)/eqcheck_bad/$$(basename $$case .sed); rm -rf $$folder; mkdir -p $$folder/net; \
+	  cp -r $(RUN)/eqcheck_final/ref $(RUN)/eqcheck_final/hints $(RUN)/eqcheck_final/job.yaml $$folder/; \
+	  sed -f $$case $(RUN)/eqcheck_final/net/final.v > $$folder/net/final.v; \
+	  if cmp -s $(RUN)/eqcheck_final/net/final.v $$folder/net/final.v; then echo "$$case changes nothing"; exit 1; fi; \
+	  if ( $(call proof_run,$$folder) ); then echo "$$case: the proof passed a changed netlist"; exit 1; fi; \
+	  echo "$$case: the proof fails as it should"; \
+	done
 
 # SIGN-OFF CONSTRAINTS AND TAPS ON THE PLACED DEF
 early: $(PLACED_DB)
