@@ -50,9 +50,11 @@ latency:
 	scripts/measure_latency
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, then our own checks of the targets it does not
-# measure; every step runs, and any failure fails the target.
-OWN_CHECKS := reset-x reset-x-test latency slvt check-floorplan scan-flush scan-flush-test power-ratio power-ratio-test
+# The whole sign-off run on the final layout, then the proof of the final netlist against the
+# RTL and our own checks of the targets the run does not measure; every step runs, and any
+# failure fails the target.
+OWN_CHECKS := equivalence-final equivalence-final-test reset-x reset-x-test latency slvt check-floorplan \
+  scan-flush scan-flush-test power-ratio power-ratio-test
 .PHONY: signoff own-checks
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \

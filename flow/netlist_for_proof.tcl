@@ -1,7 +1,8 @@
-# Usage: RUN_SCRIPT for the flow, with PROOF_NETLIST naming the Verilog to write.
-# The placed netlist without the scan outputs, which the RTL ties low, and without taps.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_6_place_repair_timing.odb 3_place.sdc
+# Usage: RUN_SCRIPT for the flow, with PROOF_DB naming the database and PROOF_NETLIST the Verilog to write.
+# The netlist without the scan outputs, which the RTL ties low, and without taps, fill and decap cells,
+# as the final netlist is written.
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(PROOF_DB)
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -9,4 +10,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells {TAPCELL*} $::env(PROOF_NETLIST)
+write_verilog -remove_cells [find_physical_only_masters] $::env(PROOF_NETLIST)
