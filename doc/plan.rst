@@ -21,7 +21,7 @@ Parameters
 ==============  =========  ==============================================
 name            default    meaning
 ==============  =========  ==============================================
-``NUM_BASIS``   4          K, number of basis functions, 3 to 5
+``NUM_BASIS``   5          K, number of basis functions, 3 to 5
 ==============  =========  ==============================================
 
 The number of sums is E = K(K+1)/2 + K (9, 14 or 20).
@@ -285,6 +285,22 @@ each gate comes from a register in the sequencer computed a cycle early
 and is ORed with that unit's reset copy, so a synchronous reset reaches
 every gated flop. Synthesis adds leaf gates on register banks with a shared
 enable. The gate's test enable is ``scan_en``.
+
+A gate is open only while its unit has work, which the idle-power target
+rests on. The engine is idle from the end of the core reset (at most 24
+clk_core cycles after ``rst_core_n`` rises) until ``START`` is written,
+and again from 2 clk_core cycles after ``DONE`` is set until the next
+``START``. While it is idle, with ``scan_en`` low:
+
+* the run, capture, basis, FFT, store and lane gates are closed in every
+  cycle, whatever the streams and the bus do;
+* the csr, weights and sums gates are closed too, except while a register
+  access is in flight: they may open from the address phase of an AHB-Lite
+  transfer to the block until 2 clk_core cycles after its last data phase
+  ends (``hreadyout`` high).
+
+Stream beats offered while the engine is idle are discarded on the free
+clock and open no gate.
 
 About 85 flops stay on the free clock: the reset pipeline and stretcher,
 the gate-enable registers, the pairing count of the capture unit and the
