@@ -120,3 +120,24 @@ reason = "held from request to acknowledge; the core samples them after the sync
 scheme = "qualified"
 from = ["u_bridge.result_data", "u_bridge.result_error"]
 reason = "held from acknowledge until the request drops; the fab side samples them after the synchronized acknowledge"
+
+# GATE WATCH
+# The design's bench again, with a watch bound onto the unit clock-gate cell. It checks that every gate is
+# closed while the engine is idle, which no port shows; the design's own bench must not reach inside the design.
+[[extra_bench]]
+top = "dpd_lse_tb"
+files = ["tb/dpd_lse_tb.sv", "tb/clock_gate_watch.sv"]
+plusargs = [
+  "+test=workload +seed=1 +watch_gates",
+  "+test=idle +seed=2 +watch_gates",
+  "+test=single +seed=3 +watch_gates",
+  "+test=wrap +seed=4 +watch_gates",
+  "+test=saturate +seed=5 +watch_gates",
+  "+test=short +seed=6 +watch_gates",
+  "+test=core_reset +seed=7 +watch_gates",
+  "+test=fab_reset +seed=8 +watch_gates",
+  "+test=bridge_sweep +seed=9 +watch_gates",
+  "+test=stream_errors +seed=10 +watch_gates",
+  "+test=fb_slice +seed=11 +watch_gates",
+  "+test=ahb_collisions +seed=12 +watch_gates",
+]

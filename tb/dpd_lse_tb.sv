@@ -1,5 +1,19 @@
 `timescale 1ns/1ps
 
+// GATE WATCH FLAGS
+// The testbench decides from the ports, half a cycle after each clk_core edge, whether that edge lay in an idle
+// window. The gates themselves are watched by clock_gate_watch.sv, bound onto their cell in a build of its own,
+// because this bench also runs on netlists and must not reach inside the design.
+package gate_watch;
+  bit     engine_idle = 1'b0;        // no run, core out of reset, scan_en low
+  bit     bus_quiet = 1'b0;          // no register access in flight
+  int     gates = 0;
+  int     register_gates = 0;
+  int     gates_enabled = 0;         // gates whose enable was seen high at least once
+  int     openings = 0;
+  string  first_opening = "";
+endpackage
+
 module dpd_lse_tb;
 
   // REGISTER MAP
@@ -100,6 +114,7 @@ module dpd_lse_tb;
   real     core_drive_ns = 0.12;
   real     fab_drive_ns = 0.3;
   real     watchdog_ns = 400000.0;
+  bit      watch_gates = 1'b0;        // the gate watch must be bound in this build
   string   test_name = "workload";
   string   case_override = "";
   int      seed = 1;
@@ -112,6 +127,7 @@ module dpd_lse_tb;
     void'($value$plusargs("case=%s", case_override));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    watch_gates = $test$plusargs("watch_gates");
     core_drive_ns = core_period_ns * 0.15;
   end
 
@@ -144,6 +160,8 @@ module dpd_lse_tb;
   int errors = 0;
   int checks = 0;
   bit finished = 1'b0;
+  longint idle_edges = 0;               // clk_core edges with the engine idle
+  longint quiet_edges = 0;              // of those, edges with no register access in flight
 
   function automatic string now_ns();
     return $sformatf("%0.3f ns", $realtime);
@@ -163,6 +181,17 @@ module dpd_lse_tb;
   task automatic finish_bench();
     if (finished) return;
     finished = 1'b1;
+    $display("gate watch: %0d gates, %0d idle edges, %0d of them with the bus quiet", gate_watch::gates, idle_edges, quiet_edges);
+    check(quiet_edges > 0, "gate watch: no idle window with the bus quiet was reached");
+    if (watch_gates) begin
+      check(gate_watch::gates == 9 && gate_watch::register_gates == 3,
+            $sformatf("gate watch: %0d unit clock gates found, %0d of them csr, weights or sums; expected 9 and 3",
+                      gate_watch::gates, gate_watch::register_gates));
+      check(gate_watch::gates_enabled == gate_watch::gates,
+            $sformatf("gate watch: the enables of only %0d of %0d gates were ever seen high", gate_watch::gates_enabled, gate_watch::gates));
+    end
+    check(gate_watch::openings == 0,
+          $sformatf("gate watch: %0d gate openings in idle windows, the first %s", gate_watch::openings, gate_watch::first_opening));
     $display("%0d checks, %0d errors, test %s, seed %0d, end at %s", checks, errors, test_name, seed, now_ns());
     if (errors == 0 && checks > 0) begin
       $display("BENCH PASS");
@@ -565,6 +594,93 @@ module dpd_lse_tb;
     fab_rst_prev = rst_fab_n;
   end
 
+  // IDLE WINDOWS
+  // The engine's state as the ports show it. A START write makes it busy, a STATUS read with BUSY low makes it
+  // idle again, and a core reset makes it idle 24 cycles after rst_core_n rises. A START that completes around
+  // a core reset may act after it, so it counts as a run.
+  localparam int ENGINE_RESET  = 0;
+  localparam int ENGINE_WAKING = 1;
+  localparam int ENGINE_IDLE   = 2;
+  localparam int ENGINE_BUSY   = 3;
+
+  int          engine_state = ENGINE_RESET;
+  longint      engine_release_edge = 0;
+  bit          engine_start_late = 1'b0;
+  bit          bus_data_phase = 1'b0;
+  bit          bus_data_write = 1'b0;
+  logic [11:0] bus_data_addr = 12'd0;
+  bit          bus_dropped = 1'b0;      // a fabric reset cut an access that the core side may still serve
+  real         bus_busy_ns = -1.0e9;
+  real         ctrl_busy_ns = -1.0e9;
+
+  task automatic engine_start_seen();
+    if (engine_state == ENGINE_RESET || engine_state == ENGINE_WAKING) engine_start_late = 1'b1;
+    else engine_state = ENGINE_BUSY;
+  endtask
+
+  always @(negedge clk_fab) begin : bus_watch
+    bit request;
+    bit busy;
+    request = hsel === 1'b1 && htrans[1] === 1'b1;
+    busy = request || bus_data_phase || hreadyout !== 1'b1 || rst_fab_n !== 1'b1 || bus_dropped;
+    if ((request && haddr === CTRL && hwrite === 1'b1) || (bus_data_phase && bus_data_write && bus_data_addr == CTRL))
+      ctrl_busy_ns = $realtime;
+
+    if (rst_fab_n !== 1'b1) begin
+      if (bus_data_phase) begin
+        bus_dropped = 1'b1;
+        if (bus_data_write && bus_data_addr == CTRL) engine_start_seen();
+      end
+      bus_data_phase = 1'b0;
+    end else if (hready === 1'b1) begin
+      // the data phase in progress ends at the next edge
+      if (bus_data_phase) begin
+        if (bus_data_write && bus_data_addr == CTRL && hwdata[0] !== 1'b0) engine_start_seen();
+        if (!bus_data_write && bus_data_addr == STATUS && hresp === 1'b0 && hrdata[0] === 1'b0 && engine_state == ENGINE_BUSY)
+          engine_state = ENGINE_IDLE;
+        if (bus_data_addr < 12'hC00 && hresp === 1'b0) bus_dropped = 1'b0;
+      end
+      bus_data_phase = request;
+      bus_data_write = hwrite === 1'b1;
+      bus_data_addr = haddr;
+    end
+    if (busy) bus_busy_ns = $realtime;
+  end
+
+  // A transfer seen at a clk_fab falling edge ends at the next rising edge at the latest, and the register gates
+  // may stay open for 2 clk_core cycles after that; one more cycle is allowed for the sampling.
+  function automatic bit bus_recent(input real busy_ns, input real edge_ns);
+    return edge_ns <= busy_ns + fab_period_ns / 2.0 + 3.0 * core_period_ns;
+  endfunction
+
+  always @(posedge clk_core) begin : idle_windows
+    real edge_ns;
+    bit  request;
+    edge_ns = $realtime;
+    #(core_period_ns * 0.45);
+    request = hsel === 1'b1 && htrans[1] === 1'b1;
+
+    // rst_core_n as the next edge samples it
+    if (rst_core_n !== 1'b1) begin
+      engine_state = ENGINE_RESET;
+    end else if (engine_state == ENGINE_RESET) begin
+      engine_state = ENGINE_WAKING;
+      engine_release_edge = core_edge + 1;
+    end else if (engine_state == ENGINE_WAKING && core_edge >= engine_release_edge + 24) begin
+      engine_state = engine_start_late ? ENGINE_BUSY : ENGINE_IDLE;
+      engine_start_late = 1'b0;
+    end
+
+    // the edge that has just passed
+    gate_watch::engine_idle = engine_state == ENGINE_IDLE && scan_en === 1'b0 && !bus_recent(ctrl_busy_ns, edge_ns)
+                              && !(request && haddr === CTRL && hwrite === 1'b1)
+                              && !(bus_data_phase && bus_data_write && bus_data_addr == CTRL);
+    gate_watch::bus_quiet = !request && !bus_data_phase && hreadyout === 1'b1 && rst_fab_n === 1'b1 && !bus_dropped
+                            && !bus_recent(bus_busy_ns, edge_ns);
+    if (gate_watch::engine_idle) idle_edges++;
+    if (gate_watch::engine_idle && gate_watch::bus_quiet) quiet_edges++;
+  end
+
   // AHB MASTER
   // Two banks of transfer lists, so that a second thread can start an access while the first one's results are read.
   logic [11:0] list_addr   [0:1][0:MAX_TRANSFERS-1];
@@ -816,6 +932,7 @@ module dpd_lse_tb;
     power_up();
     read_config(config_ok);
     if (!config_ok) return;
+    idle_gap(240, "idle after power-up");
     load_case(name, ok);
   endtask
 
@@ -1114,6 +1231,35 @@ module dpd_lse_tb;
           $sformatf("%s: %0d reference and %0d feedback beats were held back", what, ref_stalls, fb_stalls));
   endtask
 
+  // IDLE GAPS
+  // Beats offered with the bus idle and no run. An unaligned unit gets the two streams in alternate cycles, so
+  // that it stays unaligned. An aligned one gets groups of four reference beats with their partner, and D is
+  // brought back to zero afterwards.
+  task automatic idle_gap(input int cycles, input string what);
+    longint quiet_before;
+    quiet_before = quiet_edges;
+    if (monitor_state == MONITOR_UNALIGNED) begin
+      for (int n = 0; n < cycles / 2; n++) begin
+        ref_queue.push_back(beat_entry(random32(), 1'b0, 0));
+        ref_queue.push_back(gap_entry());
+        fb_queue.push_back(gap_entry());
+        fb_queue.push_back(beat_entry(random32(), 1'b0, 0));
+      end
+      wait_streams_empty(cycles + 100, what);
+    end else begin
+      for (int n = 0; n < cycles; n++) begin
+        ref_queue.push_back(beat_entry(random32(), 1'b0, 0));
+        if (n % 4 == 0) begin
+          fb_queue.push_back(beat_entry(random32(), 1'b0, 0));
+          repeat (3) fb_queue.push_back(gap_entry());
+        end
+      end
+      balance_streams(what);
+    end
+    check(quiet_edges - quiet_before >= cycles / 2,
+          $sformatf("%s: only %0d clk_core edges of %0d were watched as idle with the bus quiet", what, quiet_edges - quiet_before, cycles));
+  endtask
+
   // RUNS
   // Aligns an unaligned unit with one pair and three reference beats. This must happen before START, because
   // the aligning pair would otherwise be pair 0 of a block.
@@ -1144,6 +1290,7 @@ module dpd_lse_tb;
     reg_write(IRQ_STATUS, irq_status_expected);
     expect_reg(IRQ_STATUS, 32'h0, {what, ", after W1C"});
     expect_irq(1'b0, {what, ", after W1C"});
+    idle_gap(240, {what, ", idle after DONE"});
   endtask
 
   // Runs the loaded case with its own configuration, blocks spaced by spacing cycles.
@@ -1574,6 +1721,7 @@ module dpd_lse_tb;
     // one-cycle core reset with the streams idle
     core_reset_pulse(1);
     wait_core_ready("one-cycle core reset");
+    idle_gap(240, "idle after a one-cycle core reset");
     expect_reg(FAB_STATUS, 32'h1, "after a one-cycle core reset: CORE_RESET_SEEN");
     expect_irq(1'b1, "CORE_RESET_SEEN with FAB_IRQ_ENABLE");
     check_reset_values("after a one-cycle core reset while idle", 1'b0);
@@ -2208,8 +2356,13 @@ module dpd_lse_tb;
 
   initial begin : run_case
     wait (test_started);
-    if (test_name == "single" || test_name == "wrap" || test_name == "maxsum" || test_name == "short") begin
+    if (test_name == "single" || test_name == "maxsum" || test_name == "short") begin
       test_case(test_name);
+      end_test();
+    end
+    // The second case takes a BIN_OFFSET at which in-band writes meet lane reads of the same word.
+    if (test_name == "wrap") begin
+      test_case("wrap", "hold");
       end_test();
     end
     if (test_name == "saturate") begin
