@@ -167,6 +167,10 @@ def make_case(name, K):
     if name == 'wrap':
         blocks = [uniform_block(generator, -23170, 23170) for _ in range(2)]
         return dict(blocks=blocks, weights=uniform_weights(generator), bin_offset=448, shift_sched=0x1FF)
+    if name == 'hold':
+        # in-band writes meet lane reads of the same store word at this offset
+        blocks = [uniform_block(generator, -23170, 23170)]
+        return dict(blocks=blocks, weights=uniform_weights(generator), bin_offset=442, shift_sched=0x1FF)
     if name == 'saturate':
         blocks = saturating_blocks(generator)
         return dict(blocks=blocks, weights=extreme_weights(generator), bin_offset=130, shift_sched=0x0F0)
@@ -182,7 +186,7 @@ def make_case(name, K):
     raise ValueError(name)
 
 
-CASE_NAMES = ['workload', 'single', 'wrap', 'saturate', 'noshift', 'maxsum', 'short']
+CASE_NAMES = ['workload', 'single', 'wrap', 'saturate', 'noshift', 'maxsum', 'short', 'hold']
 BASIS_COUNTS = [3, 4, 5]
 
 
