@@ -8,6 +8,11 @@ picture:
 	$(MAKE) --no-print-directory route-image
 	python3 scripts/shrink_png.py doc/layout.png doc/layout_small.png --factor 2 --colours 16
 
+.PHONY: mutant-proofs
+# Proofs that mutants which survive the bench change no output; each must also fail on a wrong change.
+mutant-proofs:
+	$(MAKE) --no-print-directory -C tests/cases/mutant_proofs
+
 .PHONY: ci test-model test-checks reset-x-test bench-ci gating slvt latency
 
 # MODEL

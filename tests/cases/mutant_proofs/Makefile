@@ -1,0 +1,6 @@
+# Each proof must pass, and must fail on its deliberately wrong change.
+PROOFS := mutant_1 mutant_4 seed7_mutant_91
+
+.PHONY: all
+all:
+	@for proof in $(PROOFS); do $(MAKE) --no-print-directory -C $$proof prove wrong || exit 1; done
