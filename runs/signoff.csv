@@ -1,11 +1,11 @@
 name,figure,value
-dpd_lse,bench_block_cycles,4550
-dpd_lse,bench_cycles,36392
-dpd_lse,bench_done_cycles,4542
-dpd_lse,bench_idle_end_ns,45718
-dpd_lse,bench_idle_start_ns,40835
-dpd_lse,bench_workload_end_ns,39088
-dpd_lse,bench_workload_start_ns,9448
+dpd_lse,bench_block_cycles,4553
+dpd_lse,bench_cycles,36414
+dpd_lse,bench_done_cycles,4545
+dpd_lse,bench_idle_end_ns,46332
+dpd_lse,bench_idle_start_ns,41449
+dpd_lse,bench_workload_end_ns,39503
+dpd_lse,bench_workload_start_ns,9846
 dpd_lse,cell_area_um2,8893.83
 dpd_lse,core_area_um2,20457.7
 dpd_lse,die_area_um2,21729.6
@@ -14,7 +14,7 @@ dpd_lse,exceptions,10
 dpd_lse,hold_slack_ns,0.009916
 dpd_lse,max_delays_ns,0.8138
 dpd_lse,period_ns,0.8138
-dpd_lse,power_mw,68.6574
+dpd_lse,power_mw,67.9949
 dpd_lse,setup_slack_ns,0.028019
 dpd_lse,synth_cells,49024
 dpd_lse,timed_endpoints,44892
