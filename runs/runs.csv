@@ -18,3 +18,11 @@ r2,dpd_lse,eco,22.5,0.0,9.9,0,0,8893.8,54941,10.7,"78 hold buffers on ends that 
 s1,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,,,"whole run: SIGNOFF OPEN, 26 checks pass; structure and crossings open outside the layout; figures recorded in runs/signoff.csv"
 s2,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"whole run: htrans[0] still unread and not allowed"
 s3,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"whole run: SIGNOFF PASS"
+s4,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"make signoff from a clean clone of eb8c8ff: SIGNOFF FAIL on record alone (bench_workload_start_ns +4.2%, from the bench's new idle gap); every layout figure equal to s3; own checks 11 of 11 pass"
+s5,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"whole run with --record on the layout of s4: SIGNOFF PASS; wrote runs/signoff.csv"
+m1,dpd_lse,mutants,,,,,,,,,"default draw with the gate watch: 27 of 30, 20 of 20"
+m2,dpd_lse,mutants,,,,,,,,,"draw of seed 7: 29 of 30, 15 of 20"
+d1,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 1 on the r2 GDS: 47 windows, pass"
+d2,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 2: 47 windows, pass"
+d3,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 3: 47 windows, pass"
+d4,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 4: 47 windows, pass; five draws reach 138 of 234 windows"

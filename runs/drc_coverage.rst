@@ -1,0 +1,58 @@
+DRC coverage over five draws
+============================
+
+The sign-off DRC check runs the deck on 47 windows drawn from the die's 234
+(18 columns by 13 rows, about 9.6 um square, each with a halo of about
+0.6 um). The whole run s3 drew one set. We ran ``signoff run --only drc``
+four more times with ``--seed`` 1 to 4, each into its own ``--out`` folder
+(runs d1 to d4), on the GDS of the routed layout r2. That GDS is the one
+that run s4 rebuilt from a clean checkout: a layout comparison in KLayout
+found no difference, and the files differ only in the date fields of their
+records.
+
+The report names the drawn windows only by their layouts
+(``drc/windowN.gds``). ``scripts/drc_windows.py`` places each layout on the
+window grid from the extent of its via shapes and prints the lists, the
+counts and the map below::
+
+  python3 scripts/drc_windows.py --def build/dpd_lse/final.def \
+    build/signoff/dpd_lse build/signoff_drc_seed1 build/signoff_drc_seed2 \
+    build/signoff_drc_seed3 build/signoff_drc_seed4
+
+=====  ========  ===========================  =======  ============================
+run    seed      windows drawn / new          result   markers not judged
+=====  ========  ===========================  =======  ============================
+s3     default   47 / 47                      pass     19,948 in 12 stock rules
+d1     1         47 / 33                      pass     19,889 in 11 stock rules
+d2     2         47 / 22                      pass     19,763 in 12 stock rules
+d3     3         47 / 20                      pass     19,725 in 12 stock rules
+d4     4         47 / 16                      pass     19,536 in 12 stock rules
+=====  ========  ===========================  =======  ============================
+
+Every draw passed with no judged marker, so nothing was fixed. Together the
+five draws reached 138 of the 234 windows (59.0%). No draw reached the other
+96 windows, which are 41.0% of the die. 34 windows lie mostly over the eight
+SRAM macros, which are black boxes with no layout, or over the margin
+outside the core, and 7 of them were drawn. Of the 200 windows that are
+mostly standard cells, 69 (34.5%) were reached by no draw, so a rule break
+in those windows would be unseen.
+
+Windows reached by any draw (``#``), row 12 at the top, column 0 at the
+west edge::
+
+   12 ..#.#..####.###...
+   11 .##.##.#..######..
+   10 .##.##.####.###.#.
+    9 ..#..##.#..##...#.
+    8 .##.###.##.###..#.
+    7 .##########.###.#.
+    6 #######..######.#.
+    5 .#######.#.######.
+    4 ##..##.####.#.##..
+    3 ...###.#.####.###.
+    2 ..########.#.####.
+    1 ..#..#.##.#....##.
+    0 .........###...#..
+
+Column 17 holds the three spectra-store macros, and the south rows hold the
+capture, FFT and weight macros.

@@ -1,0 +1,114 @@
+Mutants after the gate-closing check
+====================================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and wants 26 and 14 of them caught (bars of 85% and 70%).
+Until now the default draw left four survivors. We added a check of the
+gate-closing rule of the specification (Clocking, gating and reset) and ran
+the draw again, then ran a second draw with ``--seed 7``. Both runs were
+``signoff run --only ... bench,coverage,mutants``, each into its own
+``--out`` folder, on the sources of commit ``eb8c8ff``. The whole run s4
+repeats the default draw.
+
+=======  =============  ==============  ==============  ========
+run      draw           all modules     control logic   result
+=======  =============  ==============  ==============  ========
+s3       default        26 of 30        20 of 20        pass
+m1       default        27 of 30        20 of 20        pass
+m2       seed 7         29 of 30        15 of 20        pass
+=======  =============  ==============  ==============  ========
+
+A first pass of the seed-7 draw, on the bench before the case below was
+added, caught 28 of 30. Mutant 7 (the store's hold flag stuck at 1) survived
+because no case put a lane read on the word being written. A one-off replay
+of the logged store timing for all 512 offsets (the script was not kept)
+showed 12 offsets at which the mutant loses writes, so the ``wrap`` run
+gained a second case at BIN_OFFSET 442, where the store holds 8 writes.
+Mutant 7 is caught there. The sign-off check's own one-minute proof is not
+always decided in time: in one of four runs of the default draw it settled
+mutant 4 as equivalent, which gave 28 of 30.
+
+Gate-closing check
+-------------------
+
+The bench works out from the ports alone when the engine is idle and when
+no register access is in flight. A second build of the same bench
+(``[[extra_bench]]`` in the sign-off configuration, ``+watch_gates``) binds
+``tb/clock_gate_watch.sv`` onto the unit clock-gate cell, whose nine
+instances are the nine unit gates, and fails a run when a gate is open at a
+clk_core edge in an idle window. The sign-off design check refuses a
+``bind`` in the main bench, and the main bench also runs on netlists, so
+the watch lives in the second build. The bench gained 240-cycle idle gaps
+with stream beats offered: after power-up, after each DONE and after a
+one-cycle core reset. On the RTL every gate was closed 18 cycles after the
+reset was released (the specification allows 24).
+
+The check failed on a copy of the RTL with the run gate's enable tied to 1
+(run ``single``, 15,981 openings, BENCH FAIL), and it catches mutant 25 of
+the default draw in every run.
+
+Survivors
+---------
+
+"Proved" names the proof in ``tests/cases/mutant_proofs`` (``make
+mutant-proofs`` runs each one and its must-fail cases). "Argued" means the
+reason was worked out by reading the RTL and was not proved.
+
+=====  =====  ===========================================  ==========  ===========================================
+run    no.    change                                       status      reason
+=====  =====  ===========================================  ==========  ===========================================
+m1     0      sequencer: ``rst`` inverted in the reset of  argued      The basis and FFT clocks stop up to 14
+              ``flush_count``                                          edges early after an abort; what they hold
+                                                                       then is counted as frame 6 or 7, which
+                                                                       marks no data. Too large to prove with
+                                                                       the open tools.
+m1     1      capture: ``head_frame[0]`` stuck at 0 in     proved      Yosys ``equiv_make``, ``equiv_struct``,
+              ``head_frame <= LAST_FRAME``                             ``equiv_simple`` on the unit, registers
+                                                                       matched by name. Holds at NUM_BASIS = 5
+                                                                       only.
+m1     4      register file: ``weight_wait`` set at every  proved      SymbiYosys (``abc pdr``) on a miter of
+              edge out of reset                                        the register file and its mutant sharing
+                                                                       one weight table, assuming the bridge's
+                                                                       one-request-at-a-time protocol.
+m2     12     sequencer: reset value of ``run_start``      argued      It repeats the clearing of the sums in the
+              inverted                                                 first cycle after reset, where they are
+                                                                       already clear.
+m2     91     bridge: ``complete`` inverted where          proved      SymbiYosys (``abc pdr``, two free clocks)
+              ``fab_rdata`` is loaded                                  on the slave and bridge against a copy
+                                                                       with the mutant, assuming at least three
+                                                                       clk_core edges per clk_fab cycle.
+m2     92     AHB-Lite slave: ``refused`` stuck at 0 in    argued      It changes ``hrdata`` only during an ERROR
+              the logic of ``hrdata``                                  response, where AHB-Lite and the interface
+                                                                       give ``hrdata`` no value.
+m2     94     spectra store: ``macro_upper`` never loaded  argued      It survives only because the mutant runs
+                                                                       start every register at 1: writes then
+                                                                       also hit the odd half of a word, which is
+                                                                       written again later. From zeros it fails
+                                                                       every run.
+m2     101    Gram lane: ``stage_last[10]`` inverted where argued      ``fold_entry`` is read only with
+              ``fold_entry`` is loaded                                 ``fold_valid``, and the entry number is
+                                                                       stable across that stage.
+m2     102    FFT delay line: reset value of the RAM       argued      It reads the delay-line macro during
+              enable inverted                                          reset; the data read then only ever
+                                                                       travels with frame 6 or 7 counts.
+=====  =====  ===========================================  ==========  ===========================================
+
+Mutant 19 of the default draw and mutant 21 of seed 7 (the macros'
+``scan_en`` gating) were set aside by the check itself, and one mutant in
+each control draw was proved equivalent by it.
+
+Weaknesses found
+----------------
+
+* The gate watch runs only on the RTL, in the coverage and mutant checks.
+  Extra benches do not count at a release, and the gate-level simulation
+  of sign-off reads the cells as primitives, so the watch finds no gate
+  there.
+* The first cycles after DONE are not watched: the bench counts the
+  engine idle from the STATUS read that shows BUSY low, not from DONE + 2.
+* The proof of mutant 91 showed that the bridge's hold-off after a fabric
+  reset counts on at least three clk_core edges in each clk_fab cycle. At
+  1228.8 and 400 MHz there are 3.07; with a slower clk_core the original
+  bridge can complete a request on a stale acknowledge.
+* The interface does not say what ``hrdata`` shows outside the data phase
+  of a read, so mutant 92 has no test.
