@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, by
-reading only, and again later with the cases marked S below. Each finding
+reading only, and again later with the cases marked S below. The cases
+marked C came from reading the signed-off design's records, pictures,
+constraints and sign-off configuration, with no flow run. Each finding
 was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
@@ -135,3 +137,59 @@ so, and the item is listed in ``signoff/pending``.
      - Bench run ``fab_reset`` (one-cycle pulse, read in the first cycle
        after), passing. The slave waits seven clk_fab cycles after a
        fabric reset and also waits for the core's busy level to fall.
+   * - C1
+     - The signed-off layout had been built in a work tree, and no
+       ``make signoff`` had started from a clean checkout, so a rebuild that
+       differed from it would have gone unseen.
+     - high
+     - ``make signoff`` run end to end from a fresh clone with an empty
+       ``build``, the record check comparing its figures with
+       ``runs/signoff.csv``.
+     - Runs s4 to s6 (Whole sign-off runs on the routed design). s4 rebuilt the layout of r2
+       exactly and failed only the record check, on the workload's start
+       time, which the bench's new idle gap had moved; s5 wrote the record;
+       s6, again from a clean clone, gives SIGNOFF PASS with the record
+       compared, and every own check passes.
+   * - C2
+     - The run gate stuck open survived the mutant check: it breaks the
+       idle-power target, but no port shows it, and the specification did
+       not say when a gate must be closed.
+     - medium
+     - The specification states when each unit gate is closed (Clocking,
+       gating and reset). A watch on the unit gate cell, in a second build
+       of the bench, fails a run when a gate is open in an idle window.
+       Each other survivor is proved or argued, and a second draw was run.
+     - Mutants after the gate-closing check: the watch fails on RTL with the run gate forced
+       open; runs m1 (27 of 30, 20 of 20) and m2 (seed 7, 29 of 30, 15 of
+       20); ``make mutant-proofs``. Mutants 0, 12, 92, 94, 101 and 102 are
+       argued only.
+   * - C3
+     - The handed-over netlist comes after the clock tree, hold repair and
+       the ECO stage, and only the placed netlist was proved equal to the
+       RTL; the sign-off comparison of the RTL rests 1,378 of its points on
+       random simulation.
+     - high
+     - The final netlist is proved equal to the RTL, scan held off, as a
+       step of ``make signoff``; an undecided or timed-out proof fails it.
+     - ``make equivalence-final`` in runs s4 and s6: EQUIVALENT, 1,013 compare
+       points, no hint or cut point needed. ``make equivalence-final-test``:
+       the irq output buffer turned into an inverter ends NOT-EQUIVALENT.
+   * - C4
+     - The DRC check drew 47 of the die's 234 windows, so most of the die
+       had never been checked against the deck.
+     - medium
+     - Four more draws (``--seed`` 1 to 4); a marker would be fixed at its
+       cause in the flow.
+     - Runs d1 to d4 (DRC coverage over five draws): no judged marker. The five
+       draws reached 138 windows (59.0%); 96 (41.0% of the die) were
+       reached by none, 69 of them mostly standard cells; the README lists
+       this as a limit of the check.
+   * - C5
+     - The record named only the worst slack, so a later speed grade would
+       start without knowing which paths limit the clock.
+     - low
+     - The ten worst setup endpoints at SS and hold endpoints at FF, with
+       unit, stage, cause and the first change to try, in the sign-off
+       record.
+     - Run s6, ``scripts/worst_paths.py`` (Whole sign-off runs on the
+       routed design, Worst paths).

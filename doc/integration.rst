@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the owner of the level above ``dpd_lse``. The ports and
-registers are specified in ``interface.rst``; the hand-off views are built by
-``make views`` into ``build/views/``.
+registers are specified in the dpd_lse interface; the hand-off views are
+built by ``make views`` into ``build/views/``.
 
 Views
 -----
@@ -46,15 +46,18 @@ Clocks and resets
 -----------------
 
 * ``clk_core`` (1228.8 MHz) has a mean insertion delay of 252 ps at the slow
-  corner, with 22.5 ps of skew across its registers (sign-off, run r2). The
+  corner, with 22.5 ps of skew across its registers (sign-off, run s6). The
   top should balance its own clk_core registers against that latency, or time
   flat.
 * ``clk_fab`` (400 MHz) is asynchronous to ``clk_core``. Every crossing sits in
-  the register bridge and is bounded inside the block.
+  the register bridge and is bounded inside the block. The bridge's hold-off
+  after a fabric reset needs at least three clk_core edges in every clk_fab
+  cycle (3.07 at these frequencies), so clk_core must not run slower than
+  three times clk_fab.
 * ``rst_core_n`` and ``rst_fab_n`` must be asserted and released
   synchronously to their own clock by the reset controller. ``rst_fab_n`` is
   the AHB HRESETn and must reach the slave on the same edge as the master.
-  Either domain can be reset alone (``interface.rst``, Resets).
+  Either domain can be reset alone (dpd_lse interface, Resets).
 
 Port budgets
 ------------
@@ -76,11 +79,11 @@ registers.
 Power
 -----
 
-The workload of the testbench gives 68.7 mW with each SRAM counted at 2 mW
-(sign-off, typical corner). Standard cells alone draw 30.6 mW under load and
-0.94 mW with the engine stopped (``make power-ratio``, run r2). The block's
-own static IR drop is 1.07% of the supply with its M7 straps fed as block
-pins, so the top has 1.43% of the 2.5% budget left for its own grid.
+The workload of the testbench gives 68.0 mW with each SRAM counted at 2 mW
+(sign-off, typical corner, run s6). Standard cells alone draw 30.6 mW under
+load and 0.94 mW with the engine stopped (``make power-ratio``, run s6). The
+block's own static IR drop is 1.06% of the supply with its M7 straps fed as
+block pins, so the top has 1.44% of the 2.5% budget left for its own grid.
 
 Test
 ----

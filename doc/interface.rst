@@ -3,7 +3,7 @@ dpd_lse interface
 
 This is what is seen at the ports and registers of ``dpd_lse``, full enough
 to verify the block from its ports. Numbers and rules given here are given
-once. The arithmetic of the sums is in the specification (``plan.rst``).
+once. The arithmetic of the sums is in the dpd_lse specification.
 
 Ports
 -----
@@ -186,7 +186,9 @@ Fabric reset (``rst_fab_n`` low):
   ``hresp`` is OKAY and no transfer is accepted.
 * An access in the first cycle after the reset ends is accepted. If it is
   to the core window it waits (``hreadyout`` low) until the bridge has
-  seen the core side idle, and then completes normally.
+  seen the core side idle, and then completes normally. This relies on
+  clk_core giving at least three edges in every clk_fab cycle (3.07 at the
+  specified frequencies).
 * A fabric reset drops any request in flight. The core side completes or
   drops that request without acting on it again, and a write that met the
   reset may or may not have taken effect.

@@ -11,7 +11,7 @@ starts a run and reads the sums over AHB-Lite. The block is hardened flat in
 ASAP7 at 1228.8 MHz.
 
 The ports, registers and the outcome of colliding requests are specified in
-the interface description (``interface.rst``). This document covers the
+the dpd_lse interface. This document covers the
 function, the arithmetic, the pipeline and the physical plan. The reference
 model in ``model/`` is the executable form of the arithmetic below.
 

@@ -2,16 +2,21 @@ Own checks on the signed-off layout
 ===================================
 
 ``make own-checks`` runs our own scripts for the targets the sign-off
-command does not measure. They were run on the routed layout of run r2 (the
-one that run s3 signed off), each also on its bad input. The first pass of
-the scan flush and the power ratio read the placed design instead, because
-the layout was then chosen by date and a rerun placement was newer than the
-routed design; the choice now takes the routed design wherever it exists,
-and both were run again on it.
+command does not measure, and ``make signoff`` runs them after the whole
+sign-off run, together with the proof of the final netlist. The figures
+below are from run s6, ``make signoff`` from a clean clone of ``8f267da``;
+run s4 gave the same figures on the same layout. Each check also ran on its
+bad input. On the layout of r2, before the clean rebuilds, the scan flush
+and the power ratio first read the placed design, because the layout was
+then chosen by date; the choice now takes the routed design wherever it
+exists.
 
 =======================  ======================================  ==========  ======
 check                    figure                                  limit       result
 =======================  ======================================  ==========  ======
+equivalence-final        final netlist EQUIVALENT to the RTL,    proved      pass
+                         1,013 compare points, scan_en at 0
+equivalence-final-test   irq output buffer made an inverter                  fails
 reset-x                  no unknown output or register after     none        pass
                          one-cycle resets from all-X
 reset-x-test             fails on a copy with BLOCKS unreset                 fails

@@ -26,3 +26,4 @@ d1,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 1 on the r2 GDS: 47 windows, 
 d2,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 2: 47 windows, pass"
 d3,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 3: 47 windows, pass"
 d4,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 4: 47 windows, pass; five draws reach 138 of 234 windows"
+s6,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"make signoff from a clean clone of 8f267da: SIGNOFF PASS with the record compared (29 checks); final netlist proved equal to the RTL; own checks 11 of 11 pass; 45 minutes"

@@ -1,19 +1,26 @@
 Whole sign-off runs on the routed design
 ========================================
 
-Three whole runs of the sign-off command were made on the same routed
-layout (run r2, unchanged since). Each took about 20 minutes with under
-20 GB of memory.
+Six whole runs of the sign-off command were made on one routed layout. Runs
+s1 to s3 read the layout of run r2, built in a work tree from the sources of
+commit ``9962cd9``. Runs s4 and s6 are ``make signoff`` from a fresh clone
+with an empty ``build`` folder: the flow from RTL to GDS, the whole sign-off
+run, the proof of the final netlist and our own checks. Run s5 wrote the
+record. Each whole run took about 20 minutes with under 20 GB of memory,
+and ``make signoff`` took 45 to 46 minutes on four threads.
 
-=====  =========================  ==========================================
-run    verdict                    what failed
-=====  =========================  ==========================================
-s1     SIGNOFF FAIL (then OPEN)   structure (unread inputs), crossings
-                                  (request synchronizer cleared by the core
-                                  reset), record (no recorded figures yet)
-s2     SIGNOFF FAIL               structure: ``htrans[0]`` unread
-s3     SIGNOFF PASS               none
-=====  =========================  ==========================================
+=====  ==========================  ===========================  ==========================================
+run    sources                     verdict                      what failed
+=====  ==========================  ===========================  ==========================================
+s1     work tree, ``9962cd9``      SIGNOFF FAIL (then OPEN)     structure (unread inputs), crossings
+                                                                (request synchronizer cleared by the core
+                                                                reset), record (no recorded figures yet)
+s2     work tree                   SIGNOFF FAIL                 structure: ``htrans[0]`` unread
+s3     work tree                   SIGNOFF PASS                 none
+s4     clean clone, ``eb8c8ff``    SIGNOFF FAIL                 record: ``bench_workload_start_ns``
+s5     layout of s4, ``--record``  SIGNOFF PASS                 none (record written, not compared)
+s6     clean clone, ``8f267da``    SIGNOFF PASS                 none, record compared
+=====  ==========================  ===========================  ==========================================
 
 In s1 the structure check listed eight unread inputs: ``hburst[2:0]``,
 ``hprot[3:0]`` and ``htrans[0]``. The interface specifies that every beat is
@@ -26,38 +33,137 @@ only after it has seen the request low), so the crossing entry names
 ``u_reset.rst_bridge`` under ``gated_by``. Before s3 the testbench's
 stream-error run also gained an abort late in a block.
 
-Figures of s3, recorded in ``runs/signoff.csv``::
+Clean rebuild
+-------------
 
-  PASS  slack        36 of 36 items passed
-  PASS  clocks       16 of 16 items passed
-  PASS  drc          3 of 3 items passed
-  PASS  lvs          7 of 7 items passed
-  PASS  ir           2 of 2 items passed
-  PASS  mutants      2 of 2 items passed
-  SIGNOFF PASS dpd_lse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+Run s4 started from a clone of ``eb8c8ff``. The flow rebuilt the layout of
+r2 exactly: the final DEF is byte for byte the same, and the GDS differs
+only in the date fields of its records (a layout comparison in KLayout
+found no difference). Every layout and timing figure of the record was
+equal. The record check failed on one figure::
 
-===================================  ===========
-figure                               s3
-===================================  ===========
-setup slack, func, SS                +28.0 ps
-setup slack, shift, SS               +576 ps
-hold slack, FF (both modes)          +9.9 ps
-clock latency, mean                  252 ps
-clock skew                           22.5 ps
-clock slew                           26.5 ps
-port-register skew                   7.6 ps
-power, workload, TT                  68.7 mW (45.6 mW of it the SRAMs at 2 mW each)
-static IR drop                       1.07% (7.5 mV)
-placed cells                         54,941
-utilisation                          57.2%
-wire length                          250,430 um, none on M8 or M9
-===================================  ===========
+  FAIL  record       21 of 22 items passed, 0 s
+          fail bench_workload_start_ns: 9846, recorded as 9448 (within 189)
+
+The cause is the testbench, not the rebuild. Between s3 and s4 the bench
+gained the gate-closing check (Mutants after the gate-closing check) with a
+240-cycle idle gap after power-up, which moved the start of the workload by
+398 ns (4.2%, against 2% allowed). The same gaps moved the other bench
+figures by less than 2%. The measured block time rose from 4,542 to 4,545
+cycles and the bench's block spacing from 4,550 to 4,553, because the bench
+measures from pair 0 to ``irq``, which reaches the fabric through a two-flop
+synchronizer and an output register, so it moves by up to one clk_fab cycle
+(3.07 clk_core cycles) with the phase of the two clocks when the block
+starts. The block itself did not change: the latency probe of our own checks
+still sees the block folded 4,533 cycles after pair 0. The workload power
+read 67.99 mW instead of 68.66 mW (1.0% lower) over the moved window. Our
+own checks all passed in s4.
+
+Run s5 repeated the whole sign-off with ``--record`` on the layout of s4 and
+passed, and its figures replaced those of s3 in ``runs/signoff.csv``. Run
+s6 then started again from a clone of ``8f267da``, which holds that record,
+and the record check compared its figures.
+
+Figures of s6, compared with ``runs/signoff.csv``::
+
+  PASS  slack        36 of 36 items passed, 354 s
+  PASS  lvs          7 of 7 items passed, 466 s
+  PASS  clocks       16 of 16 items passed, 907 s
+  PASS  mutants      2 of 2 items passed, 908 s
+  PASS  drc          3 of 3 items passed, 913 s
+  PASS  ir           2 of 2 items passed, 1264 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS dpd_lse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+===================================  ===========  ===========
+figure                               s3           s6
+===================================  ===========  ===========
+setup slack, func, SS                +28.0 ps     +28.0 ps
+setup slack, shift, SS               +576 ps      +576 ps
+hold slack, FF (both modes)          +9.9 ps      +9.9 ps
+clock latency, mean                  252 ps       252 ps
+clock skew                           22.5 ps      22.5 ps
+clock slew                           26.5 ps      26.5 ps
+port-register skew                   7.6 ps       7.6 ps
+power, workload, TT                  68.7 mW      68.0 mW
+static IR drop                       1.07%        1.06%
+placed cells                         54,941       54,941
+utilisation                          57.2%        57.2%
+wire length                          250,430 um   250,430 um
+===================================  ===========  ===========
 
 Not checked or estimated, as the run notes say: paths through the SRAMs use
 typical-only views derated by 10%; the SRAMs are black boxes in DRC and LVS,
 and ASAP7 has no LVS deck, so LVS traced metal to cell pins without device
-extraction; the DRC deck ran on 47 of the die's 234 windows, and 19,948
-markers in 12 rules that stock blocks also break are not judged; the
-workload runs clk_fab at 2.5 ns while the functional mode signs it off at
-2.4414 ns; glitch power is left out. The full set of lines is in
-``runs/signoff_pass.txt``.
+extraction; the DRC deck ran on 47 of the die's 234 windows (four more
+draws are in DRC coverage over five draws), and the markers in 12 rules that
+stock blocks also break are not judged; the sign-off comparison of the RTL
+rests 1,378 of its 32,472 points on 20,000 random cycles, which the proof
+of the final netlist in ``make signoff`` covers; the workload runs clk_fab
+at 2.5 ns while the functional mode signs it off at 2.4414 ns; glitch power
+is left out. The full set of lines is in ``runs/signoff_pass.txt``.
+
+Worst paths
+-----------
+
+The ten worst endpoints of run s6, listed by ``scripts/worst_paths.py``
+from the timing facts of the sign-off run (``timing/*/sta.tsv``). They are
+the same endpoints, with the same slack, as in s3.
+
+Setup at SS, functional mode:
+
+=========  =======================  ====================================  ================================================
+slack ps   unit                     stage                                 endpoint from startpoint
+=========  =======================  ====================================  ================================================
++28.0      FFT twiddle multiplier   2 of 4, partial products              ``u_fft.u_twiddle2.im_im_high[19]`` from ``w_im[9]``
++29.9      FFT twiddle multiplier   2 of 4, partial products              ``u_fft.u_twiddle2.im_im_high[17]`` from ``w_im[9]``
++30.1      basis generator          3, partial products of x g            ``u_basis.cube_im_low[21]`` from ``g_floor_im[3]``
++30.2      basis generator          3, partial products of x g            ``u_basis.cube_im_low[20]`` from ``g_floor_im[3]``
++31.6      basis generator          3, partial products of x g            ``u_basis.cube_re_low[13]`` from ``g_floor_re[1]``
++31.8      FFT twiddle multiplier   2 of 4, partial products              ``u_fft.u_twiddle1.re_re_low[22]`` from ``w_re[3]``
++32.4      basis generator          5, partial products of x h            ``u_basis.fifth.fifth_re_low[23]`` from ``h_floor_re[1]``
++32.6      basis generator          3, partial products of x g            ``u_basis.cube_im_low[25]`` from ``g_floor_im[3]``
++32.7      FFT twiddle multiplier   2 of 4, partial products              ``u_fft.u_twiddle2.im_im_low[23]`` from ``w_im[3]``
++33.1      basis generator          5, partial products of x h            ``u_basis.fifth.fifth_re_low[24]`` from ``h_floor_re[1]``
+=========  =======================  ====================================  ================================================
+
+All ten are one 16 x 9 product each: the recoding of the coefficient or
+magnitude byte, a carry-save tree of full adders and the final
+carry-propagate adder, all in one stage. On the worst path the recoding
+takes about 140 ps from the register's output, because one bit of ``w_im``
+drives a select line with 23 loads; the carry-save tree takes about 240 ps
+and the final adder about 265 ps. If the period were cut, we
+would first keep each product in carry-save form and move its final
+addition into the next stage, whose adder already sums the two halves.
+That adds no stage, so the latency bound (3 cycles of margin at K = 5)
+still holds. After that, the coefficient registers could be copied once
+for each half so that each select line has half the loads, and the cells
+of these cones could move to SLVT (10.7% of cells are SLVT against the 32%
+allowed).
+
+Hold at FF, both modes (the functional and shift modes give the same
+slack on these endpoints):
+
+=========  =================================  ==========================  ======================================================
+slack ps   unit                               stage                       endpoint from startpoint
+=========  =================================  ==========================  ======================================================
++9.9       FFT twiddle multiplier             scan hop                    ``u_fft.u_twiddle1.imag_sum[8]/SI`` from ``w_re[2]``
++10.0      FFT delay line 4                   scan hop                    ``u_fft.u_delay4.line[29][15]/SI`` from ``u_fft.u_twiddle2.im_im_low[1]``
++10.2      Gram lane                          scan hop                    ``u_lane.first_7[4]/SI`` from ``first_7[2]``
++10.2      basis generator, fifth order       scan hop                    ``u_basis.fifth.im6[13]/SI`` from ``fifth_im[14]``
++10.4      FFT delay line 2                   scan hop                    ``u_fft.u_delay2.din_last[15]/SI`` from ``u_fft.u_stage1.out_re[1]``
++10.5      FFT delay line 5                   scan hop                    ``u_fft.u_delay5.line[15][12]/SI`` from ``u_fft.u_stage5.out_re[1]``
++10.6      register bridge                    AHB-Lite write data input   ``u_bridge.held_wdata[1]/D`` from port ``hwdata[1]``
++10.7      FFT butterfly 1                    scan hop                    ``u_fft.u_stage1.out_im[14]/SI`` from ``out_im[2]``
++10.7      Gram lane                          scan hop                    ``u_lane.operand_second[18]/SI`` from ``operand_second[20]``
++10.8      FFT twiddle multiplier 3           scan hop                    ``u_fft.u_twiddle3.real_sum[13]/SI`` from ``real_high[2]``
+=========  =================================  ==========================  ======================================================
+
+Nine of the ten are scan hops, where one flop's output goes straight to the
+scan input of its neighbour in the chain, and one is the write-data input
+of the bridge, whose budget allows a minimum input delay of 0 ns. All were
+repaired to the flow's hold margin of 10 ps, which is where they land.
+Hold does not follow the period, so a faster clock would move these only
+through the clock tree. The first change to try would be a larger hold
+margin in the repair after the clock tree, since the scan hops have no
+functional path to slow down.
