@@ -109,10 +109,12 @@ try first for a faster clock, are in `runs/signoff.rst` (Worst paths).
 
 The test command is `make ci` (run by `.ci/run`). It runs the model's
 self-test, our own checks on their bad inputs, `signoff run --only
-lock,design,bench,coverage,mutants`, the four-state reset check, the latency
-probe, the flow through placement with its checks, the equivalence proof of
-the placed netlist, `signoff run --early` on the placed DEF, and the gating
-and SLVT checks on the placed netlist. It took about 20 minutes here.
+lock,design,bench,coverage,mutants` (which also runs the bench's second
+build with the gate watch), the four-state reset check, the latency probe,
+the flow through placement with its checks, the equivalence proof of the
+placed netlist, `signoff run --early` on the placed DEF, and the gating and
+SLVT checks on the placed netlist. From a fresh clone of `ad56219`, with an
+empty HOME, it passed 9 of 9 steps in 10 minutes here.
 
 `make final` builds everything from RTL to GDS under `build/` (about six
 minutes on four threads), and `make signoff` runs the whole sign-off on it,
