@@ -342,8 +342,9 @@ $(RUN)/final.gds: $(FINAL_DB)
 # SIGN-OFF
 # A whole run takes up to 40 minutes and 36 GB: one at a time. The quick run keeps its own
 # folder, since every run empties its folder first.
+# RELEASE=1 runs it with the release bars, where nothing may be open.
 signoff-run: $(RUN)/final.gds
-	signoff run signoff/dpd_lse.toml
+	signoff run signoff/dpd_lse.toml $(if $(RELEASE),--release)
 
 signoff-quick: $(RUN)/final.gds
 	signoff run signoff/dpd_lse.toml --only slack,electrical,clocks --out $(BUILD)/signoff_quick
