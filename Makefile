@@ -26,6 +26,9 @@ test-checks:
 	@if python3 scripts/check_gating.py tests/cases/netlists/gated_bad.v; then echo "check_gating passed a bad netlist"; exit 1; fi
 	@if python3 scripts/check_slvt.py tests/cases/netlists/gated_bad.v; then echo "check_slvt passed a bad netlist"; exit 1; fi
 	@echo "test-checks: both checks fail on the bad netlist as they should"
+	@if python3 scripts/icg_liberty.py $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	    $(BUILD)/icg_liberty_bad.lib; then echo "icg_liberty found clock-gate arcs in a library without gates"; exit 1; fi
+	@echo "test-checks: icg_liberty fails on a library without clock gates as it should"
 
 # The register file loses the reset of BLOCKS in a copy of the RTL; the four-state check must see it.
 RESET_X_BAD := $(BUILD)/reset_x_bad
@@ -72,6 +75,15 @@ own-checks:
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# RELEASE
+# Sign-off with the release bars and every own check, then the hand-over set built from that run,
+# its check, and the check's failing cases. Each step runs only if the one before passed.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=1
+	$(MAKE) --no-print-directory views RELEASE=1
+	$(MAKE) --no-print-directory check-views-test
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := test-model test-checks bench-ci reset-x reset-x-test latency ci-place gating slvt

@@ -1,9 +1,12 @@
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
 import sys
 import tempfile
+
+from signed_off import sha256
 
 METALS = [f'M{index}' for index in range(1, 8)]
 
@@ -115,7 +118,7 @@ def read_liberty_in_sta(path, library, top, sta):
 
 def table_values(group, kind):
     values = []
-    for block in re.findall(kind + r'\([^)]*\)\s*\{\s*values\(([^;]*)\);', group):
+    for block in re.findall(kind + r'\([^)]*\)\s*\{[^}]*?\bvalues\(([^;]*)\);', group):
         values.append([float(value) for value in re.findall(r'-?[\d.]+(?:[eE]-?\d+)?', block)])
     return values
 
@@ -178,33 +181,160 @@ def check_liberty(path, corner, top, ports, connected, clocks, constants, sta):
     return pins
 
 
+# MINIMUM PERIOD
+def minimum_period(pins, clock):
+    values = [table[0] for arc in pins[clock]['arcs'] if arc['type'] == 'minimum_period'
+              for table in arc['rise'] if table]
+    return values[0] if values else None
+
+
+# FIGURES
+def read_figures(path):
+    figures = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.split('#')[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if len(words) != 2:
+            fail(f'{path}:{number}: not "name value": {line}')
+        try:
+            figures[words[0]] = float(words[1])
+        except ValueError:
+            fail(f'{path}:{number}: {words[1]} is no number')
+    return figures
+
+
+# PARASITICS
+def check_spef(path, top):
+    with open(path) as handle:
+        header = ''.join(handle.readline() for _ in range(40))
+    design = re.search(r'^\*DESIGN\s+"([^"]*)"', header, re.M)
+    if not design or design.group(1) != top:
+        fail(f'{path}: *DESIGN is {design.group(1) if design else "missing"}, expected {top}')
+    for key, value in (('DIVIDER', '/'), ('T_UNIT', None), ('C_UNIT', None), ('R_UNIT', None)):
+        found = re.search(r'^\*' + key + r'\s+(.+)$', header, re.M)
+        if not found or (value and found.group(1).strip() != value):
+            fail(f'{path}: *{key} missing or not {value}')
+    nets = 0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith('*D_NET'):
+                nets += 1
+    if nets < 1000:
+        fail(f'{path}: only {nets} nets with parasitics')
+    return nets
+
+
+# CONSTRAINTS
+def check_sdc(path, mode, ports, clocks, constants, periods):
+    text = open(path).read()
+    for clock, period in zip(clocks, periods):
+        found = re.search(r'^create_clock -name ' + clock + r' -period ([\d.]+) \[get_ports \{' + clock + r'\}\]',
+                          text, re.M)
+        if not found:
+            fail(f'{path}: no clock {clock} on its port')
+        if abs(float(found.group(1)) - period) > 0.01:
+            fail(f'{path}: clock {clock} has period {found.group(1)} ps, expected {period}')
+        for side in ('setup', 'hold'):
+            if not re.search(r'^set_clock_uncertainty -' + side + r' [\d.]+ ' + clock + r'$', text, re.M):
+                fail(f'{path}: no {side} uncertainty on {clock}')
+        if not re.search(r'^set_propagated_clock \[get_clocks \{' + clock + r'\}\]', text, re.M):
+            fail(f'{path}: clock {clock} is not propagated')
+    value = {'func': '0', 'shift': '1'}[mode]
+    for name in constants:
+        if not re.search(r'^set_case_analysis ' + value + r' \[get_ports \{' + re.escape(name) + r'\}\]', text, re.M):
+            fail(f'{path}: {name} is not held at {value} in mode {mode}')
+    for side in ('early', 'late'):
+        if not re.search(r'^set_timing_derate -' + side + r' [\d.]+$', text, re.M):
+            fail(f'{path}: no {side} derate')
+    if len(re.findall(r'^set_max_delay -ignore_clock_latency', text, re.M)) < 4:
+        fail(f'{path}: the crossing bounds are missing')
+    delays = {}
+    for kind, bound, port in re.findall(
+            r'^set_(input|output)_delay [\d.]+ -clock \[get_clocks \{\w+\}\] -(min|max) -add_delay '
+            r'-reference_pin \[get_pins \{[^}]+\}\] \[get_ports \{([^}]+)\}\]', text, re.M):
+        delays.setdefault((kind, port), set()).add(bound)
+    for name, direction in ports.items():
+        if name in clocks:
+            continue
+        kind = 'input' if direction == 'input' else 'output'
+        if delays.get((kind, name)) != {'min', 'max'}:
+            fail(f'{path}: {direction} {name} lacks a -min and -max {kind} delay with a reference pin')
+
+
+def run_timing(sta, lefs, libs, netlist, spef, sdc, threads):
+    env = dict(os.environ, VIEW_LEFS=lefs, VIEW_LIBS=' '.join(libs), VIEW_NETLIST=netlist,
+               VIEW_SPEF=spef, VIEW_SDC=sdc)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'view_timing.tcl')
+    try:
+        result = subprocess.run([sta, '-no_init', '-threads', str(threads), '-exit', script],
+                                capture_output=True, text=True, timeout=1800, env=env)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, f'{sta} did not run: {error}'
+    output = result.stdout + result.stderr
+    figures = {}
+    for line in output.splitlines():
+        found = re.match(r'^VIEW (setup|hold) (\S+)$', line)
+        if found:
+            figures[found.group(1)] = float(found.group(2)) * 1e12
+    if result.returncode != 0 or re.search(r'^(\[ERROR|Error)', output, re.M) or len(figures) != 2:
+        errors = [line for line in output.splitlines() if 'ERROR' in line or line.startswith('Error')]
+        return None, 'the timer could not read it: ' + (' | '.join(errors[-3:]) or output[-400:])
+    return figures, None
+
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--dir', required=True)
-    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--netlist-name', default='dpd_lse.v')
     parser.add_argument('--top', default='dpd_lse')
     parser.add_argument('--corners', nargs='+', default=['SS', 'TT', 'FF'])
+    parser.add_argument('--modes', nargs='+', default=['func', 'shift'])
     parser.add_argument('--die', nargs=2, type=float, default=[173.448, 125.280])
     parser.add_argument('--clocks', nargs='+', default=['clk_core', 'clk_fab'])
+    parser.add_argument('--periods', default='func=813.8,2441.4 shift=4000,4000')
     parser.add_argument('--constant', nargs='*', default=['scan_en'])
+    parser.add_argument('--libs', required=True, help='CORNER=FILE,FILE,... for each corner')
+    parser.add_argument('--lefs', required=True)
     parser.add_argument('--sta', default='sta')
+    parser.add_argument('--timer', default='openroad')
+    parser.add_argument('--threads', type=int, default=4)
+    parser.add_argument('--tolerance', type=float, default=0.05, help='ps')
     args = parser.parse_args()
 
-    ports, connected = read_ports(args.netlist, args.top)
-    for name in (f'{args.top}.lef', f'{args.top}.gds', f'{args.top}.v', f'{args.top}.spef', f'{args.top}.sdc'):
+    top = args.top
+    netlist = os.path.join(args.dir, args.netlist_name)
+    names = [f'{top}.lef', f'{top}.gds', args.netlist_name, f'{top}_figures.txt', f'{top}_clones.rst', 'MANIFEST.txt']
+    names += [f'{top}_{corner}.{kind}' for corner in args.corners for kind in ('lib', 'spef')]
+    names += [f'{top}_{mode}_{corner}.sdc' for mode in args.modes for corner in args.corners]
+    for name in names:
         if not os.path.isfile(os.path.join(args.dir, name)) or not os.path.getsize(os.path.join(args.dir, name)):
             fail(f'{name} missing or empty in {args.dir}')
-    check_lef(os.path.join(args.dir, f'{args.top}.lef'), args.top, ports, *args.die)
+    libs = {}
+    for item in args.libs.split():
+        corner, _, files = item.partition('=')
+        libs[corner] = files.split(',')
+    for corner in args.corners:
+        if corner not in libs or not all(os.path.isfile(path) for path in libs[corner]):
+            fail(f'the kit libraries of corner {corner} are missing')
+    periods = {}
+    for item in args.periods.split():
+        mode, _, values = item.partition('=')
+        periods[mode] = [float(value) for value in values.split(',')]
+    figures = read_figures(os.path.join(args.dir, f'{top}_figures.txt'))
+
+    ports, connected = read_ports(netlist, top)
+    check_lef(os.path.join(args.dir, f'{top}.lef'), top, ports, *args.die)
 
     unloaded = sorted(name for name, direction in ports.items() if direction == 'input' and name not in connected)
     if unloaded:
         print(f'note inputs without a load, so without arcs: {" ".join(unloaded)}')
     views = {}
     for corner in args.corners:
-        path = os.path.join(args.dir, f'{args.top}_{corner}.lib')
-        if not os.path.isfile(path):
-            fail(f'{path} missing')
-        views[corner] = check_liberty(path, corner, args.top, ports, connected, set(args.clocks),
+        path = os.path.join(args.dir, f'{top}_{corner}.lib')
+        views[corner] = check_liberty(path, corner, top, ports, connected, set(args.clocks),
                                       set(args.constant), args.sta)
         outputs = [name for name, direction in ports.items() if direction == 'output']
         setups = [worst(views[corner][name], 'setup_rising', args.clocks) for name in ports
@@ -213,10 +343,22 @@ def main():
                   if name.startswith('hrdata[')]
         setups = [value for value in setups if value]
         delays = [value for value in delays if value]
+        # The model's minimum period counts the paths between clk_core registers. It can't exceed the
+        # period less sign-off's worst func setup slack at the corner, and at the slow corner, whose
+        # worst path is such a register path, it equals it.
+        expected = periods['func'][0] - figures[f'setup_slack_func_{corner}_ps']
+        found = minimum_period(views[corner], args.clocks[0])
+        if found is None:
+            fail(f'{path}: {args.clocks[0]} has no minimum period')
+        if found > expected + 0.5 or (corner == args.corners[0] and abs(found - expected) > 0.5):
+            fail(f'{path}: {args.clocks[0]} minimum period {found:.1f} ps, but sign-off leaves '
+                 f'{figures[f"setup_slack_func_{corner}_ps"]:.1f} ps of {periods["func"][0]}: expected '
+                 f'{"" if corner == args.corners[0] else "at most "}{expected:.1f}')
         print(f'ok   {os.path.basename(path)}: every port, clocks {" ".join(args.clocks)}, '
               f'{len(outputs)} outputs with clock-to-output arcs; '
-              f'ref_tdata setup {max(v[0] for v in setups):.1f} ps ({max(v[1] for v in setups):.1f} at most), '
-              f'hrdata clock-to-output {max(v[0] for v in delays):.1f} ps ({max(v[1] for v in delays):.1f} at most)')
+              f'ref_tdata setup {max(v[0] for v in setups):.1f} ps, '
+              f'hrdata clock-to-output {max(v[0] for v in delays):.1f} ps; '
+              f'{args.clocks[0]} minimum period {found:.1f} ps (sign-off: {expected:.1f} ps at most)')
 
     # CORNER ORDER
     if 'SS' in views and 'FF' in views:
@@ -230,6 +372,62 @@ def main():
             if not fast[0] < slow[0]:
                 fail(f'output {name}: clock-to-output {fast[0]:.1f} ps at FF is not below {slow[0]:.1f} ps at SS')
         print('ok   clock-to-output at FF below SS on every output')
+
+    # PARASITICS
+    digests = {}
+    for corner in args.corners:
+        path = os.path.join(args.dir, f'{top}_{corner}.spef')
+        nets = check_spef(path, top)
+        digests[corner] = sha256(path)
+        print(f'ok   {os.path.basename(path)}: design {top}, {nets} nets')
+    if len(set(digests.values())) == 1:
+        print('note the corners\' parasitics are the same file: sign-off extracts once, with the kit\'s one rule set')
+
+    # CONSTRAINTS, TEXT
+    for mode in args.modes:
+        for corner in args.corners:
+            path = os.path.join(args.dir, f'{top}_{mode}_{corner}.sdc')
+            check_sdc(path, mode, ports, args.clocks, args.constant, periods[mode])
+    print(f'ok   constraints of {" and ".join(args.modes)} at {", ".join(args.corners)}: clocks, uncertainties, '
+          f'derates, case values, crossing bounds and a -min and -max delay on every port')
+
+    # CONSTRAINTS, READ ALONE IN A FRESH TIMER SESSION, AGAINST THE SIGN-OFF FIGURES
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        for mode in args.modes:
+            for corner in args.corners:
+                jobs[(mode, corner)] = pool.submit(
+                    run_timing, args.timer, args.lefs, libs[corner], netlist,
+                    os.path.join(args.dir, f'{top}_{corner}.spef'),
+                    os.path.join(args.dir, f'{top}_{mode}_{corner}.sdc'), args.threads)
+    for (mode, corner), job in jobs.items():
+        found, error = job.result()
+        name = f'{top}_{mode}_{corner}.sdc'
+        if error:
+            fail(f'{name}: {error}')
+        for side in ('setup', 'hold'):
+            key = f'{side}_slack_{mode}_{corner}_ps'
+            if key not in figures:
+                fail(f'no sign-off figure {key}')
+            if abs(found[side] - figures[key]) > args.tolerance:
+                fail(f'{name}: worst {side} slack {found[side]:.3f} ps read alone, sign-off {figures[key]:.3f} ps')
+        print(f'ok   {name} read alone: setup {found["setup"]:.3f} ps, hold {found["hold"]:.3f} ps, '
+              f'as sign-off')
+
+    # MANIFEST
+    listed = {}
+    for line in open(os.path.join(args.dir, 'MANIFEST.txt')):
+        words = line.split()
+        if len(words) >= 3 and re.fullmatch(r'[0-9a-f]{64}', words[2]):
+            listed[words[0]] = words[2]
+    for name in names:
+        if name == 'MANIFEST.txt':
+            continue
+        if name not in listed:
+            fail(f'MANIFEST.txt does not list {name}')
+        if sha256(os.path.join(args.dir, name)) != listed[name]:
+            fail(f'{name} is not the file that MANIFEST.txt lists')
+    print(f'ok   MANIFEST.txt lists every view with its SHA-256')
     print('check_views: PASS')
 
 

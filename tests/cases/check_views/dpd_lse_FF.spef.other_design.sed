@@ -1,0 +1,1 @@
+s/^\*DESIGN "dpd_lse"/*DESIGN "other"/

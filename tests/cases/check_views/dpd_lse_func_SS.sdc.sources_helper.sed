@@ -1,0 +1,1 @@
+4a source /opt/signoff/sdc.tcl

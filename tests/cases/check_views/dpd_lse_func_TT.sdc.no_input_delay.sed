@@ -1,0 +1,1 @@
+/get_ports {haddr\[3\]}/d

@@ -1,0 +1,1 @@
+/^set_case_analysis/d

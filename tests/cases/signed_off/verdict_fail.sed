@@ -1,0 +1,1 @@
+s/^ "verdict": "PASS",/ "verdict": "FAIL",/
