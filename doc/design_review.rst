@@ -193,3 +193,33 @@ so, and the item is listed in ``signoff/pending``.
        record.
      - Run s6, ``scripts/worst_paths.py`` (Whole sign-off runs on the
        routed design, Worst paths).
+   * - V1
+     - The constraints view was a copy of the project's SDC, which sources
+       the sign-off command's helper for its port budgets, so the top's
+       timer could not read it alone.
+     - high
+     - One constraints view per mode and corner, written by sign-off's
+       timer after reading the project's SDC on the routed block: clocks,
+       uncertainties, derates, case values, port delays with their
+       reference register, crossing bounds, nothing sourced.
+     - Release run s7, ``make views`` and ``make check-views``: each of the
+       six views, read alone in a fresh timer session that refuses to
+       source anything, gives sign-off's worst setup and hold slack of its
+       mode and corner within 0.05 ps. ``make check-views-test``: a view
+       that sources the helper, one without the case value, one missing a
+       port delay and one with 5 ps less uncertainty each fail.
+   * - V2
+     - The Liberty views read sign-off's parasitics when a run had left
+       them and the flow's otherwise, which gave minimum periods 6 ps
+       apart, so a view depended on what the build folder held.
+     - high
+     - ``make views`` builds only from a whole sign-off run that passed on
+       this very final.def and final.gds, takes its parasitics for each
+       corner and hands them over, and never falls back. The Liberty views
+       are written by sign-off's own timer, since the layout tool's timer
+       was found to give the same worst path 25 ps less slack.
+     - Release run s7: the slow view's clk_core minimum period is 785.8 ps,
+       the period less sign-off's 28.0 ps of slack; the integration notes
+       say what it counts. ``make check-views-test``: a failed run and a
+       run on another GDS stop the views; the period of the earlier views
+       (810.5 ps) fails the check.

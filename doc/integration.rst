@@ -5,32 +5,106 @@ These notes are for the owner of the level above ``dpd_lse``. The ports and
 registers are specified in the dpd_lse interface; the hand-off views are
 built by ``make views`` into ``build/views/``.
 
-Views
------
+Hand-over set
+-------------
 
-=====================  =====================================================
-view                   content
-=====================  =====================================================
-``dpd_lse.gds``        routed layout; the eight SRAMs are empty boxes, as
-                       the platform has no layout for them
-``dpd_lse.lef``        abstract: pins, obstructions on M1 to M7, supply
-                       pins on the M7 straps
-``dpd_lse_SS.lib``     timing view at the slow corner, one session each,
-``dpd_lse_TT.lib``     written without the port driving cell so that the
-``dpd_lse_FF.lib``     top's own drivers count once
-``dpd_lse.v``          final netlist with scan chains
-``dpd_lse.spef``       extracted parasitics of the final layout
-``dpd_lse.sdc``        the constraints as signed off, both modes
-=====================  =====================================================
+``make views`` builds the hand-over set into ``build/views/`` from the last
+whole sign-off run, and only if that run passed on this very layout: its
+verdict must be PASS with no check left out, and the SHA-256 of
+``final.def`` and ``final.gds`` must equal the ones it judged
+(``scripts/signed_off.py``). With ``RELEASE=1`` the run must have been a
+release run. Nothing falls back to the flow's own extraction or constraints.
+The set of release 1.0 comes from run s7, ``make release`` from a fresh
+clone of commit ``da36725`` (Whole sign-off runs on the routed design,
+Release 1.0).
 
-The timing views are written from sign-off's extracted parasitics of each
-corner when a sign-off run has left them, so that they agree with the
-signed-off timing; the slow view then gives clk_core a minimum period of
-810.5 ps. Paths through the SRAMs rest on typical-only views derated by 10%,
-so the timing views are estimates on those arcs. The constraints file sources
-the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port
-budgets, so reading it needs that helper or an equivalent
-``at_mean_arrival``.
+========================  ======================================================  ==========================================
+file                      content                                                 made by, from
+========================  ======================================================  ==========================================
+``dpd_lse.gds``           routed layout; the eight SRAMs are empty boxes, as the  flow at ``da36725``, judged by s7
+                          platform has no layout for them
+``dpd_lse.lef``           abstract: pins, obstructions on M1 to M7, supply pins   written from ``final.odb``, s7 at ``da36725``
+                          on the M7 straps
+``dpd_lse.v``             final netlist with the scan chains, without taps and    flow at ``da36725``; proved equal to the RTL
+                          fill                                                    with scan held off in s7's own checks
+``dpd_lse_func_SS.sdc``   constraints of the functional mode, one file a corner   s7's constraints, read on the routed block
+``dpd_lse_func_TT.sdc``   (see Constraints views)                                 at the corner by sign-off's timer
+``dpd_lse_func_FF.sdc``
+``dpd_lse_shift_SS.sdc``  constraints of the shift mode, one file a corner        as above
+``dpd_lse_shift_TT.sdc``
+``dpd_lse_shift_FF.sdc``
+``dpd_lse_SS.lib``        timing model at the corner, functional mode, with the   sign-off's timer on s7's parasitics, one
+``dpd_lse_TT.lib``        minimum period of each clock (see Timing views)         session a corner
+``dpd_lse_FF.lib``
+``dpd_lse_SS.spef``       parasitics that sign-off extracted, one file a corner   s7's extraction
+``dpd_lse_TT.spef``       (the three are the same file: sign-off extracts once
+``dpd_lse_FF.spef``       with the kit's one rule set and times every corner
+                          on it)
+``dpd_lse_figures.txt``   latency L, power at full load and idle, clock latency   s7's figures; latency probe and power
+                          and skew, IR drop, worst slacks of each mode and        simulation of the routed netlist at
+                          corner                                                  ``da36725``
+``dpd_lse_clones.rst``    register clone record (no register was cloned)          the Register clones record at
+                                                                                  ``da36725``
+``MANIFEST.txt``          each file's size and SHA-256, the sign-off run and      ``scripts/views_manifest.py``
+                          the commit
+========================  ======================================================  ==========================================
+
+``make check-views`` checks the set: the abstract against the netlist's
+ports and the die, each Liberty view read by a timer with every port, clock
+and arc present, the parasitics' headers, each constraints view's clocks,
+uncertainties, derates, case values, crossing bounds and port delays, each
+constraints view read alone (below), and the manifest's hashes. Its damaged
+copies in ``tests/cases/check_views`` each make it fail
+(``make check-views-test``).
+
+Constraints views
+~~~~~~~~~~~~~~~~~
+
+Each file is the project's constraints as sign-off's timer holds them after
+reading them on the routed block, written by that timer: both clocks with
+their periods, uncertainties and propagated latency, the 5% early and late
+derates on cells and nets and 10% on the SRAMs, the case value of
+``scan_en``, the driving cell and load of every port, the port delays as
+numbers, and the crossing bounds (``set_max_delay -ignore_clock_latency``
+with ``set_false_path -hold``) with the pins they end at. Nothing in them is
+sourced or computed. Times are in ps and capacitances in fF, the units of the
+ASAP7 libraries; read the kit's libraries first. The reason for each
+exception is written beside it in the project's constraints.
+
+The port delays count from a reference pin, the clock pin of the register
+whose clock arrival lies nearest the mean arrival of the domain's registers
+at that corner, as sign-off timed them. That register differs from corner to
+corner, which is why there is one file a mode and corner; the files of a
+mode differ only in the reference pins. Read alone in a fresh timer session
+with the hand-off netlist and parasitics, each gives sign-off's worst setup
+and hold slack of its mode and corner to within 0.05 ps (``make
+check-views``).
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views are written by the same timer as sign-off's, from
+sign-off's parasitics, one corner a session (with several corners loaded, a
+fast view takes the slow clock-to-output and hides hold misses at the top),
+and from the constraints without their ``set_driving_cell`` lines, so that
+the top's own drivers count once. Paths through the SRAMs rest on
+typical-only views derated by 10%, so the arcs that pass through an SRAM are
+estimates at every corner.
+
+Each clock pin carries a minimum period: the shortest period at which the
+paths between that clock's own registers still meet setup at the corner,
+counting clock-to-Q, the data path and the setup time, the 5% derates (10%
+on the SRAMs), the credit for the clock path they share, and the 25 ps setup
+uncertainty of the constraints. Paths to and from ports are left out, since
+the port arcs hold them. At SS, clk_core's minimum period is 785.8 ps:
+813.8 ps less sign-off's worst setup slack of 28.0 ps, whose path is a
+partial-product stage of a twiddle multiplier. A top that budgets its own
+uncertainty should compare its period less that uncertainty with 760.8 ps
+(785.8 less the 25 ps already counted). The earlier views of the layout
+tool's own timer gave 810.5 ps on sign-off's parasitics and 816.3 ps on the
+flow's: that timer computes this block up to 25 ps slower than sign-off's
+(Tools, Hand-off views), so those numbers no longer describe
+the signed-off block.
 
 Placement at the top
 --------------------
@@ -38,15 +112,14 @@ Placement at the top
 The die is 173.448 x 125.280 um, long side east-west, and is meant to be
 placed unflipped. The capture streams enter on the west edge (the DFE is the
 west neighbour), AHB-Lite, ``irq``, scan, clocks and resets on the north edge.
-Signals use M1 to M7. M8 and M9 are free for the top's grid: the block's
-supply pins are its M7 straps at a 5.4 um pitch, which the top should strap
-over on M8.
+Signals use M1 to M7. M8 and M9 are free for the top's grid (Power grid,
+below).
 
 Clocks and resets
 -----------------
 
 * ``clk_core`` (1228.8 MHz) has a mean insertion delay of 252 ps at the slow
-  corner, with 22.5 ps of skew across its registers (sign-off, run s6). The
+  corner, with 22.5 ps of skew across its registers (sign-off, run s7). The
   top should balance its own clk_core registers against that latency, or time
   flat.
 * ``clk_fab`` (400 MHz) is asynchronous to ``clk_core``. Every crossing sits in
@@ -79,19 +152,58 @@ registers.
 Power
 -----
 
-The workload of the testbench gives 68.0 mW with each SRAM counted at 2 mW
-(sign-off, typical corner, run s6). Standard cells alone draw 30.6 mW under
-load and 0.94 mW with the engine stopped (``make power-ratio``, run s6). The
-block's own static IR drop is 1.06% of the supply with its M7 straps fed as
-block pins, so the top has 1.44% of the 2.5% budget left for its own grid.
+Figures of run s7 (``dpd_lse_figures.txt``). The workload of the testbench
+gives 68.0 mW at the typical corner with each SRAM counted at 2 mW while
+enabled (sign-off). Simulated on the routed netlist with extracted
+parasitics (``make power-ratio``), the standard cells draw 30.6 mW under
+full load and 0.94 mW with the engine stopped (3.06%); the SRAMs'
+typical-only Liberty views give them 40.0 mW and 1.03 mW in the same
+windows, an estimate that is not a sign-off figure.
+
+Power grid
+----------
+
+The block's supply pins are its M7 straps, which run north-south over the
+whole height of the die and reach its edges: VDD and VSS straps 0.544 um
+wide, in pairs 0.128 um apart, one pair every 5.4 um. M8 and M9 are the
+top's. The top's M8 straps run east-west, so each crosses every M7 strap of
+its own net whatever their pitch, and the top should connect M8 to M7 at
+each crossing. The block's own static IR drop is 7.4 mV, 1.06% of the
+supply, with its M7 pins taken as ideal sources (sign-off, s7), so the top's
+grid, from bumps to those pins, has the remaining 1.44% of the 2.5%
+budget; the M8 pitch is the top's to choose for that share.
 
 Test
 ----
 
 Eight scan chains: ``scan_in[0..6]`` to ``scan_out[0..6]`` hold 1,479
 clk_core flops each, ``scan_in[7]`` to ``scan_out[7]`` 141 clk_fab flops.
-Each chain inverts (odd length, SDFH flops with QN only). With ``scan_en``
-high both clocks must run at 250 MHz; the SRAM enables are held low.
+No chain mixes clocks. Each chain inverts (odd length, SDFH flops with QN
+only). The rules the views hold the top to:
+
+* With ``scan_en`` high (shift mode) both clocks run at 250 MHz (4 ns); the
+  shift constraints time the chains at that period. ``scan_en`` opens every
+  unit clock gate through its test input and holds the SRAM enables low.
+* ``scan_en`` changes only while both clocks are stopped or run at the
+  shift period; it is timed against clk_core, whose flops, gates and macro
+  enables it mostly drives.
+* A capture cycle (``scan_en`` low) is timed by the functional constraints.
+* The scan inputs and outputs take 1.0 ns of the 4 ns shift period at the
+  top's side of the ports.
+* After a test, assert both resets before function resumes: scan leaves
+  every register, the run state included, at whatever it shifted in.
+
+Reset order
+-----------
+
+* At power-up, hold ``rst_core_n`` and ``rst_fab_n`` low while both clocks
+  run; the core needs one clk_core edge of reset and stretches it to at
+  least 16 cycles itself. Release them in either order, each synchronously
+  to its own clock.
+* After power-up ``CORE_RESET_SEEN`` is set (the core was in reset) and
+  the weight table holds no defined value: clear the one and load the other
+  before the first ``START``.
+* Either domain can then be reset alone (dpd_lse interface, Resets).
 
 Software sequence
 -----------------

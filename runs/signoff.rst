@@ -1,12 +1,12 @@
 Whole sign-off runs on the routed design
 ========================================
 
-Six whole runs of the sign-off command were made on one routed layout. Runs
+Seven whole runs of the sign-off command were made on one routed layout. Runs
 s1 to s3 read the layout of run r2, built in a work tree from the sources of
 commit ``9962cd9``. Runs s4 and s6 are ``make signoff`` from a fresh clone
 with an empty ``build`` folder: the flow from RTL to GDS, the whole sign-off
 run, the proof of the final netlist and our own checks. Run s5 wrote the
-record. Each whole run took about 20 minutes with under 20 GB of memory,
+record. Run s7 is the release run of release 1.0 (Release 1.0, below). Each whole run took about 20 minutes with under 20 GB of memory,
 and ``make signoff`` took 45 to 46 minutes on four threads.
 
 =====  ==========================  ===========================  ==========================================
@@ -20,6 +20,8 @@ s3     work tree                   SIGNOFF PASS                 none
 s4     clean clone, ``eb8c8ff``    SIGNOFF FAIL                 record: ``bench_workload_start_ns``
 s5     layout of s4, ``--record``  SIGNOFF PASS                 none (record written, not compared)
 s6     clean clone, ``8f267da``    SIGNOFF PASS                 none, record compared
+s7     clean clone, ``da36725``,   SIGNOFF PASS                 none, record compared
+       ``--release``
 =====  ==========================  ===========================  ==========================================
 
 In s1 the structure check listed eight unread inputs: ``hburst[2:0]``,
@@ -102,6 +104,42 @@ rests 1,378 of its 32,472 points on 20,000 random cycles, which the proof
 of the final netlist in ``make signoff`` covers; the workload runs clk_fab
 at 2.5 ns while the functional mode signs it off at 2.4414 ns; glitch power
 is left out. The full set of lines is in ``runs/signoff_pass.txt``.
+
+Release 1.0
+-----------
+
+Run s7 is ``make release`` from a fresh clone of ``da36725`` with ``build`` a
+link to an empty folder, on 2026-12-21: the flow from the RTL, the whole
+sign-off run with the release bars (``signoff run --release``), the proof of
+the final netlist and our own checks, then ``make views RELEASE=1`` and
+``make check-views-test``. It took 71 minutes on four threads a step, of
+which building the views one after another took 18, their check 2 and its
+failing cases 8. The log's excerpts are in ``runs/release_1.0.txt``; the figures
+file and the manifest of the hand-over set are copied to
+``runs/release_1.0_figures.txt`` and ``runs/release_1.0_manifest.txt``.
+
+* Sign-off: SIGNOFF PASS, 29 checks passed, the report marks the run as a
+  release, nothing pending, no check left out. The record check compared 22
+  figures with ``runs/signoff.csv`` (written by s5) and all lay within their
+  tolerance, so the record was not written again. The final DEF is the one
+  of r2, s4 and s6 byte for byte; every layout and timing figure equals s6's
+  (table above), and the workload power read 67.99 mW as in s6.
+* At a release the bench's second build (the gate watch) does not count, so
+  the default draw of mutants read 26 of 30 and 19 of 20 in control logic,
+  against 27 and 20 with it in s6; the bars are 26 and 14.
+* Own checks: 11 of 11 passed, the final netlist EQUIVALENT to the RTL with
+  scan held off, L = 551 cycles, SLVT 10.68%, gated flops 99.18%, idle
+  power 3.06% of full load, floorplan targets held, scan flush of 8 chains,
+  and every damaged input of those checks failing.
+* Views: the run check found a release run that passed on this
+  ``final.def`` and ``final.gds``. The Liberty views give clk_core a minimum
+  period of 785.8 ps at SS (the period less sign-off's 28.0 ps), 568.5 ps
+  at TT and 453.4 ps at FF. Each of the six constraints views, read alone in
+  a fresh timer session that refuses to source anything, gave sign-off's
+  worst setup and hold slack of its mode and corner to the picosecond
+  (28.019 and 24.814 ps for func at SS, 576.443 and 9.916 ps for shift at
+  SS and FF). All 17 damaged copies of the set and both damaged reports
+  failed the checks.
 
 Worst paths
 -----------
