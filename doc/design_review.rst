@@ -178,12 +178,12 @@ so, and the item is listed in ``signoff/pending``.
      - The DRC check drew 47 of the die's 234 windows, so most of the die
        had never been checked against the deck.
      - medium
-     - Four more draws (``--seed`` 1 to 4); a marker would be fixed at its
+     - Ten more draws (``--seed`` 1 to 10); a marker would be fixed at its
        cause in the flow.
-     - Runs d1 to d4 (DRC coverage over five draws): no judged marker. The five
-       draws reached 138 windows (59.0%); 96 (41.0% of the die) were
-       reached by none, 69 of them mostly standard cells; the README lists
-       this as a limit of the check.
+     - Runs d1 to d10 (DRC coverage over eleven draws): no judged marker.
+       The eleven draws reached 176 windows (75.2%); 58 (24.8% of the die)
+       were reached by none, 33 of them mostly standard cells; the README
+       lists this as a limit of the check.
    * - C5
      - The record named only the worst slack, so a later speed grade would
        start without knowing which paths limit the clock.
@@ -195,7 +195,7 @@ so, and the item is listed in ``signoff/pending``.
        routed design, Worst paths).
    * - V1
      - The constraints view was a copy of the project's SDC, which sources
-       the sign-off command's helper for its port budgets, so the top's
+       the sign-off command's Tcl procedures for its port budgets, so the top's
        timer could not read it alone.
      - high
      - One constraints view per mode and corner, written by sign-off's
@@ -206,7 +206,7 @@ so, and the item is listed in ``signoff/pending``.
        six views, read alone in a fresh timer session that refuses to
        source anything, gives sign-off's worst setup and hold slack of its
        mode and corner within 0.05 ps. ``make check-views-test``: a view
-       that sources the helper, one without the case value, one missing a
+       that sources those procedures, one without the case value, one missing a
        port delay and one with 5 ps less uncertainty each fail.
    * - V2
      - The Liberty views read sign-off's parasitics when a run had left

@@ -68,7 +68,8 @@ What stays open
   runs in a second build of the bench that a release does not count. Of the
   survivors of the default draw and of seed 7, three are proved equivalent
   and six are argued from the RTL only.
-* The DRC draws have never reached 96 of the die's 234 windows (41%).
+* Eleven DRC draws have never reached 58 of the die's 234 windows (24.8%),
+  33 of them mostly standard cells.
 * clk_fab is timed at three clk_core periods (2,441.4 ps) instead of its
   2,500 ps, so that the timer can bound the crossings.
 * The bridge's hold-off after a fabric reset needs at least three clk_core

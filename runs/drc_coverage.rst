@@ -1,11 +1,12 @@
-DRC coverage over five draws
-============================
+DRC coverage over eleven draws
+==============================
 
 The sign-off DRC check runs the deck on 47 windows drawn from the die's 234
 (18 columns by 13 rows, about 9.6 um square, each with a halo of about
 0.6 um). The whole run s3 drew one set. We ran ``signoff run --only drc``
-four more times with ``--seed`` 1 to 4, each into its own ``--out`` folder
-(runs d1 to d4), on the GDS of the routed layout r2. That GDS is the one
+ten more times with ``--seed`` 1 to 10, each into its own ``--out`` folder
+and one at a time (runs d1 to d10, d5 to d10 on 2026-12-21, five to six
+minutes each), on the GDS of the routed layout r2. That GDS is the one
 that run s4 rebuilt from a clean checkout: a layout comparison in KLayout
 found no difference, and the files differ only in the date fields of their
 records.
@@ -17,7 +18,7 @@ counts and the map below::
 
   python3 scripts/drc_windows.py --def build/dpd_lse/final.def \
     build/signoff/dpd_lse build/signoff_drc_seed1 build/signoff_drc_seed2 \
-    build/signoff_drc_seed3 build/signoff_drc_seed4
+    ... build/signoff_drc_seed10
 
 =====  ========  ===========================  =======  ============================
 run    seed      windows drawn / new          result   markers not judged
@@ -27,32 +28,41 @@ d1     1         47 / 33                      pass     19,889 in 11 stock rules
 d2     2         47 / 22                      pass     19,763 in 12 stock rules
 d3     3         47 / 20                      pass     19,725 in 12 stock rules
 d4     4         47 / 16                      pass     19,536 in 12 stock rules
+d5     5         47 / 11                      pass     19,680 in 12 stock rules
+d6     6         47 / 6                       pass     19,603 in 12 stock rules
+d7     7         47 / 8                       pass     20,662 in 12 stock rules
+d8     8         47 / 7                       pass     20,150 in 12 stock rules
+d9     9         47 / 4                       pass     19,657 in 11 stock rules
+d10    10        47 / 2                       pass     19,563 in 12 stock rules
 =====  ========  ===========================  =======  ============================
 
 Every draw passed with no judged marker, so nothing was fixed. Together the
-five draws reached 138 of the 234 windows (59.0%). No draw reached the other
-96 windows, which are 41.0% of the die. 34 windows lie mostly over the eight
-SRAM macros, which are black boxes with no layout, or over the margin
-outside the core, and 7 of them were drawn. Of the 200 windows that are
-mostly standard cells, 69 (34.5%) were reached by no draw, so a rule break
-in those windows would be unseen.
+eleven draws reached 176 of the 234 windows (75.2%); the first five had
+reached 138. No draw reached the other 58 windows, which are 24.8% of the
+die. 34 windows lie mostly over the eight SRAM macros, which are black boxes
+with no layout, or over the margin outside the core, and 9 of them were
+drawn. Of the 200 windows that are mostly standard cells, 33 (16.5%) were
+reached by no draw, so a rule break in those windows would be unseen. The
+draws are not uniform: the last ones added 4 and 2 new windows, and the
+west column and the south row are rarely drawn, so more seeds would close
+the gap only slowly.
 
 Windows reached by any draw (``#``), row 12 at the top, column 0 at the
 west edge::
 
-   12 ..#.#..####.###...
-   11 .##.##.#..######..
-   10 .##.##.####.###.#.
-    9 ..#..##.#..##...#.
-    8 .##.###.##.###..#.
-    7 .##########.###.#.
-    6 #######..######.#.
-    5 .#######.#.######.
-    4 ##..##.####.#.##..
-    3 ...###.#.####.###.
-    2 ..########.#.####.
-    1 ..#..#.##.#....##.
-    0 .........###...#..
+   12 ..#.##.########...
+   11 .################.
+   10 .##########.#####.
+    9 ..#####.######.##.
+    8 .######.##.####.#.
+    7 ###############.#.
+    6 #######.#########.
+    5 .################.
+    4 ################..
+    3 ..###########.###.
+    2 .#########.######.
+    1 ..#..######....##.
+    0 ...#...#.###...#..
 
 Column 17 holds the three spectra-store macros, and the south rows hold the
 capture, FFT and weight macros.

@@ -26,5 +26,11 @@ d1,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 1 on the r2 GDS: 47 windows, 
 d2,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 2: 47 windows, pass"
 d3,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 3: 47 windows, pass"
 d4,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 4: 47 windows, pass; five draws reach 138 of 234 windows"
+d5,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 5: 47 windows (11 new), pass"
+d6,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 6: 47 windows (6 new), pass"
+d7,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 7: 47 windows (8 new), pass"
+d8,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 8: 47 windows (7 new), pass"
+d9,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 9: 47 windows (4 new), pass"
+d10,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 10: 47 windows (2 new), pass; eleven draws reach 176 of 234 windows"
 s6,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"make signoff from a clean clone of 8f267da: SIGNOFF PASS with the record compared (29 checks); final netlist proved equal to the RTL; own checks 11 of 11 pass; 45 minutes"
 s7,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"release 1.0: make release from a clean clone of da36725: signoff run --release SIGNOFF PASS (29 checks, record compared), own checks 11 of 11, views built and checked (12 slacks equal to sign-off read alone), 19 damaged cases fail; 71 minutes"

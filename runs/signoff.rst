@@ -98,7 +98,7 @@ Not checked or estimated, as the run notes say: paths through the SRAMs use
 typical-only views derated by 10%; the SRAMs are black boxes in DRC and LVS,
 and ASAP7 has no LVS deck, so LVS traced metal to cell pins without device
 extraction; the DRC deck ran on 47 of the die's 234 windows (four more
-draws are in DRC coverage over five draws), and the markers in 12 rules that
+draws are in DRC coverage over eleven draws), and the markers in 12 rules that
 stock blocks also break are not judged; the sign-off comparison of the RTL
 rests 1,378 of its 32,472 points on 20,000 random cycles, which the proof
 of the final netlist in ``make signoff`` covers; the workload runs clk_fab

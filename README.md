@@ -53,7 +53,7 @@ since s7 moved no figure beyond the record check's tolerance.
 | power, full load | | 68.0 mW (TT, each SRAM counted at 2 mW) | sign-off, s7 |
 | starting utilization | 54% | 53.9% | `make check-floorplan`, s7 |
 | outline | 1.4:1, long side east-west | 1.398 | `make check-floorplan`, s7 |
-| DRC, LVS, routing | no error | 0 | sign-off, s7; four more DRC draws d1 to d4 |
+| DRC, LVS, routing | no error | 0 | sign-off, s7; ten more DRC draws d1 to d10 |
 | scan chains | 8, none mixing clocks | 7 x 1,479 clk_core flops, 141 clk_fab flops, flush passes | `make scan-flush`, s7 |
 | final netlist equal to RTL | proved | EQUIVALENT, scan held off | `make equivalence-final`, s7 |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 at the release (27 and 20 with the gate watch, s6) | sign-off, s7 |
@@ -69,10 +69,10 @@ block is flat, so there is no hierarchy to time flat.
 Open points, none of which fails a check:
 
 * Top-level acceptance of the abstract is outstanding.
-* The DRC deck runs on 47 of the die's 234 windows a draw. Five draws
-  (s3 and d1 to d4, `runs/drc_coverage.rst`) reached 138 windows; 96
-  windows, 41% of the die, were reached by none, 69 of them mostly standard
-  cells.
+* The DRC deck runs on 47 of the die's 234 windows a draw. Eleven draws
+  (s3 and d1 to d10, `runs/drc_coverage.rst`) reached 176 windows; 58
+  windows, 24.8% of the die, were reached by none, 33 of them mostly
+  standard cells.
 * Mutants: 27 of 30 and 20 of 20 in the default draw with the gate watch,
   26 of 30 and 19 of 20 without it, as a release counts them; 29 of 30 and
   15 of 20 with seed 7 (`runs/mutants.rst`). Of the survivors, three are
