@@ -66,8 +66,9 @@ What stays open
 * Mutants: at the release the bench caught 26 of 30 and 19 of 20 in control
   logic (bars 26 and 14); the gate watch, which catches one more of each,
   runs in a second build of the bench that a release does not count. Of the
-  survivors of the default draw and of seed 7, three are proved equivalent
-  and six are argued from the RTL only.
+  survivors of the default draw and of seed 7, five are proved (three of
+  them under stated environment assumptions, one only at the outputs its
+  consumer reads) and four are argued from the RTL only.
 * Eleven DRC draws have never reached 58 of the die's 234 windows (24.8%),
   33 of them mostly standard cells.
 * clk_fab is timed at three clk_core periods (2,441.4 ps) instead of its

@@ -52,7 +52,9 @@ Survivors
 
 "Proved" names the proof in ``tests/cases/mutant_proofs`` (``make
 mutant-proofs`` runs each one and its must-fail cases). "Argued" means the
-reason was worked out by reading the RTL and was not proved.
+reason was worked out by reading the RTL and was not proved. The proofs of
+seed-7 mutants 12 and 101 were added on 2026-12-21; each note in its folder
+gives the miter, the assumptions and the wrong changes that fail it.
 
 =====  =====  ===========================================  ==========  ===========================================
 run    no.    change                                       status      reason
@@ -70,9 +72,12 @@ m1     4      register file: ``weight_wait`` set at every  proved      SymbiYosy
               edge out of reset                                        the register file and its mutant sharing
                                                                        one weight table, assuming the bridge's
                                                                        one-request-at-a-time protocol.
-m2     12     sequencer: reset value of ``run_start``      argued      It repeats the clearing of the sums in the
-              inverted                                                 first cycle after reset, where they are
-                                                                       already clear.
+m2     12     sequencer: reset value of ``run_start``      proved      SymbiYosys (k-induction, 6 steps, with
+              inverted                                                 invariants) on two sequencer and sums
+                                                                       pairs, every input free. The extra
+                                                                       clearing lasts until the first run-clock
+                                                                       edge after a start, not one cycle, and
+                                                                       the sums are clear all that time.
 m2     91     bridge: ``complete`` inverted where          proved      SymbiYosys (``abc pdr``, two free clocks)
               ``fab_rdata`` is loaded                                  on the slave and bridge against a copy
                                                                        with the mutant, assuming at least three
@@ -85,9 +90,14 @@ m2     94     spectra store: ``macro_upper`` never loaded  argued      It surviv
                                                                        also hit the odd half of a word, which is
                                                                        written again later. From zeros it fails
                                                                        every run.
-m2     101    Gram lane: ``stage_last[10]`` inverted where argued      ``fold_entry`` is read only with
-              ``fold_entry`` is loaded                                 ``fold_valid``, and the entry number is
-                                                                       stable across that stage.
+m2     101    Gram lane: ``stage_last[10]`` inverted       proved at   Two miters: the lane's fold interface is
+              where ``fold_entry`` is loaded               the sums    equal whenever ``fold_valid`` is high,
+                                                                       assuming no block start between an
+                                                                       entry's last bin and its fold; the sums
+                                                                       ignore ``fold_entry`` outside
+                                                                       ``fold_valid``. The lane's own output
+                                                                       differs, so sign-off's every-cycle rule
+                                                                       still counts it.
 m2     102    FFT delay line: reset value of the RAM       argued      It reads the delay-line macro during
               enable inverted                                          reset; the data read then only ever
                                                                        travels with frame 6 or 7 counts.

@@ -75,11 +75,12 @@ Open points, none of which fails a check:
   standard cells.
 * Mutants: 27 of 30 and 20 of 20 in the default draw with the gate watch,
   26 of 30 and 19 of 20 without it, as a release counts them; 29 of 30 and
-  15 of 20 with seed 7 (`runs/mutants.rst`). Of the survivors, three are
-  proved equivalent (`make mutant-proofs`) and six are argued from the RTL
-  only: the flush count after an abort, the reset value of `run_start`,
-  `hrdata` during an ERROR response, the store's upper-half select, the
-  lane's `fold_entry` load and the delay-line RAM enable in reset.
+  15 of 20 with seed 7 (`runs/mutants.rst`). Of the survivors, four are
+  proved equivalent and one is proved to change only a lane output that
+  the sums ignore, three of them under stated environment assumptions
+  (`make mutant-proofs`); four are argued from the RTL only: the flush
+  count after an abort, `hrdata` during an ERROR response, the store's
+  upper-half select and the delay-line RAM enable in reset.
 * The gate-closing check runs only on the RTL, in a second build of the
   bench that sign-off does not count at a release.
 * The bridge's hold-off after a fabric reset counts on at least three
