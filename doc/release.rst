@@ -68,7 +68,8 @@ What stays open
   runs in a second build of the bench that a release does not count. Of the
   survivors of the default draw and of seed 7, five are proved (three of
   them under stated environment assumptions, one only at the outputs its
-  consumer reads) and four are argued from the RTL only.
+  consumer reads; two of the proofs were added after 1.0 and change no
+  file of the design) and four are argued from the RTL only.
 * Eleven DRC draws have never reached 58 of the die's 234 windows (24.8%),
   33 of them mostly standard cells.
 * clk_fab is timed at three clk_core periods (2,441.4 ps) instead of its

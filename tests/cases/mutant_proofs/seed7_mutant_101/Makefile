@@ -9,7 +9,7 @@ BUILD ?= $(ROOT)/build/mutant_proofs/seed7_mutant_101
 prove:
 	./prove.sh mutant $(BUILD)/mutant
 	./prove_sums.sh $(BUILD)/sums
-	@echo "seed-7 mutant 101: proved equivalent"
+	@echo "seed-7 mutant 101: proved equal at the fold interface that the sums read"
 
 wrong:
 	./prove.sh wrong $(BUILD)/wrong fail

@@ -26,9 +26,10 @@ comparing every figure) and passed all 11 of our own checks, the proof of
 the final netlist against the RTL among them. It then built the hand-over
 set from that run with `make views` and checked it, and each check of the
 set failed on its damaged copies (run s7, recorded in `runs/signoff.rst`,
-Release 1.0). Later commits change only documents and records. The
-top-level owner has not yet taken the abstract, so the hand-over is not
-complete.
+Release 1.0). Later commits change only documents, records and two new
+proofs of surviving mutants, none of which touches the design or its
+build. The top-level owner has not yet taken the abstract, so the
+hand-over is not complete.
 
 The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The rebuild is
 exact: the final DEF of s7 is the one of runs r2 and s6 byte for byte. Every
