@@ -1,11 +1,10 @@
-# Usage: CHECK_DEF=placed.def CHECK_SIZE=floorplan.mk CHECK_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
-# Holds a placed design to the floorplan and scan targets of the plan. Exits 1 on any miss.
-set platform $::env(PLATFORM_DIR)
 set target_utilization 0.54
 set target_aspect 1.4
 set min_channel 14.0
 set max_scan_enable_fanout 64
 
+# ASAP7 platform of the flow
+set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -13,6 +12,8 @@ foreach flavour {L R SL} {
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
+
+# placed DEF
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -48,6 +49,8 @@ proc read_setting {file name} {
 set core [$block getCoreArea]
 set width [um [$core dx]]
 set height [um [$core dy]]
+
+# floorplan.mk of the run
 set sized [read_setting $::env(CHECK_SIZE) CORE_AREA]
 lassign $sized llx lly urx ury
 if {abs($urx - $llx - $width) > 0.01 || abs($ury - $lly - $height) > 0.01} {
@@ -268,6 +271,7 @@ foreach bterm [$block getBTerms] {
 pass "every port on its edge and in its part of the edge ($wrong off)"
 
 # ROUTING LAYERS
+# flow/config.mk
 set top_layer [read_setting $::env(CHECK_CONFIG) MAX_ROUTING_LAYER]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 if {$top_layer ne "M7"} {

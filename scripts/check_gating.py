@@ -12,7 +12,7 @@ OUTPUTS = ('Y', 'GCLK', 'Q', 'QN')
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('netlist')
+    parser.add_argument('netlist')  # flat netlist to check
     parser.add_argument('--top', default='dpd_lse')
     parser.add_argument('--clock', default='clk_core')
     parser.add_argument('--min-percent', type=float, default=95.0)

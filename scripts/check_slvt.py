@@ -7,7 +7,7 @@ PHYSICAL = ('TAPCELL', 'FILLER', 'DECAP', 'FILLERxp5')
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('netlist')
+    parser.add_argument('netlist')  # flat netlist to check
     parser.add_argument('--top', default='dpd_lse')
     parser.add_argument('--max-percent', type=float, default=32.0)
     args = parser.parse_args()

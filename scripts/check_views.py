@@ -287,7 +287,7 @@ def run_timing(sta, lefs, libs, netlist, spef, sdc, threads):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--dir', required=True)
+    parser.add_argument('--dir', required=True)  # folder of the views
     parser.add_argument('--netlist-name', default='dpd_lse.v')
     parser.add_argument('--top', default='dpd_lse')
     parser.add_argument('--corners', nargs='+', default=['SS', 'TT', 'FF'])
@@ -297,9 +297,9 @@ def main():
     parser.add_argument('--periods', default='func=813.8,2441.4 shift=4000,4000')
     parser.add_argument('--constant', nargs='*', default=['scan_en'])
     parser.add_argument('--libs', required=True, help='CORNER=FILE,FILE,... for each corner')
-    parser.add_argument('--lefs', required=True)
-    parser.add_argument('--sta', default='sta')
-    parser.add_argument('--timer', default='openroad')
+    parser.add_argument('--lefs', required=True)  # technology, cell and macro LEFs
+    parser.add_argument('--sta', default='sta')  # reads the Liberty views
+    parser.add_argument('--timer', default='openroad')  # times each constraints view
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--tolerance', type=float, default=0.05, help='ps')
     args = parser.parse_args()

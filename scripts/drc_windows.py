@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Which windows of the die a DRC run drew, from the window layouts it leaves in its drc folder."""
 import argparse
 import glob
 import os
@@ -83,6 +82,7 @@ def main():
 
     union = set()
     for run in args.runs:
+        # window layouts the DRC run left
         paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")),
                        key=lambda path: int(re.search(r"window(\d+)", path).group(1)))
         drawn = set()

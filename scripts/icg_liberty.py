@@ -1,18 +1,12 @@
-"""Copy a Liberty file with the condition taken off the clock arcs of the clock-gate cells.
-
-The kit's ICG cells state their CLK to GCLK arc only 'when ENA or SE' is high. A timer that holds
-SE or ENA at 1 by case analysis, as shift mode does, then passes no edge through the gate and leaves
-every register behind it untimed. The copy keeps the arcs unconditional, as the sign-off timing
-reads them; the arc of a closed gate and every other line are left as they are.
-
-Usage: python3 scripts/icg_liberty.py KIT.lib[.gz] COPY.lib
-"""
 import gzip
 import re
 import sys
 
 
-# The condition under which the gate passes the clock; the arc for a closed gate keeps its own.
+# Take this condition off the clock arcs of the ICG cells, as sign-off timing does. The kit states
+# CLK to GCLK only when ENA or SE is high, and a timer that holds either at 1 by case analysis
+# (shift mode) would pass no edge through the gate and leave every register behind it untimed.
+# The arc of a closed gate keeps its own condition.
 OPEN_CONDITION = re.compile(r'\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;')
 
 
@@ -24,7 +18,7 @@ def fail(message):
 def main():
     if len(sys.argv) != 3:
         fail('usage: icg_liberty.py KIT.lib[.gz] COPY.lib')
-    source, target = sys.argv[1], sys.argv[2]
+    source, target = sys.argv[1], sys.argv[2]  # kit Liberty, copy to write
     opener = gzip.open if source.endswith('.gz') else open
     with opener(source, 'rt') as handle:
         lines = handle.read().split('\n')

@@ -1,4 +1,4 @@
-# Usage: IMAGE_DEF=placed.def IMAGE_FILE=out.png [IMAGE_ROUTING=1] openroad -exit -no_init -gui scripts/layout_image.tcl
+# ASAP7 platform of the flow
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -7,6 +7,8 @@ foreach flavour {L R SL} {
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
+
+# placed or routed DEF
 read_def $::env(IMAGE_DEF)
 
 # Cells, macros and pins; the supply grid would hide the placement.
@@ -18,8 +20,8 @@ gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-# A routed design shows its signal and clock wires over the macros, without the cells and
-# fill, which would cover them, and still without the supply grid.
+# With IMAGE_ROUTING set, a routed design shows its signal and clock wires over the macros,
+# without the cells and fill, which would cover them, and still without the supply grid.
 if {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)} {
   gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
@@ -32,4 +34,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+
+# PNG to write
 save_image -area $area -width 720 $::env(IMAGE_FILE)

@@ -1,8 +1,7 @@
-# Usage: POWER_DEF= POWER_SDC= POWER_WINDOW=NAME POWER_SAIF= POWER_SCOPE= POWER_CORNER= [POWER_SPEF=] openroad -exit -no_init scripts/power_window.tcl
+# LIBRARIES AND LAYOUT
+# ASAP7 platform and Liberty corner
 set platform $::env(PLATFORM_DIR)
 set corner $::env(POWER_CORNER)
-
-# LIBRARIES AND LAYOUT
 foreach kind {AO INVBUF OA SEQ SIMPLE} {
   foreach flavour {LVT RVT SLVT} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${flavour}_${corner}_nldm_*.lib*]] end]
@@ -19,12 +18,16 @@ foreach flavour {L R SL} {
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
+
+# placed or routed DEF
 read_def $::env(POWER_DEF)
 
+# functional mode constraints
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(POWER_SDC)
 
 # PARASITICS
+# extracted SPEF, if given
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   puts "POWER parasitics extracted $::env(POWER_SPEF)"
@@ -35,6 +38,7 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 }
 
 # POWER OF THE WINDOW
+# window name, activity file and scope
 puts "POWER window $::env(POWER_WINDOW)"
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 puts "POWER annotation"

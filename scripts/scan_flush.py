@@ -236,7 +236,7 @@ endmodule
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('netlist')
+    parser.add_argument('netlist')  # flat netlist to check
     parser.add_argument('--bench', required=True, help='testbench to write')
     parser.add_argument('--top', default='dpd_lse')
     parser.add_argument('--chains', type=int, default=8)

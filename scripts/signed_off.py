@@ -1,13 +1,3 @@
-"""Which sign-off run the hand-off views come from, and that it signed off this layout.
-
-Reads the report of the last whole sign-off run and fails unless its verdict is PASS, every check
-ran, and the layout files named with --layout are the ones it judged (same SHA-256 as recorded in
-its inputs). With --release the run must also have been a release run. Writes the run's identity
-and the figures the views are compared with as JSON, sorted, so that the file changes only when
-the run or the layout does.
-
-Usage: python3 scripts/signed_off.py --report REPORT.json --layout FILE... [--release] --out OUT.json
-"""
 import argparse
 import hashlib
 import json
@@ -30,10 +20,10 @@ def sha256(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--report', required=True)
-    parser.add_argument('--layout', nargs='+', required=True)
-    parser.add_argument('--release', action='store_true')
-    parser.add_argument('--out', required=True)
+    parser.add_argument('--report', required=True)  # whole sign-off run's report
+    parser.add_argument('--layout', nargs='+', required=True)  # layout files it judged
+    parser.add_argument('--release', action='store_true')  # require a release run
+    parser.add_argument('--out', required=True)  # stamp to write
     args = parser.parse_args()
 
     if not os.path.isfile(args.report):
@@ -79,6 +69,7 @@ def main():
         'layout': inputs,
         'figures': {name: figures[name] for name in wanted},
     }
+    # Keys are sorted so that the stamp changes only when the run or the layout does.
     with open(args.out, 'w') as handle:
         json.dump(record, handle, indent=1, sort_keys=True)
         handle.write('\n')

@@ -1,17 +1,20 @@
-# Usage: VIEW_LEFS lists the kit's technology, cell and macro LEFs that the timer needs to link a
-# netlist, VIEW_LIBS one corner's Liberty files, VIEW_NETLIST, VIEW_SPEF and VIEW_SDC name the
-# hand-off netlist, that corner's parasitics and one mode's constraints view. Prints the worst setup
-# and hold slack in ps. The constraints view must stand alone, so nothing may be sourced from it.
+# technology, cell and macro LEFs
 foreach file $::env(VIEW_LEFS) {
   read_lef $file
 }
+
+# one corner's Liberty files
 foreach file $::env(VIEW_LIBS) {
   read_liberty $file
 }
+
+# hand-off netlist and its parasitics
 read_verilog $::env(VIEW_NETLIST)
 link_design dpd_lse
 read_spef $::env(VIEW_SPEF)
 
+# Make source an error while one mode's constraints view is read, because the view must stand
+# alone and take nothing from another file.
 rename source source_before_view
 proc source {args} {
   error "the constraints view sources $args"

@@ -1,15 +1,3 @@
-"""The figures file and the manifest of the hand-off views.
-
-figures: the block's latency L (from scripts/measure_latency), its power at full load and idle
-(from the power-ratio report of the routed netlist) and the sign-off run's clock, power and slack
-figures (from the stamp written by scripts/signed_off.py), one 'name value' line each, times in ps.
-
-manifest: each view with its size, SHA-256 and content, the sign-off run it comes from and the
-commit it was built at.
-
-Usage: python3 scripts/views_manifest.py figures --stamp S.json --power P.txt --latency L.txt --out F
-       python3 scripts/views_manifest.py manifest --stamp S.json --dir VIEWS --out M NAME...
-"""
 import argparse
 import json
 import os
@@ -122,12 +110,12 @@ def manifest(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('what', choices=['figures', 'manifest'])
-    parser.add_argument('--stamp', required=True)
-    parser.add_argument('--power')
-    parser.add_argument('--latency')
-    parser.add_argument('--dir')
+    parser.add_argument('--stamp', required=True)  # written by signed_off.py
+    parser.add_argument('--power')  # power-ratio report, routed netlist
+    parser.add_argument('--latency')  # output of measure_latency
+    parser.add_argument('--dir')  # folder of the views
     parser.add_argument('--out', required=True)
-    parser.add_argument('names', nargs='*')
+    parser.add_argument('names', nargs='*')  # view files to list
     args = parser.parse_intermixed_args()
     if args.what == 'figures':
         if not args.power or not args.latency:

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""The worst setup and hold endpoints of a sign-off run, one line each, from its timing facts."""
 import argparse
 import csv
 import os
@@ -58,10 +57,10 @@ def endpoints(path, kind):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="sign-off output folder")
-    parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--count", type=int, default=10)  # endpoints per table
     args = parser.parse_args()
 
-    timing = os.path.join(args.run, "timing")
+    timing = os.path.join(args.run, "timing")  # the run's timing facts
     setup = [(slack, check, end, start, "func")
              for slack, check, end, start in endpoints(os.path.join(timing, "func", "SS", "sta.tsv"), "max")]
     hold = [(slack, check, end, start, mode) for mode in ("func", "shift")

@@ -1,4 +1,4 @@
-# Usage: NETLIST_DEF=placed.def NETLIST_FILE=out.v PLATFORM_DIR=... openroad -exit -no_init scripts/write_netlist.tcl
+# ASAP7 platform of the flow
 set platform $::env(PLATFORM_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,6 +8,8 @@ foreach flavour {L R SL} {
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
+
+# placed or routed DEF
 read_def $::env(NETLIST_DEF)
 
 # Taps, fill and decap carry no logic and have no simulation model.
