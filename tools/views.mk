@@ -14,6 +14,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/dpd_lse,.gds .lef .v _figures.txt _clones.rst
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
 VIEW_MANIFEST := $(VIEWS)/MANIFEST.txt
+VIEW_CONSTRAINTS ?= constraints/dpd_lse.sdc
 
 # The rules below name prerequisites by the corner in their stem.
 .SECONDEXPANSION:
@@ -97,7 +98,7 @@ $(VIEW_DB): $(SIGNED_OFF_STAMP) flow/view_db.tcl
 # view gets the slow corner's clock-to-output. The constraints lose their set_driving_cell
 # lines, since the model would count the clock port's driver into every arc.
 VIEW_SDC := $(VIEW_WORK)/dpd_lse.sdc
-$(VIEW_SDC): constraints/dpd_lse.sdc
+$(VIEW_SDC): $(VIEW_CONSTRAINTS)
 	@mkdir -p $(dir $@)
 	grep -v "^ *set_driving_cell" $< > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
@@ -117,12 +118,12 @@ $(VIEWS)/dpd_lse_%.lib: $(VIEW_DB) $(VIEWS)/dpd_lse_%.spef $(VIEW_SDC) flow/timi
 # clock arrival at that corner, as sign-off timed them.
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
-$(VIEWS)/dpd_lse_%.sdc: $(VIEW_DB) $(VIEWS)/dpd_lse_$$(call view_corner,$$*).spef constraints/dpd_lse.sdc \
+$(VIEWS)/dpd_lse_%.sdc: $(VIEW_DB) $(VIEWS)/dpd_lse_$$(call view_corner,$$*).spef $(VIEW_CONSTRAINTS) \
     flow/constraints_view.tcl $$(call view_seq,$$(call view_corner,$$*))
 	@mkdir -p $(VIEWS)
 	SIGNOFF_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 	  VIEW_LIBS="$(call view_libs,$(call view_corner,$*))" VIEW_SPEF=$(VIEWS)/dpd_lse_$(call view_corner,$*).spef \
-	  VIEW_DB=$(VIEW_DB) VIEW_SDC=constraints/dpd_lse.sdc VIEW_OUT=$@ \
+	  VIEW_DB=$(VIEW_DB) VIEW_SDC=$(VIEW_CONSTRAINTS) VIEW_OUT=$@ \
 	  openroad -exit -no_init -threads $(THREADS) flow/constraints_view.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 \
 	  || { tail $(VIEW_WORK)/sdc_$*.log; exit 1; }
 
