@@ -1,12 +1,18 @@
 include tools/flow.mk
 include tools/sim.mk
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: picture
 # The README's picture: the routed layout drawn by the layout flow, halved and cut to 16 colours.
 picture:
 	$(MAKE) --no-print-directory route-image
 	python3 scripts/shrink_png.py doc/layout.png doc/layout_small.png --factor 2 --colours 16
+
+.PHONY: bridge-proof
+# The release 1.1 bridge on two free clocks, its wrong changes, release 1.0's counterexample, covers.
+bridge-proof: eco-sources
+	$(MAKE) --no-print-directory -C tests/cases/bridge_proof all
 
 .PHONY: mutant-proofs
 # Proofs that mutants which survive the bench change no output; each must also fail on a wrong change.
@@ -64,9 +70,12 @@ latency:
 OWN_CHECKS := equivalence-final equivalence-final-test reset-x reset-x-test latency slvt check-floorplan \
   scan-flush scan-flush-test power-ratio power-ratio-test
 .PHONY: signoff own-checks
+# Release 1.0 first, then the ECO of release 1.1 on its routed database.
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
 
 own-checks:
 	@passed=0; failed=0; for step in $(OWN_CHECKS); do \
@@ -77,16 +86,19 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # RELEASE
-# Sign-off with the release bars and every own check, then the hand-over set built from that run,
-# its check, and the check's failing cases. Each step runs only if the one before passed.
+# Sign-off of both releases with the release bars and every own check, then each hand-over set
+# built from its run, its check, and the check's failing cases. Each step runs only if the one
+# before passed.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
 	$(MAKE) --no-print-directory views RELEASE=1
 	$(MAKE) --no-print-directory check-views-test
+	$(MAKE) --no-print-directory eco-views RELEASE=1
+	$(MAKE) --no-print-directory eco-check-views-test
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := test-model test-checks bench-ci reset-x reset-x-test latency ci-place gating slvt
+CI_STEPS := test-model test-checks bench-ci eco-bench-ci reset-x reset-x-test latency ci-place gating slvt
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
