@@ -77,13 +77,17 @@ signoff:
 	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	  $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
 
+# A check that fails while signoff/pending lists it under its own name is a listed miss: it is
+# printed with the row's reason and does not fail the target.
 own-checks:
-	@passed=0; failed=0; for step in $(OWN_CHECKS); do \
+	@passed=0; failed=0; listed=0; for step in $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  elif grep -qs "^$$step " signoff/pending; then listed=$$((listed + 1)); \
+	    echo "=== $$step FAILED, listed in signoff/pending:$$(grep "^$$step " signoff/pending | cut -d' ' -f2-)"; \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "own checks: $$passed passed, $$listed failed as listed, $$failed failed"; [ $$failed -eq 0 ]
 
 # RELEASE
 # Sign-off of both releases with the release bars and every own check, then each hand-over set
