@@ -4,7 +4,13 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reading only, and again later with the cases marked S below. The cases
 marked C came from reading the signed-off design's records, pictures,
-constraints and sign-off configuration, with no flow run. Each finding
+constraints and sign-off configuration, with no flow run. The cases marked
+E came from the review of the release 1.1 change to the register bridge:
+its plan and RTL went, with the requirements, to a review that had no part
+in the change, which worked each case through the RTL edge by edge at
+clk_core a third of, equal to, 3.07 times and ten times clk_fab, and ran
+small simulations of its own with a synchronizer model that resolves at
+random. Each finding
 was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
@@ -223,3 +229,128 @@ so, and the item is listed in ``signoff/pending``.
        say what it counts. ``make check-views-test``: a failed run and a
        run on another GDS stop the views; the period of the earlier views
        (810.5 ps) fails the check.
+   * - E1
+     - After a fabric reset the bridge waited a fixed 7 clk_fab cycles before
+       raising a request, which needs at least three clk_core edges in every
+       clk_fab cycle. With clk_core slower, the core still holds the request
+       that the reset cut when the count ends, and the next read completes on
+       that request's acknowledge with its read data.
+     - high
+     - Release 1.1: the count is replaced by a flush handshake with the core
+       (rows E7 and E8 give its final form), which holds at any ratio of
+       the clocks.
+     - Bench run ``fab_reset`` of release 1.1 (sign-off counts it): after
+       the old fabric-reset cases, fabric resets in every bridge state and
+       in the handshake, each with an access in the first clk_fab cycle
+       after the reset, at clk_core equal to clk_fab, at a third of it, and
+       at 3.5 clk_fab periods turning equal to clk_fab. It fails on the
+       release 1.0 RTL with 12 stale reads (run e0) and passes on 1.1.
+       ``make bridge-proof``: the AHB slave and the bridge of release 1.1 on
+       two free clocks with free fabric and core resets and no ratio
+       assumption, proved (a read that completes OKAY returns the core's
+       answer to an access with its own fields launched after it was
+       accepted, each raised access is taken up once, none after its
+       response, and held fields never change under the core). The same proof fails on release 1.0 with a stale read.
+   * - E2
+     - A core reset of 16 clk_core cycles that falls between two clk_fab
+       edges (clk_fab below about a sixteenth of clk_core) is never seen by
+       the fabric. A request in flight then waits for ever with
+       ``hreadyout`` low, since the core re-arms only after seeing the
+       request low.
+     - high
+     - Release 1.1: the core answers a request that it sees while not armed
+       with an error, so a raised request always ends. The level sent to the
+       fabric (``core_held``) lasts until the core has re-armed. With no
+       request in flight a core reset can still pass unseen at such a
+       ratio, so ``CORE_RESET_SEEN`` may stay clear; that is stated in the
+       interface and listed as open.
+     - ``make bridge-proof``: the AHB slave and the bridge of release 1.1 on
+       two free clocks with free fabric and core resets and no ratio
+       assumption, proved (a read that completes OKAY returns the core's
+       answer to an access with its own fields launched after it was
+       accepted, each raised access is taken up once, none after its
+       response, and held fields never change under the core). Bench runs ``core_reset`` and ``bridge_sweep`` pass on 1.1.
+       Not covered: ``CORE_RESET_SEEN`` at clk_fab below a sixteenth of
+       clk_core (open).
+   * - E3
+     - With the bridge's reset shorter than the stretched core reset, the
+       core re-arms while the fabric still sees the core out of reset, takes
+       up a request raised in that window and carries it out, and the
+       fabric then answers it with ERROR.
+     - high
+     - Release 1.1: the core side re-arms only once the stretched reset has
+       ended, and the fabric no longer ends a raised request (row E8). In
+       the block the bridge's reset already ends one clk_core cycle after
+       the stretched reset, so the case could not arise there.
+     - ``make bridge-proof``: the AHB slave and the bridge of release 1.1 on
+       two free clocks with free fabric and core resets and no ratio
+       assumption, proved (a read that completes OKAY returns the core's
+       answer to an access with its own fields launched after it was
+       accepted, each raised access is taken up once, none after its
+       response, and held fields never change under the core). The proof lets the bridge's reset follow the stretched reset
+       by one clk_core cycle, as in the block.
+   * - E4
+     - A ``FAB_STATUS`` read in the first clk_fab cycle after a fabric reset
+       returns ``CORE_IN_RESET`` as 0 while the core is held in reset, since
+       the fabric's synchronizer restarts at 0.
+     - medium
+     - Specified: ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 0 for the
+       first two clk_fab cycles after a fabric reset. No design change.
+     - Interface, Resets. The bench does not read ``FAB_STATUS`` in the first
+       two cycles after a fabric reset with the core held in reset (open).
+   * - E5
+     - The plan gave the handshake as about 4 clk_fab plus 6 clk_core cycles,
+       which is right only at the specified ratio and leaves out a request
+       that the core had already taken up.
+     - low
+     - The interface gives a bound: 14 clk_fab plus 12 clk_core cycles for
+       the handshake of release 1.1, plus the time the core needs to finish
+       a request it had taken up.
+     - Interface, Resets. Bench run ``fab_reset`` times only whole accesses
+       and catches a hang with its watchdog. The bound is derived, not
+       measured.
+   * - E6
+     - The plan said that accesses after a core reset complete normally,
+       while every access waiting while ``CORE_IN_RESET`` is seen gets
+       ERROR, about 50 clk_fab cycles at a third of the clock ratio.
+     - low
+     - The interface states the ERROR window after a core reset.
+     - Interface, Resets. Bench run ``core_reset`` (accesses during and after
+       a core reset), passing.
+   * - E7
+     - Found by the two-clock proof of the first 1.1 bridge, whose flush
+       rose at the fabric reset: three one-clk_fab-cycle fabric resets with
+       the clocks about equal. The second comes before the core has seen
+       the first flush fall, the fabric takes the core's answer to the first
+       flush as the answer to the second, and a read cut by the third reset
+       completes on its acknowledge (``hrdata`` 0x100 for a read of 0x300).
+     - high
+     - ``flush`` starts low after a fabric reset and rises only once the
+       core's ``flushed`` has been seen low, and the synchronizer of
+       ``flushed`` resets to 1, so that every level the fabric acts on was
+       set by the core after the reset.
+     - ``make bridge-proof``: the AHB slave and the bridge of release 1.1 on
+       two free clocks with free fabric and core resets and no ratio
+       assumption, proved (a read that completes OKAY returns the core's
+       answer to an access with its own fields launched after it was
+       accepted, each raised access is taken up once, none after its
+       response, and held fields never change under the core).
+   * - E8
+     - Found by the same proof: a core reset that the fabric sees late. The
+       fabric raises a request while the core is already out of reset,
+       then sees ``CORE_IN_RESET`` and answers ERROR, while the core,
+       re-armed on a view of the request taken before the raise, carries
+       the request out afterwards.
+     - high
+     - A raised request is never ended by the fabric. The core answers a
+       request that it sees while not armed with an error and does not
+       carry it out, and the request synchronizer is not reset, so that the
+       core sees at once after its reset whether a request is up.
+     - ``make bridge-proof``: the AHB slave and the bridge of release 1.1 on
+       two free clocks with free fabric and core resets and no ratio
+       assumption, proved (a read that completes OKAY returns the core's
+       answer to an access with its own fields launched after it was
+       accepted, each raised access is taken up once, none after its
+       response, and held fields never change under the core). Two wrong changes fail the proof: a flush that falls
+       without the core's answer, and the release 1.0 abort of a raised
+       request.

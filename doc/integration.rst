@@ -123,10 +123,11 @@ Clocks and resets
   top should balance its own clk_core registers against that latency, or time
   flat.
 * ``clk_fab`` (400 MHz) is asynchronous to ``clk_core``. Every crossing sits in
-  the register bridge and is bounded inside the block. The bridge's hold-off
-  after a fabric reset needs at least three clk_core edges in every clk_fab
-  cycle (3.07 at these frequencies), so clk_core must not run slower than
-  three times clk_fab.
+  the register bridge and is bounded inside the block. From release 1.1 the
+  bridge needs no ratio between the two clocks. Release 1.0 needed clk_core
+  to give at least three edges in every clk_fab cycle after a fabric reset,
+  so a top that still uses release 1.0 must keep clk_core above three times
+  clk_fab.
 * ``rst_core_n`` and ``rst_fab_n`` must be asserted and released
   synchronously to their own clock by the reset controller. ``rst_fab_n`` is
   the AHB HRESETn and must reach the slave on the same edge as the master.

@@ -73,33 +73,33 @@ read-only location complete with ERROR and have no effect.
 Addresses 0x000 to 0xBFF are the core window: they are carried to the core
 clock through the register bridge. 0xF00 to 0xF04 are fabric registers.
 
-=======  =================  ====  ========  ====================================
-address  name               type  reset     fields
-=======  =================  ====  ========  ====================================
-0x000    ``CTRL``           W     0         bit 0 ``START``: write 1 to start a run;
-                                            reads return 0
-0x004    ``STATUS``         R     0         bit 0 ``BUSY``, bit 1 ``ALIGNED``,
-                                            bits 7:4 blocks folded in this run
-0x008    ``IRQ_STATUS``     R/W1C 0         bit 0 ``DONE``, bit 1 ``STREAM_ERROR``,
-                                            bit 2 ``CONFIG_IGNORED``
-0x00C    ``IRQ_ENABLE``     RW    0         bits 2:0, one for each status bit
-0x010    ``BLOCKS``         RW    1         bits 3:0, blocks in a run; a write
-                                            of 0 stores 1, above 8 stores 8
-0x014    ``BIN_OFFSET``     RW    0         bits 8:0, first in-band bin
-0x018    ``SHIFT_SCHED``    RW    0x1FF     bits 8:0, bit s-1 halves stage s
-0x01C    ``ERROR_COUNT``    R/W   0         bits 15:0, aborted blocks,
-                                            saturating; any write clears it
-0x020    ``CONFIG``         R     K, E      bits 2:0 ``NUM_BASIS``, bits 12:8 E
-0x400+8a ``WEIGHT_LO(a)``   RW    none      bits 15:0 Wg, bits 31:16 Wc_re
-0x404+8a ``WEIGHT_HI(a)``   RW    none      bits 15:0 Wc_im, bits 31:16 read 0
-0x800+16e ``SUM_RE_LO(e)``  R     0         bits 31:0 of the real sum
-0x804+16e ``SUM_RE_HI(e)``  R     0         bits 47:32, sign-extended
-0x808+16e ``SUM_IM_LO(e)``  R     0         bits 31:0 of the imaginary sum
-0x80C+16e ``SUM_IM_HI(e)``  R     0         bits 47:32, sign-extended
-0xF00    ``FAB_STATUS``     R/W1C 0         bit 0 ``CORE_RESET_SEEN`` (sticky),
-                                            bit 1 ``CORE_IN_RESET`` (live, read only)
-0xF04    ``FAB_IRQ_ENABLE`` RW    0         bit 0, enables ``CORE_RESET_SEEN``
-=======  =================  ====  ========  ====================================
+=========  ==================  =====  ========  ========================================
+address    name                type   reset     fields
+=========  ==================  =====  ========  ========================================
+0x000      ``CTRL``            W      0         bit 0 ``START``: write 1 to start a run;
+                                                reads return 0
+0x004      ``STATUS``          R      0         bit 0 ``BUSY``, bit 1 ``ALIGNED``,
+                                                bits 7:4 blocks folded in this run
+0x008      ``IRQ_STATUS``      R/W1C  0         bit 0 ``DONE``, bit 1 ``STREAM_ERROR``,
+                                                bit 2 ``CONFIG_IGNORED``
+0x00C      ``IRQ_ENABLE``      RW     0         bits 2:0, one for each status bit
+0x010      ``BLOCKS``          RW     1         bits 3:0, blocks in a run; a write
+                                                of 0 stores 1, above 8 stores 8
+0x014      ``BIN_OFFSET``      RW     0         bits 8:0, first in-band bin
+0x018      ``SHIFT_SCHED``     RW     0x1FF     bits 8:0, bit s-1 halves stage s
+0x01C      ``ERROR_COUNT``     R/W    0         bits 15:0, aborted blocks,
+                                                saturating; any write clears it
+0x020      ``CONFIG``          R      K, E      bits 2:0 ``NUM_BASIS``, bits 12:8 E
+0x400+8a   ``WEIGHT_LO(a)``    RW     none      bits 15:0 Wg, bits 31:16 Wc_re
+0x404+8a   ``WEIGHT_HI(a)``    RW     none      bits 15:0 Wc_im, bits 31:16 read 0
+0x800+16e  ``SUM_RE_LO(e)``    R      0         bits 31:0 of the real sum
+0x804+16e  ``SUM_RE_HI(e)``    R      0         bits 47:32, sign-extended
+0x808+16e  ``SUM_IM_LO(e)``    R      0         bits 31:0 of the imaginary sum
+0x80C+16e  ``SUM_IM_HI(e)``    R      0         bits 47:32, sign-extended
+0xF00      ``FAB_STATUS``      R/W1C  0         bit 0 ``CORE_RESET_SEEN`` (sticky),
+                                                bit 1 ``CORE_IN_RESET`` (live, read only)
+0xF04      ``FAB_IRQ_ENABLE``  RW     0         bit 0, enables ``CORE_RESET_SEEN``
+=========  ==================  =====  ========  ========================================
 
 a is the bin address 0 to 127 and e the entry index 0 to E-1 (order in the
 specification, Gram lane). Reads of unused bits return 0. ``SUM_*`` beyond
@@ -169,13 +169,33 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   access to it met the reset, which leaves that word undefined.
 * The fabric side sees the core reset as a level (``CORE_IN_RESET``)
   through a synchronizer and sets ``CORE_RESET_SEEN``. While it is seen,
-  every access to the core window completes with ERROR and has no effect.
-  A core-window access already waiting for the core when the level is
-  seen completes with ERROR, and whether it took effect is undefined. A
-  read that meets the reset and still completes OKAY returns either the
-  value before the reset or the reset value. A ``WEIGHT_HI`` write that
-  completes OKAY after a core reset cleared the staged low word writes
-  either the staged value or 0 into the low half.
+  every access to the core window that the bridge has not yet passed to the
+  core completes with ERROR and has no effect. A read that meets the reset
+  and still completes OKAY returns either the value before the reset or the
+  reset value. A ``WEIGHT_HI`` write that completes OKAY after a core reset
+  cleared the staged low word writes either the staged value or 0 into the
+  low half.
+* Release 1.1: the level lasts from the start of the internal core reset
+  until the bridge's core side has re-armed, which needs the stretched reset
+  over and the request seen low. An access that the bridge had already
+  passed to the core is never ended by the fabric. The core answers it once
+  it leaves reset: with ERROR if it had not answered it before the reset, in
+  which case it is not carried out afterwards, though a write that was being
+  carried out when the reset came may or may not have taken effect. This
+  holds at any ratio of the two clocks. With no access in flight the level
+  lasts the internal reset plus about three clk_core cycles, and the fabric
+  is sure to sample it only while clk_fab runs faster than about a
+  sixteenth of clk_core; below that, a core reset can pass without setting
+  ``CORE_RESET_SEEN``, although no access is lost or carried out twice.
+* Release 1.0 ended an access waiting for the core with ERROR as soon as the
+  level was seen, and sent the stretched reset alone. A request raised just
+  before a core reset that the fabric did not sample then waited for ever,
+  and one raised while the fabric still saw the core out of reset could be
+  carried out after its ERROR response.
+* An access to the core window in the first clk_fab cycle after the core
+  leaves reset completes with ERROR while ``CORE_IN_RESET`` is still seen,
+  which is up to 3 clk_fab cycles after the level falls, and normally after
+  that.
 * Treadys rise again after the core leaves reset, with the unit
   unaligned.
 
@@ -184,13 +204,27 @@ Fabric reset (``rst_fab_n`` low):
 * The AHB slave leaves reset on the same edge as the AHB master, because
   ``rst_fab_n`` is used directly. While it is low ``hreadyout`` is high,
   ``hresp`` is OKAY and no transfer is accepted.
-* An access in the first cycle after the reset ends is accepted. If it is
-  to the core window it waits (``hreadyout`` low) until the bridge has
-  seen the core side idle, and then completes normally. This relies on
+* An access in the first cycle after the reset ends is accepted. One to
+  ``FAB_STATUS`` or ``FAB_IRQ_ENABLE`` completes at once. A ``FAB_STATUS``
+  read in the first two clk_fab cycles after the reset ends returns
+  ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` as 0, because the fabric has
+  not yet sampled the core's level.
+* Release 1.1: an access to the core window in that cycle waits
+  (``hreadyout`` low) until the bridge's flush handshake has ended, and
+  then completes normally. The handshake ends at most 14 clk_fab cycles
+  plus 12 clk_core cycles after the reset ends, plus the time the core
+  needs to finish a request it had taken up before the reset, at any ratio
+  of the two clocks (at most 45 ns at the specified clocks). If
+  ``CORE_IN_RESET`` is seen meanwhile, the access completes with ERROR
+  without waiting for the handshake.
+* Release 1.0 waited a fixed 7 clk_fab cycles instead. That relied on
   clk_core giving at least three edges in every clk_fab cycle (3.07 at the
-  specified frequencies).
-* A fabric reset drops any request in flight. The core side completes or
-  drops that request without acting on it again, and a write that met the
-  reset may or may not have taken effect.
+  specified frequencies). With a slower clk_core a core-window read could
+  complete with the read data of the request that the reset cut.
+* A fabric reset drops any request in flight. No response is given for
+  it, since the AHB master is reset too. The core carries out such a
+  request at most once, and before any request made after the reset is
+  taken up. Whether a write that met the reset took effect is undefined. A
+  read that met the reset has no effect.
 * The core keeps running. ``FAB_STATUS`` and ``FAB_IRQ_ENABLE`` are
   cleared; the core registers are not.

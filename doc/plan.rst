@@ -229,19 +229,19 @@ n of frame k to the cycle in which that sample's bin is written into the
 spectra store. It must not exceed 554 cycles, because bin select and the
 weight table are addressed from the read counter by a constant offset.
 
-=====================================  ==========  =================================
-step                                   cycles      note
-=====================================  ==========  =================================
-capture-buffer read and output register  2
-unpack and delay select                1
-basis generator                        5 (7 at K = 5)  multipliers split over stages
-FFT input register                     1
-FFT structural delay                   511
-FFT butterfly registers                9
-twiddle multipliers                    4 x 4
-bin select and store write             3           4 when the write is held
-total                                  550         551 with a held write, K = 5
-=====================================  ==========  =================================
+=========================================  ===============  ==================================
+step                                       cycles           note
+=========================================  ===============  ==================================
+capture-buffer read and output register    2
+unpack and delay select                    1
+basis generator                            5 (7 at K = 5)   multipliers split over stages
+FFT input register                         1
+FFT structural delay                       511
+FFT butterfly registers                    9
+twiddle multipliers                        4 x 4
+bin select and store write                 3                4 when the write is held
+total                                      550              551 with a held write, K = 5
+=========================================  ===============  ==================================
 
 ``scripts/measure_latency`` binds a probe into the top, runs the short case
 and reports 550 to 551 cycles at K = 5. The feedback enters the FFT at the
@@ -317,6 +317,30 @@ The clocks are asynchronous. Every crossing is in the register bridge: the
 request, acknowledge, busy, core-reset and interrupt levels pass through
 two-flop synchronizers, and the held address, data and read result are
 sampled only while their handshake level says they are stable.
+
+Release 1.1 changes the bridge so that nothing in it rests on the ratio of
+the two clocks:
+
+* After a fabric reset the fabric runs a flush with the core. ``flush``
+  stays low until the core's ``flushed`` is seen low, rises until
+  ``flushed`` is seen high, and falls again, and no request rises until
+  ``flushed`` is seen low once more. The core raises ``flushed`` only while
+  it sees ``flush``, is idle and sees the request low, so nothing that the
+  reset cut is left in it. The synchronizer of ``flushed`` resets to 1, so
+  every level the fabric acts on was set by the core after the reset. The
+  four steps take at most 14 clk_fab plus 12 clk_core cycles.
+* ``core_held`` replaces the stretched core reset on its way to the fabric.
+  It is high from the internal core reset until the core side has re-armed.
+  The fabric raises no request while it sees it, and ends only accesses
+  that it has not raised. A raised request is always answered by the core:
+  after a core reset, a request still up is answered with an error and not
+  carried out. The request synchronizer is not reset, so the core sees at
+  once after its reset whether a request is up.
+
+Release 1.0 waited 7 clk_fab cycles after a fabric reset instead of the
+flush handshake. That needed at least three clk_core edges in every
+clk_fab cycle, which the clocks' frequencies gave (3.07) but their
+independence does not promise.
 
 Floorplan
 ---------

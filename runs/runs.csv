@@ -34,3 +34,6 @@ d9,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 9: 47 windows (4 new), pass"
 d10,dpd_lse,drc,,,,,0,,,,"signoff --only drc --seed 10: 47 windows (2 new), pass; eleven draws reach 176 of 234 windows"
 s6,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"make signoff from a clean clone of 8f267da: SIGNOFF PASS with the record compared (29 checks); final netlist proved equal to the RTL; own checks 11 of 11 pass; 45 minutes"
 s7,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"release 1.0: make release from a clean clone of da36725: signoff run --release SIGNOFF PASS (29 checks, record compared), own checks 11 of 11, views built and checked (12 slacks equal to sign-off read alone), 19 damaged cases fail; 71 minutes"
+e0,dpd_lse 1.0 RTL,bench,,,,,,,,,"ECO testbench, run fab_reset seed 8, on the release 1.0 RTL in the simulator: 12 errors in 1784 checks, stale reads after fabric resets at clk_core 3.5 clk_fab periods turning equal; passes on 1.1"
+e1,dpd_lse_eco,signoff,28.0,0.0,9.0,,0,8898.8,,,"first whole sign-off of the ECO layout: FAIL in equiv, rtl and gatesim on u_bridge.result_error, which the ECO left on the read data's clock gate; the edit stage now moves a register that leaves a gate's bank to a free leaf"
+e2,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,,"release 1.1 ECO layout: signoff run --record SIGNOFF PASS (29 checks, frozen and goals included); 164 cells added, 101 removed, 0 moved, 410 nets rerouted"

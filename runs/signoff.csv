@@ -19,3 +19,23 @@ dpd_lse,setup_slack_ns,0.028019
 dpd_lse,synth_cells,49024
 dpd_lse,timed_endpoints,44892
 dpd_lse,wire_length_um,250430
+dpd_lse_eco,bench_block_cycles,4553
+dpd_lse_eco,bench_cycles,36414
+dpd_lse_eco,bench_done_cycles,4545
+dpd_lse_eco,bench_idle_end_ns,46332
+dpd_lse_eco,bench_idle_start_ns,41449
+dpd_lse_eco,bench_workload_end_ns,39503
+dpd_lse_eco,bench_workload_start_ns,9846
+dpd_lse_eco,cell_area_um2,8898.87
+dpd_lse_eco,core_area_um2,20457.7
+dpd_lse_eco,die_area_um2,21729.6
+dpd_lse_eco,excepted_endpoints,332
+dpd_lse_eco,exceptions,10
+dpd_lse_eco,hold_slack_ns,0.009738
+dpd_lse_eco,max_delays_ns,0.8138
+dpd_lse_eco,period_ns,0.8138
+dpd_lse_eco,power_mw,68.006
+dpd_lse_eco,setup_slack_ns,0.028013
+dpd_lse_eco,synth_cells,50508
+dpd_lse_eco,timed_endpoints,44912
+dpd_lse_eco,wire_length_um,251046
