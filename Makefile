@@ -71,33 +71,39 @@ OWN_CHECKS := equivalence-final equivalence-final-test reset-x reset-x-test late
   scan-flush scan-flush-test power-ratio power-ratio-test
 .PHONY: signoff own-checks
 # Release 1.0 first, then the ECO of release 1.1 on its routed database.
+# Once a release's layout is built, its sign-off run and its own checks share no file, so
+# they run side by side; the own checks' log follows the run's. The sign-off command is called
+# directly there, so that only one make at a time looks at the stage stamps.
+SIGNOFF_RUN = signoff run $(1) $(if $(RELEASE),--release)
 signoff:
-	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	  $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
+	@status=0; $(MAKE) --no-print-directory final || status=1; \
+	  $(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	  $(call SIGNOFF_RUN,signoff/dpd_lse.toml) || status=1; wait $$own || status=1; cat $(BUILD)/own_checks.log; \
+	  $(MAKE) --no-print-directory eco-layout || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks > $(BUILD)/eco_own_checks.log 2>&1 & own=$$!; \
+	  $(call SIGNOFF_RUN,$(ECO_SIGNOFF)) || status=1; wait $$own || status=1; cat $(BUILD)/eco_own_checks.log; \
+	  exit $$status
 
-# A check that fails while signoff/pending lists it under its own name is a listed miss: it is
-# printed with the row's reason and does not fail the target.
+# A check that fails while tb/pending lists it under its own name is a listed miss: it is
+# printed with the row's reason and does not fail the target. Sign-off takes one list of open
+# items, and tb/pending is the locked one.
 own-checks:
 	@passed=0; failed=0; listed=0; for step in $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  elif grep -qs "^$$step " signoff/pending; then listed=$$((listed + 1)); \
-	    echo "=== $$step FAILED, listed in signoff/pending:$$(grep "^$$step " signoff/pending | cut -d' ' -f2-)"; \
+	  elif grep -qs "^$$step " tb/pending; then listed=$$((listed + 1)); \
+	    echo "=== $$step FAILED, listed in tb/pending:$$(grep "^$$step " tb/pending | cut -d' ' -f2-)"; \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$listed failed as listed, $$failed failed"; [ $$failed -eq 0 ]
 
 # RELEASE
-# Sign-off of both releases with the release bars and every own check, then each hand-over set
-# built from its run, its check, and the check's failing cases. Each step runs only if the one
-# before passed.
+# Sign-off of both releases with the release bars and every own check, then the hand-over set of
+# release 1.1 built from its run, its check, and the check's failing cases (make views builds
+# release 1.0's). Each step runs only if the one before passed.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
-	$(MAKE) --no-print-directory views RELEASE=1
-	$(MAKE) --no-print-directory check-views-test
 	$(MAKE) --no-print-directory eco-views RELEASE=1
 	$(MAKE) --no-print-directory eco-check-views-test
 
