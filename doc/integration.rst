@@ -14,9 +14,15 @@ verdict must be PASS with no check left out, and the SHA-256 of
 ``final.def`` and ``final.gds`` must equal the ones it judged
 (``scripts/signed_off.py``). With ``RELEASE=1`` the run must have been a
 release run. Nothing falls back to the flow's own extraction or constraints.
-The set of release 1.0 comes from run s7, ``make release`` from a fresh
-clone of commit ``da36725`` (Whole sign-off runs on the routed design,
-Release 1.0).
+The set of release 1.1 is built the same way by ``make eco-views`` into
+``build/eco/views/``, from the whole sign-off run of the ECO's configuration
+on release 1.1's layout. It comes from run s8, ``make release`` from a fresh
+clone of commit ``10bd1a5``, and has the files of the table below under the
+same names. Its netlist is proved equal to the resynthesized patched RTL by
+sign-off's equiv; our own one-step proof against the patched RTL is open.
+The table gives the sources of release 1.0's set, run s7 from a fresh clone
+of commit ``da36725`` (Whole sign-off runs on the routed design, Release
+1.0); a top should take release 1.1's.
 
 ========================  ======================================================  ==========================================
 file                      content                                                 made by, from

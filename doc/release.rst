@@ -1,3 +1,66 @@
+Release 1.1
+===========
+
+Release 1.1 of ``dpd_lse`` is commit ``10bd1a5`` with the hand-over set that
+run s8 built from it. It is release 1.0 with one functional change, made as
+an ECO on release 1.0's routed database: the register bridge after a fabric
+or core reset no longer rests on the ratio of the two clocks (Run records,
+Release 1.1). Every figure here comes from s8's reports.
+
+What changed
+------------
+
+* The RTL change is ``eco/rtl.patch`` on ``rtl/reg_bridge.v``: a flush
+  handshake after a fabric reset in place of a fixed wait of 7 clk_fab
+  cycles, a core reset level held until the core has re-armed, and an error
+  answer from the core for a request that a core reset left unarmed. The
+  interface (Resets) gives the behaviour of both releases.
+* The testbench change is ``eco/tb.patch``: fabric resets in every bridge
+  state at three clock ratios in the counted ``fab_reset`` run, which fails
+  on release 1.0 (run e0). The constraints change only in their comments.
+* The layout change: 164 cells added and 101 removed in a 44 x 17 um area by
+  the bridge, no cell moved or resized, 410 nets routed again, all checked
+  by sign-off's ``[frozen]`` comparison with release 1.0 and by the goals
+  derived from the change.
+
+============================  =================  =================  =================
+figure                        limit              release 1.0, s8    release 1.1, s8
+============================  =================  =================  =================
+setup, SS, functional mode    no negative slack  +28.0 ps           +28.0 ps
+setup, SS, shift mode         no negative slack  +576 ps            +553 ps
+hold, FF, both modes          no negative slack  +9.9 ps            +9.7 ps
+power, full load (TT)                            68.0 mW            68.0 mW
+static IR drop                2.5% per rail      1.06%              1.06%
+latency L                     554 cycles         551 cycles         551 cycles
+============================  =================  =================  =================
+
+How to rebuild it
+-----------------
+
+From a fresh clone of ``10bd1a5``, with ``build`` a link to an empty folder::
+
+   make release
+
+rebuilds release 1.0 from the RTL and signs it off with the release bars,
+runs its own checks, builds release 1.1 on its routed database
+(``make eco-layout``), signs that off with the release bars against the same
+locked limits, runs its own checks, and builds and checks the hand-over set
+of each (``make views``, ``make eco-views``). It took RELEASE_MINUTES minutes
+here (run s8). ``make final`` alone builds release 1.0 and ``make
+eco-layout`` release 1.1 from it.
+
+What stays open
+---------------
+
+* The top level has not accepted the abstract.
+* Our own proof of release 1.1's final netlist against the patched RTL ends
+  undecided (``tb/pending``); sign-off's equiv proves it equal to the
+  resynthesized patched RTL.
+* After a core reset with no access in flight, at clk_fab below about a
+  sixteenth of clk_core, ``CORE_RESET_SEEN`` may stay clear.
+* The open points of release 1.0 below, except the clock ratio of the
+  bridge, which release 1.1 removes.
+
 Release 1.0
 ===========
 

@@ -134,7 +134,7 @@ examined.
 The own checks on the ECO's layout (``make eco-own-checks``) passed except the
 proof of the final netlist against the patched RTL, which ended INCONCLUSIVE
 after its 1,800 s budget (no relation between the registers found). It is
-listed in ``signoff/pending``. Sign-off's equiv proves the same netlist equal
+listed in ``tb/pending``. Sign-off's equiv proves the same netlist equal
 to the resynthesized patched RTL, and its rtl check compares it with the
 patched RTL (1,380 of 32,487 points by 20,000 random cycles).
 

@@ -9,56 +9,78 @@ blocks. Software loads the weight table, starts a run and reads the sums over
 AHB-Lite. The block is hardened flat in ASAP7 at 1228.8 MHz with eight SRAM
 macros.
 
-![routed dpd_lse](doc/layout_small.png)
+![routed dpd_lse, release 1.1](doc/layout_1.1_small.png)
 
-The routed design of run r2, rebuilt exactly in s6 and in the release run
-s7: a 169.1 x 121.0 um core in a 173.4 x 125.3 um die, capture buffer in the
-south-west corner, FFT delay lines and the weight table along the south
-edge, the spectra stack on the east edge.
+Release 1.1, run s8: a 169.1 x 121.0 um core in a 173.4 x 125.3 um die,
+capture buffer in the south-west corner, FFT delay lines and the weight
+table along the south edge, the spectra stack on the east edge. It is the
+routed release 1.0 with 164 cells of a functional ECO placed in a 44 x 17 um
+area north of the centre, where the register bridge sits.
 
-## Status: release 1.0
+## Status: release 1.1
 
-This is release 1.0; the release note is `doc/release.rst`. `make release`
-from a fresh clone of commit `da36725`, with an empty `build` folder,
-rebuilt the block from the RTL, gave **SIGNOFF PASS** with the release bars
-(`signoff run --release`, 29 checks, nothing pending, the record check
-comparing every figure) and passed all 11 of our own checks, the proof of
-the final netlist against the RTL among them. It then built the hand-over
-set from that run with `make views` and checked it, and each check of the
-set failed on its damaged copies (run s7, recorded in `runs/signoff.rst`,
-Release 1.0). Later commits change only documents, records and two new
-proofs of surviving mutants, none of which touches the design or its
-build. The top-level owner has not yet taken the abstract, so the
-hand-over is not complete.
+This is release 1.1; the release note is `doc/release.rst`. Release 1.1 is
+release 1.0 (commit `da36725`, run s7) with one functional change, made as
+an ECO on its routed database: the register bridge no longer rests on the
+ratio of the two clocks after a fabric or core reset (`runs/eco_1.1.rst`).
+`make release` from a fresh clone of commit `10bd1a5`, with an empty `build`
+folder, rebuilt release 1.0 from its RTL and gave **SIGNOFF PASS** with the
+release bars again, then built release 1.1 on that database and gave
+**SIGNOFF PASS** with the release bars for it too (`signoff run --release`
+of `signoff/dpd_lse_eco.toml`: 29 checks, the `[frozen]` comparison against
+release 1.0 and the change's own targets among them), and built and checked
+the hand-over set of each (run s8, `runs/signoff.rst`, Release 1.1). Of our
+own checks on release 1.1, every one passed except the proof of the final
+netlist against the patched RTL, which ends undecided and stays open in
+`tb/pending`; sign-off's own equivalence check proves that netlist equal
+to the resynthesized patched RTL. The top-level owner has not yet taken the
+abstract, so the hand-over is not complete.
 
-The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The rebuild is
-exact: the final DEF of s7 is the one of runs r2 and s6 byte for byte. Every
-figure below comes from run s7 at commit `da36725` unless the source column
-names another run; `runs/signoff.csv`, written by s5, was not recorded again,
-since s7 moved no figure beyond the record check's tolerance.
+To build either release: `make final` builds release 1.0 from the RTL under
+`build/dpd_lse/` (its sources are the frozen ones in `rtl/`, `tb/` and
+`constraints/`), and `make eco-layout` builds release 1.1 from that database
+under `build/eco/`, applying the patches in `eco/` to copies of the sources.
+`make signoff` signs off both, release 1.0 first.
 
-| target | limit | measured | source |
+Every figure below comes from run s8 at commit `10bd1a5` unless the source
+column names another run.
+
+| target | limit | release 1.1 | source |
 |---|---|---|---|
-| setup, SS, functional mode | no negative slack | +28.0 ps | sign-off, s7 |
-| setup, shift mode (250 MHz) | no negative slack | +576 ps | sign-off, s7 |
-| hold, FF, both modes | no negative slack | +9.9 ps | sign-off, s7 |
-| clock skew, clk_core | | 22.5 ps, 252 ps mean insertion | sign-off, s7 |
-| placed cells | about 52,000 | 51,513 placed, 54,941 routed with tree and hold buffers | r2; s7 routed |
-| die area | at most 21,730 um2 | 21,729.6 um2 (173.448 x 125.280 um) | sign-off goals, s7 |
-| throughput | 4,600 cycles a block | 4,553 (testbench spacing), 4,545 from pair 0 to `irq` | bench, workload run, s7 |
-| latency L | 554 cycles | 550, 551 with a held store write | `make latency`, s7 |
-| SLVT share | 32% of cells | 10.7% | `make slvt`, s7 |
-| idle standard-cell power | 12% of full load | 3.06% (0.937 of 30.6 mW, TT, extracted) | `make power-ratio`, s7 |
-| clock-gated clk_core flops | 95% | 99.2% (85 of 10,353 free) | `make slvt`, s7 |
-| static IR drop | 2.5% per rail | 1.06% (7.4 mV) | sign-off, s7 |
-| power, full load | | 68.0 mW (TT, each SRAM counted at 2 mW) | sign-off, s7 |
-| starting utilization | 54% | 53.9% | `make check-floorplan`, s7 |
-| outline | 1.4:1, long side east-west | 1.398 | `make check-floorplan`, s7 |
-| DRC, LVS, routing | no error | 0 | sign-off, s7; ten more DRC draws d1 to d10 |
-| scan chains | 8, none mixing clocks | 7 x 1,479 clk_core flops, 141 clk_fab flops, flush passes | `make scan-flush`, s7 |
-| final netlist equal to RTL | proved | EQUIVALENT, scan held off | `make equivalence-final`, s7 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 at the release (27 and 20 with the gate watch, s6) | sign-off, s7 |
-| hand-off views | read alone, agree with sign-off | every constraints view gives sign-off's worst setup and hold slack of its mode and corner within 0.05 ps; slow view's clk_core minimum period 785.8 ps | `make views`, s7 |
+| setup, SS, functional mode | no negative slack | +28.0 ps | sign-off, s8 |
+| setup, shift mode (250 MHz) | no negative slack | +553 ps | sign-off, s8 |
+| hold, FF, both modes | no negative slack | +9.7 ps | sign-off, s8 |
+| clock skew, clk_core | | 22.5 ps, 252 ps mean insertion | sign-off, s8 |
+| placed cells | about 52,000 | 51,513 placed for release 1.0; 55,004 routed with tree, hold buffers and the ECO | r2; s8 |
+| die area | at most 21,730 um2 | 21,729.6 um2 (173.448 x 125.280 um) | sign-off goals, s8 |
+| throughput | 4,600 cycles a block | 4,553 (testbench spacing), 4,545 from pair 0 to `irq` | bench, workload run, s8 |
+| latency L | 554 cycles | 551 | `make eco-latency`, s8 |
+| SLVT share | 32% of cells | 10.7% | `make eco-slvt`, s8 |
+| idle standard-cell power | 12% of full load | IDLE_PCT | `make eco-power-ratio`, s8 |
+| clock-gated clk_core flops | 95% | 99.1% | `make eco-slvt`, s8 |
+| static IR drop | 2.5% per rail | 1.06% (7.4 mV) | sign-off, s8 |
+| power, full load | | 68.0 mW (TT, each SRAM counted at 2 mW) | sign-off, s8 |
+| starting utilization, outline | 54%, 1.4:1 | 53.9%, 1.398 | `make eco-check-floorplan`, s8 |
+| DRC, LVS, routing | no error | 0 | sign-off, s8 |
+| scan chains | 8, none mixing clocks | 7 clk_core chains of 1,479 and one of 1,483, 142 clk_fab flops, flush passes | `make eco-scan-flush`, s8 |
+| final netlist equal to RTL | proved | equal to the resynthesized patched RTL (sign-off equiv); our one-step proof against the patched RTL undecided (open) | s8 |
+| mutants caught | 26 of 30, 14 of 20 in control | MUTANT_RANGE | sign-off, e2 and s8 |
+| bridge at any clock ratio | no stale or lost access | proved on two free clocks with free resets; the bench's fabric-reset sweeps fail on release 1.0 (e0) and pass | `make bridge-proof`; bench |
+| hand-off views | read alone, agree with sign-off | VIEWS_RESULT | `make eco-views`, s8 |
+
+Release 1.0 against release 1.1, both from run s8 (release 1.0's figures
+equal s7's):
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| cells added, removed, moved, resized | | 164, 101, 0, 0 (goals: at most 176, 150, 0, 0) |
+| nets rerouted | | 410 (goal: at most 502) |
+| setup, func SS / TT / FF | +28.0 / +236 / +296 ps | +28.0 / +238 / +296 ps |
+| hold, func SS / TT / FF | +24.8 / +16.1 / +9.9 ps | +24.8 / +16.1 / +9.7 ps |
+| setup, shift SS / TT / FF | +576 / +659 / +703 ps | +553 / +640 / +690 ps |
+| hold, shift SS / TT / FF | +24.8 / +16.1 / +9.9 ps | +24.8 / +16.1 / +9.7 ps |
+| power, full load (TT) | 68.0 mW | 68.0 mW |
+| static IR drop | 1.06% (7.40 mV) | 1.06% (7.40 mV) |
 
 What rests on estimates: every path through a macro is timed with the
 typical-only macro views derated by 10%, and so are the timing views' arcs
@@ -67,27 +89,32 @@ macros are black boxes in the GDS (the platform has no layout for them) and
 ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins. This
 block is flat, so there is no hierarchy to time flat.
 
-Open points, none of which fails a check:
+Open points:
 
 * Top-level acceptance of the abstract is outstanding.
-* The DRC deck runs on 47 of the die's 234 windows a draw. Eleven draws
-  (s3 and d1 to d10, `runs/drc_coverage.rst`) reached 176 windows; 58
-  windows, 24.8% of the die, were reached by none, 33 of them mostly
-  standard cells.
-* Mutants: 27 of 30 and 20 of 20 in the default draw with the gate watch,
-  26 of 30 and 19 of 20 without it, as a release counts them; 29 of 30 and
-  15 of 20 with seed 7 (`runs/mutants.rst`). Of the survivors, four are
-  proved equivalent and one is proved to change only a lane output that
-  the sums ignore, three of them under stated environment assumptions
-  (`make mutant-proofs`); four are argued from the RTL only: the flush
-  count after an abort, `hrdata` during an ERROR response, the store's
-  upper-half select and the delay-line RAM enable in reset.
+* Our own proof of release 1.1's final netlist against the patched RTL ends
+  INCONCLUSIVE (no relation between the registers found in 1,800 s), with the
+  patched synthesis's hints, with release 1.0's, and with both resets named.
+  It is listed in `tb/pending`. Sign-off's equiv proves the netlist equal
+  to the resynthesized patched RTL, and its rtl check compares it with the
+  patched RTL, 1,380 of 32,487 points by 20,000 random cycles.
+* After a core reset with no access in flight, at clk_fab below about a
+  sixteenth of clk_core, the fabric may not see the core's reset level, and
+  `CORE_RESET_SEEN` then stays clear (interface, Resets). No access is lost
+  or carried out twice.
+* A `FAB_STATUS` read in the first two cycles after a fabric reset with the
+  core held in reset is specified but not tested.
+* The bridge proof has no progress property; the bench's watchdog stands in.
+* The DRC deck runs on 47 of the die's 234 windows a draw. Eleven draws of
+  release 1.0 (s3 and d1 to d10, `runs/drc_coverage.rst`) reached 176
+  windows; 58 windows, 24.8% of the die, were reached by none, 33 of them
+  mostly standard cells. The release 1.1 runs drew their own windows.
+* Mutants: the draw is not always decided in time by the command's short
+  proof, so its result varies between runs (MUTANT_RANGE). Of the survivors
+  of release 1.0's draws, five are proved and four are argued from the RTL
+  only (`runs/mutants.rst`, `make mutant-proofs`).
 * The gate-closing check runs only on the RTL, in a second build of the
   bench that sign-off does not count at a release.
-* The bridge's hold-off after a fabric reset counts on at least three
-  clk_core edges in each clk_fab cycle (3.07 at 1228.8 and 400 MHz), as the
-  proof of one mutant showed; with a slower clk_core a stale acknowledge
-  could complete an access.
 * The 18-bit clamp of the cross operand cannot act for any feedback spectrum
   the FFT produces (specification, Bins and spectra); its negative branch is
   the one uncovered branch.
