@@ -14,7 +14,7 @@ random. Each finding
 was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
-so, and the item is listed in ``signoff/pending``.
+so, and the README lists it among the open points.
 
 .. list-table::
    :header-rows: 1
