@@ -187,6 +187,11 @@ class Design:
         return gates, boundary
 
 
+# Sets print in an order that changes from run to run, so endpoints are sorted by their names.
+def endpoint_order(key):
+    return (key[0], key[1] if key[0] == 'flop' else ' '.join(sorted(key[1])))
+
+
 def tcl_word(text):
     return '{' + text + '}'
 
@@ -347,7 +352,7 @@ def main():
         lines.append(f'  {{{tcl_word(flop)} {clock}}}')
     lines.append('}')
     lines.append('set eco_endpoints {')
-    for key in sorted(changed, key=str):
+    for key in sorted(changed, key=endpoint_order):
         name, pin, net = new_ends[key]
         if key[0] == 'flop' and key[1] in added:
             target = f'new {key[1]}'
@@ -365,7 +370,7 @@ def main():
         for flop in added:
             out.write(f'  {flop}\n')
         out.write(f'endpoints changed: {len(changed)}\n')
-        for key in sorted(changed, key=str):
+        for key in sorted(changed, key=endpoint_order):
             out.write(f'  {key[0]} {key[1] if key[0] == "flop" else " ".join(sorted(key[1]))}\n')
         out.write(f'registers moved to their free clock: {len(moved_clocks)}\n')
         for flop, clock in moved_clocks:
