@@ -17,7 +17,7 @@ release run. Nothing falls back to the flow's own extraction or constraints.
 The set of release 1.1 is built the same way by ``make eco-views`` into
 ``build/eco/views/``, from the whole sign-off run of the ECO's configuration
 on release 1.1's layout. It comes from run s8, ``make release`` from a fresh
-clone of commit ``10bd1a5``, and has the files of the table below under the
+clone of commit ``bafa1ac``, and has the files of the table below under the
 same names. Its netlist is proved equal to the resynthesized patched RTL by
 sign-off's equiv; our own one-step proof against the patched RTL is open.
 The table gives the sources of release 1.0's set, run s7 from a fresh clone

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``dpd_lse`` is commit ``10bd1a5`` with the hand-over set that
+Release 1.1 of ``dpd_lse`` is commit ``bafa1ac`` with the hand-over set that
 run s8 built from it. It is release 1.0 with one functional change, made as
 an ECO on release 1.0's routed database: the register bridge after a fabric
 or core reset no longer rests on the ratio of the two clocks (Run records,
@@ -37,17 +37,20 @@ latency L                     554 cycles         551 cycles         551 cycles
 How to rebuild it
 -----------------
 
-From a fresh clone of ``10bd1a5``, with ``build`` a link to an empty folder::
+From a fresh clone of ``bafa1ac``, with ``build`` a link to an empty folder::
 
    make release
 
-rebuilds release 1.0 from the RTL and signs it off with the release bars,
-runs its own checks, builds release 1.1 on its routed database
+rebuilds release 1.0 from the RTL and signs it off with the release bars
+beside its own checks, builds release 1.1 on its routed database
 (``make eco-layout``), signs that off with the release bars against the same
-locked limits, runs its own checks, and builds and checks the hand-over set
-of each (``make views``, ``make eco-views``). It took RELEASE_MINUTES minutes
-here (run s8). ``make final`` alone builds release 1.0 and ``make
-eco-layout`` release 1.1 from it.
+locked limits beside its own checks, and builds and checks release 1.1's
+hand-over set (``make eco-views``). It took 108 minutes here (run s8) up to
+its last step, the failing cases of the view check, which stopped on a
+damaged-report case that named release 1.0's layout path only; that step
+passed when run again on s8's views after the case was widened (commit
+``be09c3f``). ``make final`` alone builds release 1.0, ``make eco-layout``
+release 1.1 from it, and ``make views`` release 1.0's hand-over set.
 
 What stays open
 ---------------
@@ -56,6 +59,9 @@ What stays open
 * Our own proof of release 1.1's final netlist against the patched RTL ends
   undecided (``tb/pending``); sign-off's equiv proves it equal to the
   resynthesized patched RTL.
+* A later commit fixes the order in which the ECO's edit stage connects the
+  changed endpoints; a rebuild there differs from s8's layout only in the
+  order of the pins in one net's line of the DEF.
 * After a core reset with no access in flight, at clk_fab below about a
   sixteenth of clk_core, ``CORE_RESET_SEEN`` may stay clear.
 * The open points of release 1.0 below, except the clock ratio of the

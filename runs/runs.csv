@@ -37,3 +37,5 @@ s7,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"release 1.0: make release 
 e0,dpd_lse 1.0 RTL,bench,,,,,,,,,"ECO testbench, run fab_reset seed 8, on the release 1.0 RTL in the simulator: 12 errors in 1784 checks, stale reads after fabric resets at clk_core 3.5 clk_fab periods turning equal; passes on 1.1"
 e1,dpd_lse_eco,signoff,28.0,0.0,9.0,,0,8898.8,,,"first whole sign-off of the ECO layout: FAIL in equiv, rtl and gatesim on u_bridge.result_error, which the ECO left on the read data's clock gate; the edit stage now moves a register that leaves a gate's bank to a free leaf"
 e2,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,,"release 1.1 ECO layout: signoff run --record SIGNOFF PASS (29 checks, frozen and goals included); 164 cells added, 101 removed, 0 moved, 410 nets rerouted"
+s8,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"release 1.1 run, release 1.0 part: make release from a clean clone of bafa1ac rebuilt release 1.0 byte for byte; signoff run --release SIGNOFF PASS (29 checks, record compared); own checks 11 of 11"
+s8,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,10.7,"release 1.1: ECO on the s8 release 1.0 database; signoff run --release SIGNOFF PASS (30 checks, frozen, goals and record); own checks 8 passed, 1 listed (final-netlist proof INCONCLUSIVE); views built and checked; 108 minutes, last step stopped on a damaged-report case, run again after be09c3f"

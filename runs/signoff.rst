@@ -141,6 +141,55 @@ file and the manifest of the hand-over set are copied to
   SS and FF). All 17 damaged copies of the set and both damaged reports
   failed the checks.
 
+Release 1.1
+-----------
+
+Run s8 is ``make release`` from a fresh clone of ``bafa1ac`` with ``build`` a
+link to an empty folder, on 2026-12-21. It rebuilt release 1.0 from the RTL
+and ran its sign-off with the release bars beside its own checks, built
+release 1.1 on that database with the ECO stages, ran release 1.1's sign-off
+(``signoff/dpd_lse_eco.toml``) with the release bars beside its own checks,
+and built release 1.1's hand-over set and checked it. It took 108 minutes on
+four threads a step, until its last step stopped: the damaged-report case
+``tests/cases/signed_off/other_layout.sed`` named release 1.0's layout path,
+so on release 1.1's report it changed nothing, and the test stops on a case
+that changes nothing. The case now matches either layout (commit
+``be09c3f``), and ``make eco-check-views-test`` was run again in the same
+build on s8's views, with the layout files held from being remade. The log's excerpts are in
+``runs/release_1.1.txt``; the figures file and the manifest of release 1.1's
+set are copied to ``runs/release_1.1_figures.txt`` and
+``runs/release_1.1_manifest.txt``.
+
+* Release 1.0: SIGNOFF PASS, 29 checks, record compared (22 figures). The
+  final DEF is the one of r2, s6 and s7 byte for byte, and every figure
+  equals s7's. Own checks 11 of 11. Mutants 26 of 30 and 19 of 20 in control
+  logic, as in s7 (survivors 0, 1, 4, 25 and control mutant 110).
+* Release 1.1: SIGNOFF PASS, 30 checks with the release bars: ``frozen``
+  (ports, pins, pin order, outline, placement and clock tree of release 1.0
+  kept, 101 placement and 12 clock-tree changes allowed by name), ``goals``
+  (164 cells added, 101 removed, 0 moved, 0 resized, 410 nets rerouted,
+  against at most 176, 150, 0, 0 and 502), ``equiv`` against the
+  resynthesized patched RTL, and ``record`` (22 figures within tolerance of
+  e2's). Mutants 27 of 30 and 20 of 20; the survivors are 0, 1 and 25,
+  three of release 1.0's five in s8 (0, 1, 4, 25 and control mutant 110). Its final DEF differs from e2's only in the order
+  of the pins in one net's line.
+* Release 1.1's own checks: 8 passed and 1 failed as listed in
+  ``tb/pending``. The proof of the final netlist against the patched RTL
+  ended INCONCLUSIVE (no relation between the registers found). L = 551
+  cycles, SLVT 10.68%, gated flops 99.13%, idle power 3.10% of full load
+  (0.948 of 30.627 mW), floorplan targets held, scan flush of 8 chains (one
+  clk_core chain of 1,483 flops with the four new ones, 142 clk_fab flops),
+  and every damaged input of those checks failing.
+* Views: the run check found a release run that passed on this
+  ``final.def`` and ``final.gds``. The Liberty views give clk_core a minimum
+  period of 785.8 ps at SS, 568.5 ps at TT and 453.4 ps at FF, as for
+  release 1.0. Each of the six constraints views, read alone, gave sign-off's
+  worst setup and hold slack of its mode and corner to the picosecond
+  (28.013 and 24.814 ps for func at SS, 552.879 and 9.738 ps for shift at
+  SS and FF). In the step run again, all 17 damaged copies of the set and
+  both damaged reports (another GDS hash, a failed verdict) failed the
+  checks.
+
 Worst paths
 -----------
 

@@ -23,17 +23,24 @@ This is release 1.1; the release note is `doc/release.rst`. Release 1.1 is
 release 1.0 (commit `da36725`, run s7) with one functional change, made as
 an ECO on its routed database: the register bridge no longer rests on the
 ratio of the two clocks after a fabric or core reset (`runs/eco_1.1.rst`).
-`make release` from a fresh clone of commit `10bd1a5`, with an empty `build`
+`make release` from a fresh clone of commit `bafa1ac`, with an empty `build`
 folder, rebuilt release 1.0 from its RTL and gave **SIGNOFF PASS** with the
 release bars again, then built release 1.1 on that database and gave
 **SIGNOFF PASS** with the release bars for it too (`signoff run --release`
 of `signoff/dpd_lse_eco.toml`: 29 checks, the `[frozen]` comparison against
 release 1.0 and the change's own targets among them), and built and checked
-the hand-over set of each (run s8, `runs/signoff.rst`, Release 1.1). Of our
-own checks on release 1.1, every one passed except the proof of the final
-netlist against the patched RTL, which ends undecided and stays open in
-`tb/pending`; sign-off's own equivalence check proves that netlist equal
-to the resynthesized patched RTL. The top-level owner has not yet taken the
+release 1.1's hand-over set (run s8, `runs/signoff.rst`, Release 1.1). Its
+last step, the failing cases of the view check, stopped at a damaged-report
+case that named release 1.0's layout path and so changed nothing in release
+1.1's report; with the case widened (commit `be09c3f`), that step was run
+again on s8's views and every case failed as it should. All
+11 of our own checks on release 1.0 passed. Of the 9 on release 1.1, every
+one passed except the proof of the final netlist against the patched RTL,
+which ends undecided and stays open in `tb/pending`; sign-off's own
+equivalence check proves that netlist equal to the resynthesized patched
+RTL. A later commit only fixes the order in which the ECO connects the
+changed endpoints (a rebuild differs from s8's layout in the order of the
+pins in one net's DEF line) and updates documents and records. The top-level owner has not yet taken the
 abstract, so the hand-over is not complete.
 
 To build either release: `make final` builds release 1.0 from the RTL under
@@ -42,7 +49,7 @@ To build either release: `make final` builds release 1.0 from the RTL under
 under `build/eco/`, applying the patches in `eco/` to copies of the sources.
 `make signoff` signs off both, release 1.0 first.
 
-Every figure below comes from run s8 at commit `10bd1a5` unless the source
+Every figure below comes from run s8 at commit `bafa1ac` unless the source
 column names another run.
 
 | target | limit | release 1.1 | source |
@@ -56,7 +63,7 @@ column names another run.
 | throughput | 4,600 cycles a block | 4,553 (testbench spacing), 4,545 from pair 0 to `irq` | bench, workload run, s8 |
 | latency L | 554 cycles | 551 | `make eco-latency`, s8 |
 | SLVT share | 32% of cells | 10.7% | `make eco-slvt`, s8 |
-| idle standard-cell power | 12% of full load | IDLE_PCT | `make eco-power-ratio`, s8 |
+| idle standard-cell power | 12% of full load | 3.10% (0.948 of 30.6 mW, TT, extracted) | `make eco-power-ratio`, s8 |
 | clock-gated clk_core flops | 95% | 99.1% | `make eco-slvt`, s8 |
 | static IR drop | 2.5% per rail | 1.06% (7.4 mV) | sign-off, s8 |
 | power, full load | | 68.0 mW (TT, each SRAM counted at 2 mW) | sign-off, s8 |
@@ -64,9 +71,9 @@ column names another run.
 | DRC, LVS, routing | no error | 0 | sign-off, s8 |
 | scan chains | 8, none mixing clocks | 7 clk_core chains of 1,479 and one of 1,483, 142 clk_fab flops, flush passes | `make eco-scan-flush`, s8 |
 | final netlist equal to RTL | proved | equal to the resynthesized patched RTL (sign-off equiv); our one-step proof against the patched RTL undecided (open) | s8 |
-| mutants caught | 26 of 30, 14 of 20 in control | MUTANT_RANGE | sign-off, e2 and s8 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in the release run (28 of 30 in e2, which counts the gate watch) | sign-off, s8; e2 |
 | bridge at any clock ratio | no stale or lost access | proved on two free clocks with free resets; the bench's fabric-reset sweeps fail on release 1.0 (e0) and pass | `make bridge-proof`; bench |
-| hand-off views | read alone, agree with sign-off | VIEWS_RESULT | `make eco-views`, s8 |
+| hand-off views | read alone, agree with sign-off | every constraints view gives sign-off's worst setup and hold slack of its mode and corner within 0.05 ps; slow view's clk_core minimum period 785.8 ps | `make eco-views`, s8 |
 
 Release 1.0 against release 1.1, both from run s8 (release 1.0's figures
 equal s7's):
@@ -110,7 +117,9 @@ Open points:
   windows; 58 windows, 24.8% of the die, were reached by none, 33 of them
   mostly standard cells. The release 1.1 runs drew their own windows.
 * Mutants: the draw is not always decided in time by the command's short
-  proof, so its result varies between runs (MUTANT_RANGE). Of the survivors
+  proof, so its result varies between runs. The release runs read 26 of 30
+  and 19 of 20 in control logic for release 1.0 (s7 and s8) and 27 of 30
+  and 20 of 20 for release 1.1 (s8; survivors 0, 1 and 25). Of the survivors
   of release 1.0's draws, five are proved and four are argued from the RTL
   only (`runs/mutants.rst`, `make mutant-proofs`).
 * The gate-closing check runs only on the RTL, in a second build of the
@@ -162,20 +171,24 @@ try first for a faster clock, are in `runs/signoff.rst` (Worst paths).
 
 The test command is `make ci` (run by `.ci/run`). It runs the model's
 self-test, our own checks on their bad inputs, `signoff run --only
-lock,design,bench,coverage,mutants` (which also runs the bench's second
-build with the gate watch), the four-state reset check, the latency probe,
-the flow through placement with its checks, the equivalence proof of the
-placed netlist, `signoff run --early` on the placed DEF, and the gating and
-SLVT checks on the placed netlist. From a fresh clone of `da36725`, with an
-empty HOME and no other environment than PATH, it passed 9 of 9 steps in
-11.5 minutes here.
+lock,design,bench,coverage,mutants` for release 1.0 (which also runs the
+bench's second build with the gate watch) and `--only design,bench` for
+release 1.1 on its patched sources, the four-state reset check, the latency
+probe, the flow through placement with its checks, the equivalence proof of
+the placed netlist, `signoff run --early` on the placed DEF, and the gating
+and SLVT checks on the placed netlist. From a fresh clone of `bafa1ac`, with
+an empty HOME and no other environment than PATH, it passed 10 of 10 steps
+in 16.5 minutes here, beside the release run.
 
-`make final` builds everything from RTL to GDS under `build/` (about six
-minutes on four threads), and `make signoff` runs the whole sign-off on it,
-proves the final netlist equal to the RTL and runs our own checks (46
-minutes in all from a clean checkout). `make release` runs `make signoff`
-with the release bars, then `make views` and `make check-views-test`
-(71 minutes in all for run s7). `make mutant-proofs` runs the proofs of the
-surviving mutants. The tools, their versions and which step each runs are
-listed in `tools/README.rst`. The project needs the `signoff` command, which
-is the project's sign-off: only its SIGNOFF PASS counts as signed off.
+`make final` builds release 1.0 from RTL to GDS under `build/dpd_lse/`
+(about seven minutes on four threads) and `make eco-layout` builds release
+1.1 from it under `build/eco/` (about three more). `make signoff` builds
+both and runs, for each in turn, the whole sign-off and our own checks side
+by side. `make release` runs `make signoff` with the release bars, then
+builds release 1.1's hand-over set with `make eco-views` and shows its checks
+failing on damaged copies (`make eco-check-views-test`); `make views` builds
+release 1.0's. Run s8 took 108 minutes up to its last step. `make bridge-proof` runs
+the two-clock proof of the bridge, and `make mutant-proofs` the proofs of
+the surviving mutants. The tools, their versions and which step each runs
+are listed in `tools/README.rst`. The project needs the `signoff` command,
+which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
