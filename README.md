@@ -27,21 +27,22 @@ ratio of the two clocks after a fabric or core reset (`runs/eco_1.1.rst`).
 folder, rebuilt release 1.0 from its RTL and gave **SIGNOFF PASS** with the
 release bars again, then built release 1.1 on that database and gave
 **SIGNOFF PASS** with the release bars for it too (`signoff run --release`
-of `signoff/dpd_lse_eco.toml`: 29 checks, the `[frozen]` comparison against
+of `signoff/dpd_lse_eco.toml`: 30 checks, the `[frozen]` comparison against
 release 1.0 and the change's own targets among them), and built and checked
 release 1.1's hand-over set (run s8, `runs/signoff.rst`, Release 1.1). Its
 last step, the failing cases of the view check, stopped at a damaged-report
 case that named release 1.0's layout path and so changed nothing in release
 1.1's report; with the case widened (commit `be09c3f`), that step was run
-again on s8's views and every case failed as it should. All
-11 of our own checks on release 1.0 passed. Of the 9 on release 1.1, every
-one passed except the proof of the final netlist against the patched RTL,
-which ends undecided and stays open in `tb/pending`; sign-off's own
-equivalence check proves that netlist equal to the resynthesized patched
-RTL. A later commit only fixes the order in which the ECO connects the
-changed endpoints (a rebuild differs from s8's layout in the order of the
-pins in one net's DEF line) and updates documents and records. The top-level owner has not yet taken the
-abstract, so the hand-over is not complete.
+again on s8's views and every case failed as it should. All 11 of our own
+checks on release 1.0 passed. Of the 9 on release 1.1, every one passed
+except the proof of the final netlist against the patched RTL, which ends
+undecided and stays open in `tb/pending`; sign-off's own equivalence check
+proves that netlist equal to the resynthesized patched RTL. Later commits
+widen that damaged-report case, fix the order in which the ECO connects the
+changed endpoints (a rebuild differs from s8's layout only in the order of
+the pins in one net's DEF line), and update documents and records. The
+top-level owner has not yet taken the abstract, so the hand-over is not
+complete.
 
 To build either release: `make final` builds release 1.0 from the RTL under
 `build/dpd_lse/` (its sources are the frozen ones in `rtl/`, `tb/` and
@@ -72,7 +73,7 @@ column names another run.
 | scan chains | 8, none mixing clocks | 7 clk_core chains of 1,479 and one of 1,483, 142 clk_fab flops, flush passes | `make eco-scan-flush`, s8 |
 | final netlist equal to RTL | proved | equal to the resynthesized patched RTL (sign-off equiv); our one-step proof against the patched RTL undecided (open) | s8 |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 in the release run (28 of 30 in e2, which counts the gate watch) | sign-off, s8; e2 |
-| bridge at any clock ratio | no stale or lost access | proved on two free clocks with free resets; the bench's fabric-reset sweeps fail on release 1.0 (e0) and pass | `make bridge-proof`; bench |
+| bridge at any clock ratio | no stale or lost access | proved on two free clocks with free resets; the bench's fabric-reset sweeps pass, and fail on release 1.0 (e0) where clk_core changes speed (no fixed ratio failed there) | `make bridge-proof`; bench |
 | hand-off views | read alone, agree with sign-off | every constraints view gives sign-off's worst setup and hold slack of its mode and corner within 0.05 ps; slow view's clk_core minimum period 785.8 ps | `make eco-views`, s8 |
 
 Release 1.0 against release 1.1, both from run s8 (release 1.0's figures
@@ -161,7 +162,8 @@ try first for a faster clock, are in `runs/signoff.rst` (Worst paths).
 | `tb/` | top-level testbench and our macro simulation models |
 | `tests/` | unit benches, generated cases (`tests/cases/`), bad inputs of our own checks, power and reset benches |
 | `constraints/` | the SDC for both modes |
-| `flow/` | floorplan, macro, pin, power-grid, scan, placement, clock-tree, routing, ECO and final scripts |
+| `flow/` | floorplan, macro, pin, power-grid, scan, placement, clock-tree, routing, hold-repair ECO and final scripts of release 1.0 |
+| `eco/` | release 1.1: the patches of the RTL, testbench and constraints, and the scripts of the functional ECO on release 1.0's routed database |
 | `scripts/` | own checks (gating, SLVT, latency, floorplan, scan flush, power ratio, views), DRC window and worst-path listings, view manifest |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table (`runs.csv`), run records and the sign-off excerpt |
