@@ -178,9 +178,9 @@ bench's second build with the gate watch) and `--only design,bench` for
 release 1.1 on its patched sources, the four-state reset check, the latency
 probe, the flow through placement with its checks, the equivalence proof of
 the placed netlist, `signoff run --early` on the placed DEF, and the gating
-and SLVT checks on the placed netlist. From a fresh clone of `bafa1ac`, with
+and SLVT checks on the placed netlist. From a fresh clone of `d580575`, with
 an empty HOME and no other environment than PATH, it passed 10 of 10 steps
-in 16.5 minutes here, beside the release run.
+in 13.6 minutes here (and at `bafa1ac` in 16.5, beside the release run).
 
 `make final` builds release 1.0 from RTL to GDS under `build/dpd_lse/`
 (about seven minutes on four threads) and `make eco-layout` builds release
