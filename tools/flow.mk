@@ -4,7 +4,12 @@ BUILD ?= build
 RUN ?= $(BUILD)/dpd_lse
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A speed grade builds with its own sources, constraints, settings and sign-off configuration.
+DESIGN_JSON ?= design.json
+CONSTRAINTS ?= constraints/dpd_lse.sdc
+FLOW_CONFIG ?= flow/config.mk
+SIGNOFF_CONFIG ?= signoff/dpd_lse.toml
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 comma := ,
 SYNTH_TOOL := gatesyn
@@ -15,7 +20,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/dpd_lse/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/dpd_lse/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/dpd_lse/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(BUILD)/orfs) \
   OPENROAD_EXE=$(PNR_TOOL) \
   NUM_CORES=$(THREADS) \
@@ -37,7 +42,7 @@ FORCE:
 
 # SYNTHESIS
 SYNTH_NETLIST := $(RUN)/synth/dpd_lse.v
-SYNTH_INPUTS = $(RTL_FILES) constraints/dpd_lse.sdc tools/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 
 synth: $(SYNTH_NETLIST)
 
@@ -48,13 +53,13 @@ $(SYNTH_NETLIST): $(RUN)/stamps/synth.key
 	rm -rf $(RUN)/synth
 	mkdir -p $(RUN)/synth
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
-	  $(SYNTH_TOOL) tools/synth.tcl $(RUN)/synth constraints/dpd_lse.sdc $(RTL_FILES) > $(RUN)/synth/synth.log 2>&1 \
+	  $(SYNTH_TOOL) tools/synth.tcl $(RUN)/synth $(CONSTRAINTS) $(RTL_FILES) > $(RUN)/synth/synth.log 2>&1 \
 	  || { tail -20 $(RUN)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|FLOW-042" $(RUN)/synth/synth.log || true
 
 # FLOORPLAN
 FLOORPLAN_DB := $(RUN)/floorplan.odb
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/dpd_lse.sdc flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/dont_use.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_CONFIG) flow/floorplan.tcl flow/macros.tcl flow/dont_use.tcl \
   flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk
 
 floorplan: $(FLOORPLAN_DB)
@@ -68,7 +73,7 @@ $(FLOORPLAN_DB): $(RUN)/stamps/floorplan.key
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/dpd_lse.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(CONSTRAINTS) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/floorplan.tcl) RUN_LOG_NAME_STEM=2_0_size
 	$(ORFS) do-2_1_floorplan
@@ -81,7 +86,7 @@ $(FLOORPLAN_DB): $(RUN)/stamps/floorplan.key
 
 # PLACEMENT
 PLACED_DB := $(RUN)/placed.odb
-PLACE_INPUTS = $(FLOORPLAN_DB) $(RUN)/floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl tools/flow.mk
+PLACE_INPUTS = $(FLOORPLAN_DB) $(RUN)/floorplan.sdc $(FLOW_CONFIG) flow/scan_stitch.tcl flow/report_place.tcl tools/flow.mk
 
 place: $(PLACED_DB)
 
@@ -112,7 +117,7 @@ check-place: $(PLACED_DB)
 # Each case adds lines to a copy of the constraints, and the check must then fail.
 check-place-test: $(PLACED_DB)
 	@for case in tests/cases/check_place/*.sdc; do \
-	  cat constraints/dpd_lse.sdc $$case > $(RUN)/reports/bad.sdc; \
+	  cat $(CONSTRAINTS) $$case > $(RUN)/reports/bad.sdc; \
 	  if $(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_8_check_bad \
 	       SDC_FILE=$(abspath $(RUN)/reports/bad.sdc) > $(RUN)/reports/bad_place.txt 2>&1 \
 	     && ! grep -qE "STA-0363|STA-0471|STA-3294|not found|does nothing" $(RUN)/reports/bad_place.txt; then \
@@ -121,7 +126,7 @@ check-place-test: $(PLACED_DB)
 	  grep -E "CHECK FAIL|STA-0363|STA-0471" $(RUN)/reports/bad_place.txt; \
 	done
 
-CHECK_FLOORPLAN = CHECK_SIZE=$(RUN)/floorplan.mk CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+CHECK_FLOORPLAN = CHECK_SIZE=$(RUN)/floorplan.mk CHECK_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(IMAGE_TOOL) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 check-floorplan: $(PLACED_DB)
@@ -208,7 +213,7 @@ equivalence-final-test: equivalence-final
 
 # SIGN-OFF CONSTRAINTS AND TAPS ON THE PLACED DEF
 early: $(PLACED_DB)
-	signoff run signoff/dpd_lse.toml --early $(RUN)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RUN)/placed.def
 
 # PICTURE
 image: $(PLACED_DB)
@@ -233,7 +238,7 @@ endef
 
 # CLOCK TREE
 CTS_DB := $(RUN)/cts.odb
-CTS_INPUTS = $(PLACED_DB) $(RUN)/placed.sdc constraints/dpd_lse.sdc flow/config.mk flow/cts.tcl \
+CTS_INPUTS = $(PLACED_DB) $(RUN)/placed.sdc $(CONSTRAINTS) $(FLOW_CONFIG) flow/cts.tcl \
   flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
 
 cts: $(CTS_DB)
@@ -253,7 +258,7 @@ $(CTS_DB): $(RUN)/stamps/cts.key
 
 # GLOBAL ROUTE
 GRT_DB := $(RUN)/grt.odb
-GRT_INPUTS = $(CTS_DB) $(RUN)/cts.sdc flow/config.mk flow/route.tcl flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
+GRT_INPUTS = $(CTS_DB) $(RUN)/cts.sdc $(FLOW_CONFIG) flow/route.tcl flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
 
 grt: $(GRT_DB)
 
@@ -273,7 +278,7 @@ $(GRT_DB): $(RUN)/stamps/grt.key
 # DETAILED ROUTE AND FILL
 # The flow's own detailed-route and fill steps, on the global routes of grt.odb.
 ROUTED_DB := $(RUN)/route.odb
-ROUTE_INPUTS = $(GRT_DB) $(RUN)/grt.sdc flow/config.mk flow/write_def.tcl flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
+ROUTE_INPUTS = $(GRT_DB) $(RUN)/grt.sdc $(FLOW_CONFIG) flow/write_def.tcl flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
 
 route: $(ROUTED_DB)
 
@@ -295,7 +300,7 @@ $(ROUTED_DB): $(RUN)/stamps/route.key
 # Hold repair on extracted parasitics, with the changed nets routed again; with nothing to
 # repair it passes the routed design on unchanged.
 ECO_DB := $(RUN)/eco.odb
-ECO_INPUTS = $(ROUTED_DB) $(RUN)/route.sdc flow/config.mk flow/eco.tcl flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
+ECO_INPUTS = $(ROUTED_DB) $(RUN)/route.sdc $(FLOW_CONFIG) flow/eco.tcl flow/report_stage.tcl flow/report_clock.tcl tools/flow.mk
 
 eco: $(ECO_DB)
 
@@ -316,7 +321,7 @@ $(ECO_DB): $(RUN)/stamps/eco.key
 # The GDS merges the cells' layouts; the fakeram and fakeregfile macros have none and stay
 # empty (GDS_ALLOW_EMPTY).
 FINAL_DB := $(RUN)/final.odb
-FINAL_INPUTS = $(ECO_DB) $(RUN)/eco.sdc flow/config.mk flow/final.tcl tools/flow.mk
+FINAL_INPUTS = $(ECO_DB) $(RUN)/eco.sdc $(FLOW_CONFIG) flow/final.tcl tools/flow.mk
 
 final: $(RUN)/final.gds
 
@@ -344,13 +349,22 @@ $(RUN)/final.gds: $(FINAL_DB)
 # folder, since every run empties its folder first.
 # RELEASE=1 runs it with the release bars, where nothing may be open.
 signoff-run: $(RUN)/final.gds
-	signoff run signoff/dpd_lse.toml $(if $(RELEASE),--release)
+	signoff run $(SIGNOFF_CONFIG) $(if $(RELEASE),--release)
 
 signoff-quick: $(RUN)/final.gds
-	signoff run signoff/dpd_lse.toml --only slack,electrical,clocks --out $(BUILD)/signoff_quick
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff_quick
 
 # PICTURE OF THE ROUTED DESIGN
 route-image: $(RUN)/final.gds
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(RUN)/final.def IMAGE_FILE=doc/layout.png \
 	  IMAGE_ROUTING=1 $(IMAGE_TOOL) -exit -no_init -gui scripts/layout_image.tcl > $(RUN)/reports/route_image.log 2>&1 \
 	  || { tail $(RUN)/reports/route_image.log; exit 1; }
+
+# SETUP ENDPOINTS OF THE PLACED DESIGN
+# Every endpoint under ENDPOINT_SLACK_MAX ps, for the class table of a run record.
+ENDPOINT_SLACK_MAX ?= 0
+.PHONY: place-endpoints
+place-endpoints: $(PLACED_DB)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_endpoints.tcl) RUN_LOG_NAME_STEM=3_9_endpoints \
+	  ENDPOINT_DB=3_6_place_repair_timing.odb ENDPOINT_SDC=3_place.sdc ENDPOINT_SLACK_MAX=$(ENDPOINT_SLACK_MAX) \
+	  ENDPOINT_REPORT=$(abspath $(RUN)/reports/place_endpoints.tsv)

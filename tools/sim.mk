@@ -101,12 +101,12 @@ scan-flush-test: scan-flush
 POWER_DIR := $(CHECKS)/power
 POWER_CORNER ?= TT
 POWER_SCOPE ?= power_tb/bench/dut
-BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 POWER_SIM = $(POPPY) sim --top power_tb -nospecify --threads $(THREADS) tests/power/power_tb.sv $(BENCH_FILES) \
   $(LAYOUT_NETLIST) $(MACRO_MODELS) $(SIM_CELL_MODELS)
 # power_report WINDOW,SAIF,SCOPE
 power_report = PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=$(POWER_CORNER) POWER_DEF=$(SNAPSHOT_DEF) \
-  POWER_SPEF=$(wildcard $(SNAPSHOT_SPEF)) POWER_SDC=constraints/dpd_lse.sdc \
+  POWER_SPEF=$(wildcard $(SNAPSHOT_SPEF)) POWER_SDC=$(CONSTRAINTS) \
   POWER_WINDOW=$(1) POWER_SAIF=$(2) POWER_SCOPE=$(3) \
   $(IMAGE_TOOL) -exit -no_init -threads $(THREADS) scripts/power_window.tcl
 POWER_RATIO = python3 scripts/power_ratio.py ratio --workload-window $(POWER_DIR)/workload.window \

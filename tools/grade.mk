@@ -1,0 +1,47 @@
+# SPEED GRADE AT 1474.56 MHZ (RELEASE 2.0)
+# Release 1.1's sources are copied, the ECO's patches applied, and the grade's own modules in
+# grade/rtl replace or join the copies. The grade then runs release 1.0's rules in a build
+# folder of its own, with its own sources, constraints, flow settings and sign-off configuration.
+GRADE ?= $(BUILD)/grade
+GRADE_SRC := $(GRADE)/src
+GRADE_JSON := grade/design.json
+GRADE_SDC := grade/constraints/dpd_lse.sdc
+GRADE_SIGNOFF := signoff/dpd_lse_1475.toml
+GRADE_MODULES := $(sort $(wildcard grade/rtl/*.v))
+GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_JSON)"))["files"]))')
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE) BUILD=$(GRADE) RUN=$(GRADE)/dpd_lse \
+  DESIGN_JSON=$(GRADE_JSON) CONSTRAINTS=$(GRADE_SDC) FLOW_CONFIG=grade/flow/config.mk \
+  SIGNOFF_CONFIG=$(GRADE_SIGNOFF) RTL_FILES="$(GRADE_RTL_FILES)" BENCH_FILES=$(GRADE_SRC)/tb/dpd_lse_tb.sv
+
+GRADE_STAGES := synth place cts grt route eco ci-place place-endpoints
+.PHONY: grade-sources grade-layout grade-bench-ci grade-signoff-run $(addprefix grade-,$(GRADE_STAGES))
+
+# SOURCES
+$(GRADE)/stamps/sources.key: FORCE
+	$(call stamp,$@,$(RTL_FILES) tb/dpd_lse_tb.sv tb/clock_gate_watch.sv $(ECO_PATCHES) $(GRADE_MODULES) $(GRADE_JSON),sources)
+
+$(GRADE_SRC)/done: $(GRADE)/stamps/sources.key
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb constraints $(GRADE_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(if $(GRADE_MODULES),cp $(GRADE_MODULES) $(GRADE_SRC)/rtl/)
+	for file in $(GRADE_RTL_FILES); do test -f $$file || { echo "$(GRADE_JSON) names $$file, which no source gives"; exit 1; }; done
+	touch $@
+
+grade-sources: $(GRADE_SRC)/done
+
+# LAYOUT STAGES AND CHECKS
+# Release 1.0's rule of the same name, run in the grade's build folder.
+$(addprefix grade-,$(GRADE_STAGES)): $(GRADE_SRC)/done
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+grade-layout: $(GRADE_SRC)/done
+	$(GRADE_MAKE) final
+
+grade-bench-ci: $(GRADE_SRC)/done
+	signoff run $(GRADE_SIGNOFF) --only design,bench --out $(BUILD)/signoff_grade_ci
+
+# SIGN-OFF
+grade-signoff-run: grade-layout
+	signoff run $(GRADE_SIGNOFF) $(if $(RELEASE),--release)
