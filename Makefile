@@ -2,6 +2,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/grade.mk
 
 .PHONY: picture
 # The README's picture: the routed layout drawn by the layout flow, halved and cut to 16 colours.

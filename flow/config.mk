@@ -30,6 +30,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(abspath flow/dont_use.tcl)
 
 # FLOORPLAN
 # Die and core come from the synthesized netlist (flow/floorplan.tcl writes floorplan.mk).
+# Fixed at RTL freeze from the NUM_BASIS = 5 netlist: a core of 169.128 x 120.960 um in a die of
+# 173.448 x 125.280 um.
+export FROZEN_CORE = 448 3132
 -include $(FLOORPLAN_SIZE)
 export MACRO_PLACEMENT_TCL = $(abspath flow/macros.tcl)
 export MACRO_PLACE_HALO = 1.08 1.08

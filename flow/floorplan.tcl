@@ -65,10 +65,14 @@ set sized_rows [expr {$rows_per_grid * int(ceil($height / $row_height / $rows_pe
 set sized_sites [expr {int(ceil($width / $site_width))}]
 
 # FROZEN OUTLINE
-# Fixed at RTL freeze from the NUM_BASIS = 5 netlist: a core of 169.128 x 120.960 um in a die of
-# 173.448 x 125.280 um. The sizing above is still run and recorded next to it.
-set rows 448
-set sites 3132
+# Fixed at a release's RTL freeze (FROZEN_CORE, rows and sites, in the flow settings); the sizing
+# above is still run and recorded next to it. Before the freeze the sized core is used.
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) rows sites
+} else {
+  set rows $sized_rows
+  set sites $sized_sites
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set start_utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]

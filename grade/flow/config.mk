@@ -1,0 +1,9 @@
+# The 1474.56 MHz grade keeps release 1.0's flow settings but for its constraints and outline.
+include $(dir $(DESIGN_CONFIG))../../flow/config.mk
+
+export SDC_FILE = $(abspath grade/constraints/dpd_lse.sdc)
+export DESIGN_SDC = $(abspath grade/constraints/dpd_lse.sdc)
+
+# FLOORPLAN
+# Sized from the grade's own netlist at 54% and 1.4:1 until its RTL freeze.
+export FROZEN_CORE =
