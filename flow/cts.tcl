@@ -25,6 +25,51 @@ proc centre {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc input_of {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return ""
+}
+
+proc is_cell {inst pattern} {
+  expr {$inst ne "" && [string match $pattern [[$inst getMaster] getName]]}
+}
+
+# Buffers and inverter pairs that timing repair put on a single-load path into a pin, taken out
+# again; gives the driver that is left.
+proc strip_buffers {sink} {
+  while 1 {
+    set net [$sink getNet]
+    set source [driver_of $net]
+    if {[llength [$net getITerms]] != 2} {
+      return $source
+    }
+    if {[is_cell $source BUF*]} {
+      set removed [list $source]
+      set nets [list $net]
+    } elseif {[is_cell $source INV*] && [llength [[input_of $source] getITerms]] == 2 \
+        && [is_cell [driver_of [input_of $source]] INV*]} {
+      set removed [list $source [driver_of [input_of $source]]]
+      set nets [list $net [input_of $source]]
+    } else {
+      return $source
+    }
+    set input [input_of [lindex $removed end]]
+    $sink disconnect
+    $sink connect $input
+    foreach inst $removed {
+      puts "cts: [$inst getName] taken off the path into [[$sink getInst] getName]"
+      odb::dbInst_destroy $inst
+    }
+    foreach old $nets {
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
 # ENABLE REGISTERS BESIDE THE UNIT GATES
 # A unit gate's enable is a sequencer register and one NAND with the unit's reset copy. The gate
 # sits high in the tree, so its enable path loses the insertion delay below it; the register
@@ -40,13 +85,13 @@ if {[llength $unit_gates] != 9} {
 }
 foreach gate $unit_gates {
   set box [$gate getBBox]
-  set nand [driver_of [[$gate findITerm ENA] getNet]]
+  set nand [strip_buffers [$gate findITerm ENA]]
   set register ""
   foreach iterm [$nand getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set source [driver_of [$iterm getNet]]
+    set source [strip_buffers $iterm]
     if {$source ne "" && [string match u_seq.en_* [$source getName]]} {
       set register $source
     }
