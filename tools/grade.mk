@@ -13,8 +13,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE) BUILD=$(GRADE) RUN=$(GR
   DESIGN_JSON=$(GRADE_JSON) CONSTRAINTS=$(GRADE_SDC) FLOW_CONFIG=grade/flow/config.mk \
   SIGNOFF_CONFIG=$(GRADE_SIGNOFF) RTL_FILES="$(GRADE_RTL_FILES)" BENCH_FILES=$(GRADE_SRC)/tb/dpd_lse_tb.sv
 
-GRADE_STAGES := synth place cts grt route eco ci-place place-endpoints
-.PHONY: grade-sources grade-layout grade-bench-ci grade-signoff-run $(addprefix grade-,$(GRADE_STAGES))
+GRADE_STAGES := synth place cts grt route eco ci-place place-endpoints gating slvt
+.PHONY: grade-sources grade-layout grade-bench-ci grade-signoff-run grade-own-checks $(addprefix grade-,$(GRADE_STAGES))
 
 # SOURCES
 $(GRADE)/stamps/sources.key: FORCE
@@ -45,3 +45,16 @@ grade-bench-ci: $(GRADE_SRC)/done
 # SIGN-OFF
 grade-signoff-run: grade-layout
 	signoff run $(GRADE_SIGNOFF) $(if $(RELEASE),--release)
+
+# OWN CHECKS ON THE GRADE'S LAYOUT
+# Release 1.0's checks, on the grade's final layout and sources. The latency probe runs the
+# grade's bench on its RTL folder.
+GRADE_OWN_CHECKS := equivalence-final equivalence-final-test reset-x reset-x-test grade-latency slvt \
+  check-floorplan scan-flush scan-flush-test power-ratio power-ratio-test
+.PHONY: grade-latency
+grade-own-checks: $(GRADE_SRC)/done
+	$(GRADE_MAKE) own-checks OWN_CHECKS="$(GRADE_OWN_CHECKS)"
+
+grade-latency: $(GRADE_SRC)/done
+	BUILD_DIR=$(abspath $(GRADE))/latency RTL_DIR=$(abspath $(GRADE_SRC))/rtl \
+	  TB_FILE=$(abspath $(GRADE_SRC))/tb/dpd_lse_tb.sv scripts/measure_latency

@@ -110,7 +110,7 @@ power_report = PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=$(POWER_CORNER) POWER_D
   POWER_WINDOW=$(1) POWER_SAIF=$(2) POWER_SCOPE=$(3) \
   $(IMAGE_TOOL) -exit -no_init -threads $(THREADS) scripts/power_window.tcl
 POWER_RATIO = python3 scripts/power_ratio.py ratio --workload-window $(POWER_DIR)/workload.window \
-  --idle-window $(POWER_DIR)/idle.window --layout $(LAYOUT_NOTE)
+  --idle-window $(POWER_DIR)/idle.window --layout $(LAYOUT_NOTE) --config $(SIGNOFF_CONFIG)
 
 .PHONY: power-ratio power-ratio-test
 .PRECIOUS: $(POWER_DIR)/%.saif
@@ -120,10 +120,10 @@ power-ratio: $(POWER_DIR)/workload.power $(POWER_DIR)/idle.power
 $(POWER_DIR)/%.saif: $(LAYOUT_NETLIST) $(SIM_CELLS)/cells_primitives.v tests/power/power_tb.sv $(BENCH_FILES) \
     $(MACRO_MODELS) scripts/power_ratio.py
 	@mkdir -p $(POWER_DIR)
-	run="$$(python3 scripts/power_ratio.py plusargs $*)" && \
+	run="$$(python3 scripts/power_ratio.py plusargs $* --design $(DESIGN_JSON))" && \
 	  $(POWER_SIM) $$run > $(POWER_DIR)/$*_whole.log 2>&1 ; tail -2 $(POWER_DIR)/$*_whole.log
 	python3 scripts/power_ratio.py window $(POWER_DIR)/$*_whole.log $* > $(POWER_DIR)/$*.window
-	run="$$(python3 scripts/power_ratio.py plusargs $*)" && set -- $$(cat $(POWER_DIR)/$*.window) && \
+	run="$$(python3 scripts/power_ratio.py plusargs $* --design $(DESIGN_JSON))" && set -- $$(cat $(POWER_DIR)/$*.window) && \
 	  $(POWER_SIM) $$run +power_end_ns=$$2 --activity $(POWER_DIR)/$*_nets.saif \
 	  --activity-scope $(subst /,.,$(POWER_SCOPE)) --activity-from $$1 > $(POWER_DIR)/$*_window.log 2>&1 ; \
 	  tail -1 $(POWER_DIR)/$*_window.log
