@@ -4,6 +4,14 @@ include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
 
+# Every release's layout: 1.0 from the RTL, 1.1 as the ECO on it, and the 1474.56 MHz grade 2.0.
+.DEFAULT_GOAL := all
+.PHONY: all
+all:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory grade-layout
+
 .PHONY: picture
 # The README's picture: the routed layout drawn by the layout flow, halved and cut to 16 colours.
 picture:
@@ -39,12 +47,13 @@ test-checks:
 
 # The register file loses the reset of BLOCKS in a copy of the RTL; the four-state check must see it.
 RESET_X_BAD := $(BUILD)/reset_x_bad
+RESET_X_CSR = $(filter %/csr.v,$(RTL_FILES))
 reset-x-test:
 	@mkdir -p $(RESET_X_BAD)/rtl
-	sed -f tests/cases/reset_x/no_blocks_reset.sed rtl/csr.v > $(RESET_X_BAD)/rtl/csr.v
-	@if cmp -s rtl/csr.v $(RESET_X_BAD)/rtl/csr.v; then echo "the damage changed nothing"; exit 1; fi
+	sed -f tests/cases/reset_x/no_blocks_reset.sed $(RESET_X_CSR) > $(RESET_X_BAD)/rtl/csr.v
+	@if cmp -s $(RESET_X_CSR) $(RESET_X_BAD)/rtl/csr.v; then echo "the damage changed nothing"; exit 1; fi
 	@if $(MAKE) --no-print-directory reset-x BUILD=$(RESET_X_BAD) \
-	    RTL_FILES="$(filter-out rtl/csr.v,$(RTL_FILES)) $(RESET_X_BAD)/rtl/csr.v"; then \
+	    RTL_FILES="$(filter-out $(RESET_X_CSR),$(RTL_FILES)) $(RESET_X_BAD)/rtl/csr.v"; then \
 	  echo "reset-x passed a register without reset"; exit 1; fi
 	@echo "reset-x-test: the four-state check fails on the damaged copy as it should"
 
@@ -71,7 +80,7 @@ latency:
 OWN_CHECKS := equivalence-final equivalence-final-test reset-x reset-x-test latency slvt check-floorplan \
   scan-flush scan-flush-test power-ratio power-ratio-test
 .PHONY: signoff own-checks
-# Release 1.0 first, then the ECO of release 1.1 on its routed database.
+# Release 1.0 first, then the ECO of release 1.1 on its routed database, then the grade.
 # Once a release's layout is built, its sign-off run and its own checks share no file, so
 # they run side by side; the own checks' log follows the run's. The sign-off command is called
 # directly there, so that only one make at a time looks at the stage stamps.
@@ -83,6 +92,9 @@ signoff:
 	  $(MAKE) --no-print-directory eco-layout || status=1; \
 	  $(MAKE) --no-print-directory eco-own-checks > $(BUILD)/eco_own_checks.log 2>&1 & own=$$!; \
 	  $(call SIGNOFF_RUN,$(ECO_SIGNOFF)) || status=1; wait $$own || status=1; cat $(BUILD)/eco_own_checks.log; \
+	  $(MAKE) --no-print-directory grade-layout || status=1; \
+	  $(MAKE) --no-print-directory grade-own-checks > $(BUILD)/grade_own_checks.log 2>&1 & own=$$!; \
+	  $(call SIGNOFF_RUN,$(GRADE_SIGNOFF)) || status=1; wait $$own || status=1; cat $(BUILD)/grade_own_checks.log; \
 	  exit $$status
 
 # A check that fails while tb/pending lists it under its own name is a listed miss: it is
@@ -109,11 +121,23 @@ release:
 	$(MAKE) --no-print-directory eco-check-views-test
 
 # CONTINUOUS INTEGRATION
+# Releases 1.0 and 1.1 in one lane, the grade in another beside it; the grade lane's log
+# follows the first lane's.
 CI_STEPS := test-model test-checks bench-ci eco-bench-ci reset-x reset-x-test latency ci-place gating slvt
-ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
+CI_GRADE_STEPS := grade-bench-ci grade-latency grade-ci-place grade-gating grade-slvt
+
+# ci_lane STEPS
+define ci_lane
+passed=0; failed=0; for step in $(1); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+ci:
+	@mkdir -p $(BUILD)
+	@( $(call ci_lane,$(CI_GRADE_STEPS)) ) > $(BUILD)/ci_grade.log 2>&1 & grade=$$!; \
+	  ( $(call ci_lane,$(CI_STEPS)) ); status=$$?; wait $$grade || status=1; \
+	  echo "=== grade lane"; cat $(BUILD)/ci_grade.log; exit $$status

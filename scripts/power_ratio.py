@@ -16,10 +16,11 @@ ANNOTATION = re.compile(r'^(\w+)\s+(\d+)$', re.M)
 
 
 def plusargs(args):
-    runs = json.load(open(args.design))['bench']['plusargs']
-    for run in runs:
+    design = json.load(open(args.design))
+    period = design['clocks'][0]['period_ns']
+    for run in design['bench']['plusargs']:
         if f'+test={args.run}' in run.split():
-            print(run)
+            print(f'{run} +period_ns={period}')
             return
     fail(f'{args.design}: no bench run with +test={args.run}')
 
