@@ -1,0 +1,1 @@
+/^      core_reset_seen <= 1'b0;$/d
