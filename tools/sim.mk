@@ -145,3 +145,40 @@ power-ratio-test: $(POWER_DIR)/workload.power $(POWER_DIR)/idle.power
 	@if $(POWER_RATIO) $(POWER_DIR)/swapped_workload.power $(POWER_DIR)/swapped_idle.power; then \
 	  echo "power-ratio passed swapped windows"; exit 1; fi
 	@echo "swapped windows: power-ratio fails as it should"
+
+# FAB_STATUS AFTER A FABRIC RESET
+# The bench runs on release 1.1's sources and on the grade's, and both must pass.
+FAB_STATUS_DIR := $(BUILD)/fab_status
+FAB_STATUS_BENCH := tests/fab_status/fab_status_tb.sv
+
+# fab_status_sim RTL_FILES,FOLDER
+define fab_status_sim
+	mkdir -p $(2) && cd $(2) && $(POPPY) sim --top fab_status_tb -nospecify \
+	  $(abspath $(FAB_STATUS_BENCH) $(1) $(MACRO_MODELS)) $(CELL_MODELS) > run.log 2>&1 ; status=$$? ; \
+	  grep "^FAIL\|rror" run.log | head -6 ; grep "FAB-STATUS" run.log | tail -1 ; \
+	  grep -q "^FAB-STATUS PASS" run.log && ! grep -q "^FAB-STATUS FAIL" run.log && [ $$status -eq 0 ]
+endef
+
+.PHONY: fab-status fab-status-test
+fab-status: eco-sources grade-sources
+	@status=0 ; \
+	echo "release 1.1:" ; ( $(call fab_status_sim,$(ECO_RTL_FILES),$(FAB_STATUS_DIR)/release_1.1) ) || status=1 ; \
+	echo "grade:" ; ( $(call fab_status_sim,$(GRADE_RTL_FILES),$(FAB_STATUS_DIR)/grade) ) || status=1 ; \
+	exit $$status
+
+# Each case folder holds one sed script for each module it damages, applied to a copy of
+# release 1.1's module of that name. The bench must then fail.
+fab-status-test: fab-status
+	@for case in tests/cases/fab_status/*/; do \
+	  name=$$(basename $$case) ; folder=$(FAB_STATUS_DIR)/$$name ; \
+	  rm -rf $$folder ; mkdir -p $$folder ; cp -r $(ECO_SRC)/rtl $$folder/ ; \
+	  for script in $$case*.sed; do \
+	    module=$$(basename $$script .sed) ; \
+	    sed -f $$script $(ECO_SRC)/rtl/$$module.v > $$folder/rtl/$$module.v ; \
+	    if cmp -s $(ECO_SRC)/rtl/$$module.v $$folder/rtl/$$module.v; then echo "$$script changes nothing"; exit 1; fi ; \
+	  done ; \
+	  if ( $(call fab_status_sim,$(addprefix $$folder/,$(RTL_FILES)),$$folder) ) > $$folder/check.txt 2>&1; then \
+	    echo "$$name: the bench passed a damaged copy"; exit 1; fi ; \
+	  if ! grep -q "^FAIL" $$folder/run.log; then echo "$$name: the bench did not run its checks"; cat $$folder/check.txt; exit 1; fi ; \
+	  echo "$$name: the bench fails as it should" ; head -4 $$folder/check.txt ; \
+	done
