@@ -141,3 +141,9 @@ ci:
 	@( $(call ci_lane,$(CI_GRADE_STEPS)) ) > $(BUILD)/ci_grade.log 2>&1 & grade=$$!; \
 	  ( $(call ci_lane,$(CI_STEPS)) ); status=$$?; wait $$grade || status=1; \
 	  echo "=== grade lane"; cat $(BUILD)/ci_grade.log; exit $$status
+
+.PHONY: grade-bridge-proof
+# The bridge proof on the grade's sources.
+grade-bridge-proof: grade-sources
+	$(MAKE) --no-print-directory -C tests/cases/bridge_proof prove wrong cover RTL=$(abspath $(GRADE_SRC))/rtl \
+	  BUILD=$(abspath $(GRADE))/bridge_proof

@@ -387,3 +387,89 @@ on clk_fab flops, so no chain mixes clocks and none ends on a synchronizer's
 first stage. ASAP7's SDFHx1 has only QN, so each chain inverts at every
 flop. ``scan_en`` reaches every flop through a buffer tree and holds the
 macro enables low.
+
+Release 2.0: the 1474.56 MHz grade
+----------------------------------
+
+Release 2.0 is a second speed grade of the block, level ``dpd_lse_1475``,
+for a transmit sample clock of 1474.56 MHz (678.17 ps), so that one engine
+serves two chains at that rate. Its function is release 1.1's exactly: the
+same model, NUM_BASIS = 5, the same macros, ports and register map, and the
+release 1.1 testbench, run with clk_core at 678.17 ps. Every other figure
+of this specification stands. Its sources are release 1.1's with the
+grade's own modules in place of the ones it changes, so that releases 1.0
+and 1.1 still rebuild as they were.
+
+Stage budget
+~~~~~~~~~~~~
+
+On the worst path of release 1.0 at sign-off, clock-to-output, setup,
+uncertainty, OCV and skew take about 141 ps of the period. At 678.17 ps
+that leaves about 535 ps of logic inside a unit, about 510 ps between units
+under different gates and about 490 ps on a gate enable. A stream input
+keeps 678.17 - 330 - 25 ps, less the capture flop's setup (about 35 ps) and
+the early derate on its clock (about 13 ps), so about 275 ps from the port
+to its first register, wire from the west edge included.
+
+clk_fab is timed at three clk_core periods, 2,034.5 ps, for the reason that
+release 1.0 gives, so an AHB-Lite port path keeps 2,034.5 - 1,250 - 75 =
+709 ps, which registers at the ports meet. Each crossing is bounded to one
+clk_core period, 678.17 ps. Scan shift stays at 4 ns on both clocks.
+
+What misses
+~~~~~~~~~~~
+
+Release 1.1's RTL, synthesized and placed at 678.17 ps with the grade's
+constraints, scan flops, clock gates, 5% OCV and uncertainty, and SLVT
+free up to the cap (run t1), misses by 26.9 ps after the placer's repair,
+with 243 endpoints below zero, 14.2% SLVT and 57,310 cells. Every failing
+endpoint is the first stage of a split multiplier, where one stage recodes
+the multiplier operand, reduces the partial products and adds the result:
+
+=====================================  =========  =======  ===================================
+class                                  endpoints  worst    start
+=====================================  =========  =======  ===================================
+twiddle products, multipliers 1 to 4   88         -26.9    coefficient register ``w_re``, ``w_im``
+twiddle full sum                       2          -8.4     half sum ``imag_high``
+Gram lane weighted operands            41         -25.6    weights, second spectrum operand
+Gram lane conjugate products           29         -16.7    first spectrum operand
+basis squares                          10         -22.3    ``u_capture.sample_re``, ``sample_im``
+basis cubes                            34         -23.1    ``g_floor_re``, ``g_floor_im``
+basis fifth-order products             39         -21.7    ``h_floor_re``, ``g_floor_square``
+=====================================  =========  =======  ===================================
+
+The butterflies, delay lines, sums, capture handshake, register file and
+gate enables meet at placement once repaired. They are followed through the
+clock tree and routing, where the gated subtrees add skew between units.
+
+Changes
+~~~~~~~
+
+* Each product stage keeps its partial products in carry-save form, sum
+  and carry vectors in the stage register, so the stage ends after the
+  reduction tree. The receiving stage is budgeted with its real vector
+  count: a twiddle half sum takes four vectors through one 4:2 level and a
+  25-bit adder; the lane's weighted operands and conjugate-product sums
+  take eight, which do not fit one stage with a 35-bit adder behind them,
+  so those lane stages split.
+* The multiplier operand that selects the partial products is registered
+  once for each half of a product, so that no register bit drives more
+  than one half's select logic.
+* The twiddle multipliers and the basis generator keep their stage counts,
+  because L is at 551 of its 554 cycles. Lane stages lie outside L and cost
+  the block one cycle each of its margin (4,552 of 4,600 cycles in the
+  testbench).
+* Cells move to SLVT only where placed timing needs it, under the 32% cap.
+* Registers are cloned from placed timing where fan-out limits them, each
+  in the clone record with its slack before and after.
+
+Outline
+~~~~~~~
+
+The grade's floorplan is derived as release 1.0's: the core is sized from
+the grade's own synthesized netlist with every flop counted as its scan
+flop, plus taps and macros, at 54% and 1.4:1, snapped to rows and sites,
+with the same edges, pin order and macro arrangement scaled to the new
+outline. The outline is fixed at the grade's RTL freeze, and its die area
+then becomes a goal of the grade's sign-off. The grade is not a drop-in
+for release 1.1's outline.

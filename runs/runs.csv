@@ -39,3 +39,8 @@ e1,dpd_lse_eco,signoff,28.0,0.0,9.0,,0,8898.8,,,"first whole sign-off of the ECO
 e2,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,,"release 1.1 ECO layout: signoff run --record SIGNOFF PASS (29 checks, frozen and goals included); 164 cells added, 101 removed, 0 moved, 410 nets rerouted"
 s8,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"release 1.1 run, release 1.0 part: make release from a clean clone of bafa1ac rebuilt release 1.0 byte for byte; signoff run --release SIGNOFF PASS (29 checks, record compared); own checks 11 of 11"
 s8,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,10.7,"release 1.1: ECO on the s8 release 1.0 database; signoff run --release SIGNOFF PASS (30 checks, frozen, goals and record); own checks 8 passed, 1 listed (final-netlist proof INCONCLUSIVE); views built and checked; 108 minutes, last step stopped on a damaged-report case, run again after be09c3f"
+t1,dpd_lse_1475 trial,placed,-26.9,-2159.4,4.0,,,,57310,14.2,"release 1.1 RTL at 678.17 ps, outline sized at 54% from its netlist (core 170.964 x 123.120 um); 243 failing endpoints, all in multiplier product stages"
+t1,dpd_lse_1475 trial,cts,-54.3,-14866.3,2.0,,,9158.0,57938,13.4,"placement wires, propagated clocks; repair buffers taken off the sums and weights gate enables"
+t1,dpd_lse_1475 trial,grt,-25.3,-607.4,6.4,0.000,,9250.3,58885,15.3,"one track of overflow on one gcell edge"
+t1,dpd_lse_1475 trial,route,-10.3,-254.1,6.1,,0,9250.3,58885,15.3,"extracted; no router or antenna violation"
+t1,dpd_lse_1475 trial,signoff,-4.2,-9.7,9.7,,,9261.8,59025,15.3,"signoff --only slack,clocks,electrical: 5 of 22429 SS func endpoints miss, worst u_fft.u_twiddle3.w_re[9] to re_re_high[15]; clocks and electrical pass"
