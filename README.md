@@ -17,7 +17,15 @@ table along the south edge, the spectra stack on the east edge. It is the
 routed release 1.0 with 164 cells of a functional ECO placed in a 44 x 17 um
 area north of the centre, where the register bridge sits.
 
-## Status: release 1.1
+## Status: release 1.1; release 2.0 in progress
+
+Release 2.0 is a second speed grade at 1474.56 MHz (678.17 ps), level
+`dpd_lse_1475`, with the function of release 1.1 (specification, Release
+2.0). Its sources are in `grade/` and build under `build/grade/`
+(`make grade-layout`). It is not signed off yet: release 1.1's RTL at that
+clock missed by 4.2 ps at sign-off (trial t1, `runs/grade_t1_trial.rst`),
+and the product stages of the multipliers are being pipelined for it.
+
 
 This is release 1.1; the release note is `doc/release.rst`. Release 1.1 is
 release 1.0 (commit `da36725`, run s7) with one functional change, made as
