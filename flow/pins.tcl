@@ -15,7 +15,17 @@ proc span {edge from to} {
 # west
 set stream_low [expr {$height / 3.0}]
 set stream_high [expr {2.0 * $height / 3.0}]
-set stream_middle [expr {$height / 2.0}]
+# With STREAM_PIN_CLEARANCE (um) set, the span starts that far above the capture buffer, so that
+# no stream pin faces the buffer's edge and every pin keeps a channel into the core.
+if {[info exists ::env(STREAM_PIN_CLEARANCE)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set buffer_top [expr {double([[$inst getBBox] yMax]) / $dbu}]
+      set stream_low [expr {max($stream_low, $buffer_top + $::env(STREAM_PIN_CLEARANCE))}]
+    }
+  }
+}
+set stream_middle [expr {($stream_low + $stream_high) / 2.0}]
 set_io_pin_constraint -region [span left $stream_middle $stream_high] -group -order \
   -pin_names {ref_tdata[*] ref_tvalid ref_tready}
 set_io_pin_constraint -region [span left $stream_low $stream_middle] -group -order \

@@ -7,3 +7,8 @@ export DESIGN_SDC = $(abspath grade/constraints/dpd_lse.sdc)
 # FLOORPLAN
 # Sized from the grade's own netlist at 54% and 1.4:1 until its RTL freeze.
 export FROZEN_CORE =
+
+# PINS
+# The stream pins start 15.12 um above the capture buffer (its 1.08 um halo and a 14 um channel),
+# inside the middle third of the west edge.
+export STREAM_PIN_CLEARANCE = 15.12
