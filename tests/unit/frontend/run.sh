@@ -3,11 +3,12 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_frontend}
+rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 
 sources="$root/tests/unit/frontend/tb_frontend.sv
-  $root/rtl/core_reset.v $root/rtl/sequencer.v $root/rtl/capture.v $root/rtl/basis_gen.v
-  $root/rtl/clock_gate.v $root/rtl/ram_sp_256x64.v $root/tb/models/fakeram_256x64.v
+  $rtl/core_reset.v $rtl/sequencer.v $rtl/capture.v $rtl/basis_gen.v
+  $rtl/clock_gate.v $rtl/ram_sp_256x64.v $root/tb/models/fakeram_256x64.v
   $root/tests/unit/top/ICGx2_ASAP7_75t_R.v"
 
 # ref_mode fb_mode gaps resets runs blocks fold_delay
