@@ -66,11 +66,12 @@ module basis_gen #(
   endfunction
 
   // PARTIAL PRODUCT ROWS
-  // Rows are 35 bits wide and every sum is taken modulo 2^35 or less, so only the low bits
-  // that a stage registers are built.
+  // Rows are 35 bits wide. Every stage sums them modulo the width it registers, and synthesis
+  // drops the bits above it.
 
-  // Signed x times one bit of an unsigned multiplier, at its weight. The sign bit of the row
-  // is inverted, and each product adds the constant that the inversions owe once.
+  // Signed x times one bit of an unsigned multiplier, at its weight. The sign bit is inverted
+  // so that the row needs no sign extension, and each product adds once the constant that the
+  // inversions leave.
   function [34:0] signed_row;
     input [15:0] x;
     input        bit_value;
