@@ -44,3 +44,9 @@ t1,dpd_lse_1475 trial,cts,-54.3,-14866.3,2.0,,,9158.0,57938,13.4,"placement wire
 t1,dpd_lse_1475 trial,grt,-25.3,-607.4,6.4,0.000,,9250.3,58885,15.3,"one track of overflow on one gcell edge"
 t1,dpd_lse_1475 trial,route,-10.3,-254.1,6.1,,0,9250.3,58885,15.3,"extracted; no router or antenna violation"
 t1,dpd_lse_1475 trial,signoff,-4.2,-9.7,9.7,,,9261.8,59025,15.3,"signoff --only slack,clocks,electrical: 5 of 22429 SS func endpoints miss, worst u_fft.u_twiddle3.w_re[9] to re_re_high[15]; clocks and electrical pass"
+t2,dpd_lse_1475 trial,placed,15.4,0.0,2.7,,,8627.2,53988,13.5,"release 1.1 RTL; scan_en given no outside budget in the flow's mode; stream pins a channel above the capture buffer"
+t2,dpd_lse_1475 trial,cts,8.8,0.0,10.0,,,9060.9,56659,16.3,
+t2,dpd_lse_1475 trial,grt,16.9,0.0,10.0,,,9144.8,57568,16.6,
+t2,dpd_lse_1475 trial,route,19.2,0.0,5.3,,,9144.8,57568,16.6,extracted
+t2,dpd_lse_1475 trial,eco,19.2,0.0,8.8,,,9152.7,57672,16.6,104 hold buffers
+t2,dpd_lse_1475 trial,signoff,23.5,0.0,8.7,,,9152.7,57672,16.6,"signoff --only slack,clocks,electrical: all pass"
