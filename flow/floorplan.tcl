@@ -62,7 +62,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set height [expr {sqrt($core_area / $aspect)}]
 set width [expr {$height * $aspect}]
 set sized_rows [expr {$rows_per_grid * int(ceil($height / $row_height / $rows_per_grid))}]
-set sized_sites [expr {int(ceil($width / $site_width))}]
+# The spectra stack stands flush with the core's east edge, and its pins' access points land
+# where the edge falls on the M3 and M5 tracks. One grade's core, with the edge a quarter of an
+# M5 pitch off release 1.0's, left 915 router violations at those pins, so the width keeps
+# release 1.0's place on every grid: 8n + 4 sites, 0.432 um (the common multiple of the site
+# width and both track pitches) a step.
+set sized_sites [expr {8 * int(ceil(($width / $site_width - 4) / 8.0)) + 4}]
 
 # FROZEN OUTLINE
 # Fixed at a release's RTL freeze (FROZEN_CORE, rows and sites, in the flow settings); the sizing
