@@ -58,3 +58,19 @@ grade-own-checks: $(GRADE_SRC)/done
 grade-latency: $(GRADE_SRC)/done
 	BUILD_DIR=$(abspath $(GRADE))/latency RTL_DIR=$(abspath $(GRADE_SRC))/rtl \
 	  TB_FILE=$(abspath $(GRADE_SRC))/tb/dpd_lse_tb.sv scripts/measure_latency
+
+# HAND-OFF VIEWS OF THE GRADE
+# The release rules of views.mk, on the grade's layout, its own signed-off run, its constraints,
+# clone record and periods, in the grade's build folder.
+GRADE_DIE = $(shell awk '/^export DIE_AREA/ {print $$6, $$7}' $(GRADE)/dpd_lse/floorplan.mk)
+GRADE_VIEWS = RTL_DIR=$(abspath $(GRADE_SRC))/rtl TB_FILE=$(abspath $(GRADE_SRC))/tb/dpd_lse_tb.sv \
+  BUILD_DIR=$(abspath $(GRADE))/latency $(GRADE_MAKE) VIEWS=$(GRADE)/views VIEW_WORK=$(GRADE)/views_work \
+  SIGNED_OFF=$(BUILD)/signoff/dpd_lse_1475 VIEW_CONSTRAINTS=$(GRADE_SDC) VIEW_CLONES=runs/clones_1475.rst \
+  VIEW_DIE="$(GRADE_DIE)" VIEW_PERIODS="func=678.17,2034.51 shift=4000,4000"
+
+.PHONY: grade-views grade-check-views-test
+grade-views: grade-layout
+	$(GRADE_VIEWS) views $(if $(RELEASE),RELEASE=1)
+
+grade-check-views-test: grade-views
+	$(GRADE_VIEWS) check-views-test

@@ -15,6 +15,10 @@ VIEW_FILES := $(addprefix $(VIEWS)/dpd_lse,.gds .lef .v _figures.txt _clones.rst
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
 VIEW_MANIFEST := $(VIEWS)/MANIFEST.txt
 VIEW_CONSTRAINTS ?= constraints/dpd_lse.sdc
+VIEW_CLONES ?= runs/clones.rst
+# Die size in um and the clock periods in ps by mode, that the views must show.
+VIEW_DIE ?= 173.448 125.280
+VIEW_PERIODS ?= func=813.8,2441.4 shift=4000,4000
 
 # The rules below name prerequisites by the corner in their stem.
 .SECONDEXPANSION:
@@ -22,7 +26,8 @@ VIEW_CONSTRAINTS ?= constraints/dpd_lse.sdc
 .PHONY: views check-views check-views-test signed-off FORCE
 
 CHECK_VIEWS = python3 scripts/check_views.py --netlist-name dpd_lse.v --corners $(VIEW_CORNERS) \
-  --modes $(VIEW_MODES) --libs "$(VIEW_CHECK_LIBS)" --lefs "$(VIEW_LEFS)" --threads $(THREADS)
+  --modes $(VIEW_MODES) --libs "$(VIEW_CHECK_LIBS)" --lefs "$(VIEW_LEFS)" --threads $(THREADS) \
+  --die $(VIEW_DIE) --periods "$(VIEW_PERIODS)"
 
 views: $(VIEW_MANIFEST)
 	$(CHECK_VIEWS) --dir $(VIEWS)
@@ -147,7 +152,7 @@ $(VIEWS)/dpd_lse_figures.txt: $(SIGNED_OFF_STAMP) $(VIEW_POWER) $(VIEW_LATENCY) 
 	python3 scripts/views_manifest.py figures --stamp $(SIGNED_OFF_STAMP) --power $(VIEW_POWER) \
 	  --latency $(VIEW_LATENCY) --out $@
 
-$(VIEWS)/dpd_lse_clones.rst: runs/clones.rst
+$(VIEWS)/dpd_lse_clones.rst: $(VIEW_CLONES)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
