@@ -151,8 +151,7 @@ module gram_lane #(
 
   // BOOTH PRODUCTS IN CARRY-SAVE FORM
   // Every product is a radix-4 Booth product of an 18-bit multiplicand and a 16-bit operand, left as
-  // three vectors. With the constant row they add to the product modulo 2^42. Each digit is
-  // {negate, double, single}.
+  // three vectors that add to the product modulo 2^42. Each digit is {negate, double, single}.
   // Negating the operand only flips every negate bit, so that a difference costs nothing.
   function [23:0] booth_recode;
     input [15:0] value;
@@ -190,7 +189,6 @@ module gram_lane #(
   function [125:0] booth_product;
     input [47:0]  recoded;        // two copies, for the low 10 and the high 9 bits of every row
     input [17:0]  multiplicand;
-    input         signed_rows;    // adds the constant row
     reg   [18:0]  magnitude;
     reg   [18:0]  row_value;
     reg   [377:0] rows;
@@ -219,9 +217,7 @@ module gram_lane #(
         rows[42 * digit + 2 * digit +: 19] = {!row_value[18], row_value[17:0]};
         rows[42 * (digit + 1) + 2 * digit] = recoded[3 * digit + 2];
       end
-      if (signed_rows) begin
-        rows[42 * 8 +: 42] = rows[42 * 8 +: 42] | SIGN_CONSTANT;
-      end
+      rows[42 * 8 +: 42] = rows[42 * 8 +: 42] | SIGN_CONSTANT;
 
       level_1a = compress(rows[0 +: 42], rows[42 +: 42], rows[84 +: 42]);
       level_1b = compress(rows[126 +: 42], rows[168 +: 42], rows[210 +: 42]);
@@ -278,10 +274,10 @@ module gram_lane #(
 
   // WEIGHT MULTIPLY, PRODUCTS
   // The weighted sums fit in 34 bits, so only those bits of each vector are kept.
-  wire [125:0] weighted_rr = booth_product(weighted_rr_recoded, weighted_rr_multiplicand, 1'b1);
-  wire [125:0] weighted_ii = booth_product(weighted_ii_recoded, weighted_ii_multiplicand, 1'b1);
-  wire [125:0] weighted_ri = booth_product(weighted_ri_recoded, weighted_ri_multiplicand, 1'b1);
-  wire [125:0] weighted_ir = booth_product(weighted_ir_recoded, weighted_ir_multiplicand, 1'b1);
+  wire [125:0] weighted_rr = booth_product(weighted_rr_recoded, weighted_rr_multiplicand);
+  wire [125:0] weighted_ii = booth_product(weighted_ii_recoded, weighted_ii_multiplicand);
+  wire [125:0] weighted_ri = booth_product(weighted_ri_recoded, weighted_ri_multiplicand);
+  wire [125:0] weighted_ir = booth_product(weighted_ir_recoded, weighted_ir_multiplicand);
 
   reg [101:0] weighted_rr_vectors;
   reg [101:0] weighted_ii_vectors;
@@ -400,24 +396,19 @@ module gram_lane #(
   end
 
   // CONJUGATE PRODUCT, PRODUCTS
-  // These trees leave out the constant row, so that each vector is positive and below 2^34 and
-  // needs no sign. The accumulator starts every entry at minus the constants of its 256 products.
-  wire [125:0] product_rr = booth_product(product_rr_recoded, product_rr_multiplicand, 1'b0);
-  wire [125:0] product_ii = booth_product(product_ii_recoded, product_ii_multiplicand, 1'b0);
-  wire [125:0] product_ri = booth_product(product_ri_recoded, product_ri_multiplicand, 1'b0);
-  wire [125:0] product_ir = booth_product(product_ir_recoded, product_ir_multiplicand, 1'b0);
-
-  reg [101:0] product_rr_vectors;
-  reg [101:0] product_ii_vectors;
-  reg [101:0] product_ri_vectors;
-  reg [101:0] product_ir_vectors;
+  // The vectors are kept at the accumulator's 42 bits, because a vector alone has no sign that
+  // could be extended.
+  reg [125:0] product_rr_vectors;
+  reg [125:0] product_ii_vectors;
+  reg [125:0] product_ri_vectors;
+  reg [125:0] product_ir_vectors;
 
   always @(posedge clk) begin
     if (stage_valid[9]) begin
-      product_rr_vectors <= {product_rr[117:84], product_rr[75:42], product_rr[33:0]};
-      product_ii_vectors <= {product_ii[117:84], product_ii[75:42], product_ii[33:0]};
-      product_ri_vectors <= {product_ri[117:84], product_ri[75:42], product_ri[33:0]};
-      product_ir_vectors <= {product_ir[117:84], product_ir[75:42], product_ir[33:0]};
+      product_rr_vectors <= booth_product(product_rr_recoded, product_rr_multiplicand);
+      product_ii_vectors <= booth_product(product_ii_recoded, product_ii_multiplicand);
+      product_ri_vectors <= booth_product(product_ri_recoded, product_ri_multiplicand);
+      product_ir_vectors <= booth_product(product_ir_recoded, product_ir_multiplicand);
     end
   end
 
@@ -428,11 +419,9 @@ module gram_lane #(
   reg [41:0] bin_sum_im_sum;
   reg [41:0] bin_sum_im_carry;
 
-  localparam [41:0] ENTRY_START = 42'd0 - 42'h15554000000;      // 256 times the sign constant
-
-  wire [41:0] held_re_sum = stage_first[10] ? ENTRY_START : bin_sum_re_sum;
+  wire [41:0] held_re_sum = stage_first[10] ? 42'd0 : bin_sum_re_sum;
   wire [41:0] held_re_carry = stage_first[10] ? 42'd0 : bin_sum_re_carry;
-  wire [41:0] held_im_sum = stage_first[10] ? ENTRY_START : bin_sum_im_sum;
+  wire [41:0] held_im_sum = stage_first[10] ? 42'd0 : bin_sum_im_sum;
   wire [41:0] held_im_carry = stage_first[10] ? 42'd0 : bin_sum_im_carry;
 
   // Eight vectors to two, in four levels, with the held sum entering at the second
@@ -456,10 +445,8 @@ module gram_lane #(
     end
   endfunction
 
-  wire [83:0] accumulate_re = accumulate(widen_vectors(product_rr_vectors), widen_vectors(product_ii_vectors),
-                                         held_re_sum, held_re_carry);
-  wire [83:0] accumulate_im = accumulate(widen_vectors(product_ri_vectors), widen_vectors(product_ir_vectors),
-                                         held_im_sum, held_im_carry);
+  wire [83:0] accumulate_re = accumulate(product_rr_vectors, product_ii_vectors, held_re_sum, held_re_carry);
+  wire [83:0] accumulate_im = accumulate(product_ri_vectors, product_ir_vectors, held_im_sum, held_im_carry);
 
   always @(posedge clk) begin
     if (stage_valid[10]) begin
