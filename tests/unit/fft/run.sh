@@ -1,17 +1,18 @@
 #!/bin/sh
-# Usage: tests/unit/fft/run.sh [verilator|icarus] [TWIDDLE_ROM_FILE]
+# Usage: [RTL_DIR=DIR] tests/unit/fft/run.sh [verilator|icarus] [TWIDDLE_ROM_FILE]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
 simulator=${1:-verilator}
-rom=${2:-$root/rtl/fft_twiddle_rom.v}
+rom=${2:-$rtl/fft_twiddle_rom.v}
 build=$root/build/unit_fft
 mkdir -p "$build"
 
 python3 "$root/tests/unit/fft/fft_vectors.py" "$build/vectors"
 
 sources="$root/tests/unit/fft/tb_fft512.sv
-  $root/rtl/fft512.v $root/rtl/fft_bf2i.v $root/rtl/fft_bf2ii.v $root/rtl/fft_twiddle.v $rom
-  $root/rtl/fft_delay.v $root/rtl/fft_delay_ram.v $root/rtl/ram_sp_128x64.v $root/rtl/ram_1r1w_64x64.v
+  $rtl/fft512.v $rtl/fft_bf2i.v $rtl/fft_bf2ii.v $rtl/fft_twiddle.v $rom
+  $rtl/fft_delay.v $rtl/fft_delay_ram.v $rtl/ram_sp_128x64.v $rtl/ram_1r1w_64x64.v
   $root/tb/models/fakeram7_128x64.v $root/tb/models/fakeregfile_64x64.v"
 
 case $simulator in
