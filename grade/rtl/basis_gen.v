@@ -23,7 +23,7 @@ module basis_gen #(
   localparam [2:0]   NO_DATA = 3'd7;
 
   // rnd(v, 15) followed by sat16
-  function [15:0] round_saturate;
+  function automatic [15:0] round_saturate;
     input signed [34:0] value;
     reg signed [19:0] quotient;
     reg               up;
@@ -43,7 +43,7 @@ module basis_gen #(
   endfunction
 
   // Round-up bit of rnd(v, 15), from the bits below the quotient
-  function round_up;
+  function automatic round_up;
     input [15:0] low;
     begin
       round_up = low[14] && (low[15] || (low[13:0] != 14'd0));
@@ -51,14 +51,14 @@ module basis_gen #(
   endfunction
 
   // Frames whose function is x itself: the feedback, x(n) and x(n-1).
-  function passes_through;
+  function automatic passes_through;
     input [2:0] frame;
     begin
       passes_through = frame == 3'd0 || frame == 3'd1 || frame == 3'd3;
     end
   endfunction
 
-  function cubic;
+  function automatic cubic;
     input [2:0] frame;
     begin
       cubic = (frame == 3'd2 || frame == 3'd4) && frame <= LAST_FRAME;
@@ -66,13 +66,15 @@ module basis_gen #(
   endfunction
 
   // PARTIAL PRODUCT ROWS
+  // Every function here is automatic. With static variables, a reading of the RTL may share one
+  // copy of carry_save's locals between all its calls and drive it from each of them.
   // Rows are 35 bits wide. Every stage sums them modulo the width it registers, and synthesis
   // drops the bits above it.
 
   // Signed x times one bit of an unsigned multiplier, at its weight. The sign bit is inverted
   // so that the row needs no sign extension, and each product adds once the constant that the
   // inversions leave.
-  function [34:0] signed_row;
+  function automatic [34:0] signed_row;
     input [15:0] x;
     input        bit_value;
     input integer weight;
@@ -84,7 +86,7 @@ module basis_gen #(
   endfunction
 
   // Row i of the square of an unsigned value: v_i at 2i and v_i v_j at i + j + 1 for j > i
-  function [34:0] square_row;
+  function automatic [34:0] square_row;
     input [16:0] value;
     input integer i;
     reg   [34:0] wide;
@@ -101,7 +103,7 @@ module basis_gen #(
   // Up to 20 rows reduced to four vectors of equal sum by levels of 3:2 compressors. For the
   // rows of each stage below, some low and high bits of the vectors are zero for every input,
   // and those bits are not registered. A change to the rows or to this order changes them.
-  function [139:0] carry_save;
+  function automatic [139:0] carry_save;
     input [699:0] rows;
     input integer count;
     reg   [34:0] vector [0:19];
