@@ -59,15 +59,35 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # SNAP TO ROWS AND SITES
+# Rows come in whole grids of eight. The spectra stack stands flush with the core's east edge,
+# and its pins' access points land where the edge falls on the M3 and M5 tracks. One grade's
+# core, with the edge a quarter of an M5 pitch off release 1.0's, left 915 router violations at
+# those pins, so the width keeps release 1.0's place on every grid: 8n + 4 sites, 0.432 um (the
+# common multiple of the site width and both track pitches) a step. Of the grids just below and
+# above the ideal height, and the widths just below and above the ideal area at each, the one
+# nearest 54% with its aspect within 1% of 1.4 is taken.
 set height [expr {sqrt($core_area / $aspect)}]
-set width [expr {$height * $aspect}]
-set sized_rows [expr {$rows_per_grid * int(ceil($height / $row_height / $rows_per_grid))}]
-# The spectra stack stands flush with the core's east edge, and its pins' access points land
-# where the edge falls on the M3 and M5 tracks. One grade's core, with the edge a quarter of an
-# M5 pitch off release 1.0's, left 915 router violations at those pins, so the width keeps
-# release 1.0's place on every grid: 8n + 4 sites, 0.432 um (the common multiple of the site
-# width and both track pitches) a step.
-set sized_sites [expr {8 * int(ceil(($width / $site_width - 4) / 8.0)) + 4}]
+set needed [expr {$cell_area + $macro_area + $taps * $tap_area}]
+set best ""
+foreach grids [list [expr {int(floor($height / $row_height / $rows_per_grid))}] \
+    [expr {int(ceil($height / $row_height / $rows_per_grid))}]] {
+  set candidate_rows [expr {$rows_per_grid * $grids}]
+  set candidate_height [expr {$candidate_rows * $row_height}]
+  set steps [expr {($core_area / $candidate_height / $site_width - 4) / 8.0}]
+  foreach step [list [expr {int(floor($steps))}] [expr {int(ceil($steps))}]] {
+    set candidate_sites [expr {8 * $step + 4}]
+    set candidate_width [expr {$candidate_sites * $site_width}]
+    set error [expr {abs($needed / ($candidate_width * $candidate_height) - $utilization)}]
+    if {abs($candidate_width / $candidate_height - $aspect) <= 0.01 * $aspect
+        && ($best eq "" || $error < [lindex $best 0])} {
+      set best [list $error $candidate_rows $candidate_sites]
+    }
+  }
+}
+if {$best eq ""} {
+  error "floorplan: no outline on the grids is within 1% of the aspect"
+}
+lassign $best error sized_rows sized_sites
 
 # FROZEN OUTLINE
 # Fixed at a release's RTL freeze (FROZEN_CORE, rows and sites, in the flow settings); the sizing
