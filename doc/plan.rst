@@ -405,16 +405,31 @@ Stage budget
 
 On the worst path of release 1.0 at sign-off, clock-to-output, setup,
 uncertainty, OCV and skew take about 141 ps of the period. At 678.17 ps
-that leaves about 535 ps of logic inside a unit, about 510 ps between units
-under different gates and about 490 ps on a gate enable. A stream input
-keeps 678.17 - 330 - 25 ps, less the capture flop's setup (about 35 ps) and
-the early derate on its clock (about 13 ps), so about 275 ps from the port
-to its first register, wire from the west edge included.
+that leaves about 535 ps of logic inside a unit and about 510 ps between
+units under different gates, where the gated branches add about 20 ps of
+skew.
+
+A root gate's enable is budgeted from the gate's own clock pin, which the
+tree reaches about 200 ps before the registers: with the gate's enable
+setup of about 85 ps, some 250 ps are left for the enable register's
+clock-to-output and the NAND with the unit's reset copy, and nothing else
+is on that path. The tree step places both beside the gate and takes off
+any buffers that repair put on the path.
+
+A stream input keeps 678.17 - 330 - 25 ps, less the capture flop's setup
+(about 35 ps) and about 38 ps of early derate and skew against the
+reference register, which sits on another gated branch: about 250 ps from
+the port to its first register. Hold repair at 0 ps of minimum input delay
+puts 90 to 115 ps of buffers on each stream input, so about 150 ps remain
+for the handshake logic.
 
 clk_fab is timed at three clk_core periods, 2,034.5 ps, for the reason that
-release 1.0 gives, so an AHB-Lite port path keeps 2,034.5 - 1,250 - 75 =
-709 ps, which registers at the ports meet. Each crossing is bounded to one
-clk_core period, 678.17 ps. Scan shift stays at 4 ns on both clocks.
+release 1.0 gives. An AHB-Lite port path keeps 2,034.5 - 1,250 - 75 ps,
+less the capturing gate's or flop's setup and the clk_fab tree, about
+585 ps. Each crossing is bounded to one clk_core period, 678.17 ps. Scan
+shift stays at 4 ns on both clocks. In the flow's own mode ``scan_en`` has
+no outside budget, because both signed-off modes hold it constant and its
+tree to about 10,400 pins has no room inside a 678.17 ps period.
 
 What misses
 ~~~~~~~~~~~
@@ -422,9 +437,10 @@ What misses
 Release 1.1's RTL, synthesized and placed at 678.17 ps with the grade's
 constraints, scan flops, clock gates, 5% OCV and uncertainty, and SLVT
 free up to the cap (run t1), misses by 26.9 ps after the placer's repair,
-with 243 endpoints below zero, 14.2% SLVT and 57,310 cells. Every failing
-endpoint is the first stage of a split multiplier, where one stage recodes
-the multiplier operand, reduces the partial products and adds the result:
+with 243 endpoints below zero, 14.2% SLVT and 57,310 cells. All of them
+are in the multipliers: 233 in product stages, where one stage recodes or
+selects the rows, reduces them and adds the result, and 10 in the sum
+stages behind them:
 
 =====================================  =========  =======  ===================================
 class                                  endpoints  worst    start
@@ -439,37 +455,68 @@ basis fifth-order products             39         -21.7    ``h_floor_re``, ``g_f
 =====================================  =========  =======  ===================================
 
 The butterflies, delay lines, sums, capture handshake, register file and
-gate enables meet at placement once repaired. They are followed through the
-clock tree and routing, where the gated subtrees add skew between units.
+gate enables meet at placement once repaired. Much of the repair in t1 went
+into ``scan_en``, which the flow's own mode timed with 330 ps of input
+delay; with no outside budget there (run t2) the same RTL places at
++15.4 ps and meets sign-off by 23.5 ps, with the product stages still the
+worst, at +15 to +22 ps placed.
 
 Changes
 ~~~~~~~
 
-* Each product stage keeps its partial products in carry-save form, sum
-  and carry vectors in the stage register, so the stage ends after the
-  reduction tree. The receiving stage is budgeted with its real vector
-  count: a twiddle half sum takes four vectors through one 4:2 level and a
-  25-bit adder; the lane's weighted operands and conjugate-product sums
-  take eight, which do not fit one stage with a 35-bit adder behind them,
-  so those lane stages split.
-* The multiplier operand that selects the partial products is registered
-  once for each half of a product, so that no register bit drives more
-  than one half's select logic.
-* The twiddle multipliers and the basis generator keep their stage counts,
-  because L is at 551 of its 554 cycles. Lane stages lie outside L and cost
-  the block one cycle each of its margin (4,552 of 4,600 cycles in the
-  testbench).
-* Cells move to SLVT only where placed timing needs it, under the 32% cap.
-* Registers are cloned from placed timing where fan-out limits them, each
-  in the clone record with its slack before and after.
+Every product stage of the three multiplier units ends after its reduction
+tree, with the partial products in carry-save form in the stage register,
+and every receiving stage is built for the vectors it gets:
+
+=========================  ===============================  =========================================
+unit                       product stage                    receiving stages
+=========================  ===============================  =========================================
+twiddle multipliers        AND rows of the coefficient,     half sum: both products' rows of an
+                           no recoding; a 24-bit sum and    output to one sum and carry pair;
+                           an 18-bit carry vector           full sum: one 33-bit add; rounding as before
+basis generator            rows of each square and          magnitude and x g, x h sums split at bit 16
+                           product to four vectors          with the carry registered; round-up bits
+                                                            from their own 16-bit sums
+Gram lane                  radix-4 Booth rows, recoded a    weighted operand: six vectors to two, then
+                           stage early, to three vectors    two halves, the upper with rounding and
+                                                            clamp; bin accumulator in carry-save form,
+                                                            resolved in the fold
+Gram sums                  (none)                           48-bit add split at bit 24, carry registered
+=========================  ===============================  =========================================
+
+No vector is ever sign-extended on its own, since a vector alone has no
+sign: each row's sign bit is inverted, one constant row per product makes
+up the difference, and each vector is kept at the width of its final sum,
+leaving out the bits that are zero for every input.
+
+The operand that selects a product's rows is registered once for each
+product, and in the lane once for each half of the rows, so that no
+register bit drives more than one product's select logic. These copies are
+the grade's register clones (Register clones).
+
+A stage inside L costs a cycle of L and a cycle of the block; a stage
+outside L costs a cycle of the block only. L has 3 spare cycles, which only
+the basis generator may take, but the twiddle multipliers keep their 4
+stages and the basis generator its 7, so L stays at 551. The lane gains one
+stage and the sums one, so a block takes 4,556 cycles in the testbench,
+against 4,600.
+
+The butterflies, delay lines, capture handshake, register file and gate
+enables are release 1.1's: once repaired at 678.17 ps they meet with the
+rest (runs t1 and t2).
 
 Outline
 ~~~~~~~
 
 The grade's floorplan is derived as release 1.0's: the core is sized from
 the grade's own synthesized netlist with every flop counted as its scan
-flop, plus taps and macros, at 54% and 1.4:1, snapped to rows and sites,
-with the same edges, pin order and macro arrangement scaled to the new
-outline. The outline is fixed at the grade's RTL freeze, and its die area
+flop, plus taps and macros, at 54% and 1.4:1, with the same edges, pin
+order and macro arrangement scaled to the new outline. The height is a
+whole number of 8-row grids and the width 8n + 4 sites, so that the east
+edge, where the spectra stack stands flush, falls on the M3 and M5 tracks
+as in release 1.0; of the outlines next to the ideal one, the nearest to 54%
+with its aspect within 1% of 1.4 is taken. The stream pins start 15.12 um
+above the capture buffer, inside the middle third of the west edge, so
+that every pin keeps a 14 um channel. The outline is fixed at the grade's RTL freeze, and its die area
 then becomes a goal of the grade's sign-off. The grade is not a drop-in
 for release 1.1's outline.
