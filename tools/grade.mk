@@ -74,3 +74,11 @@ grade-views: grade-layout
 
 grade-check-views-test: grade-views
 	$(GRADE_VIEWS) check-views-test
+
+# PICTURE OF RELEASE 2.0
+.PHONY: grade-picture
+grade-picture: grade-layout
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(GRADE)/dpd_lse/final.def \
+	  IMAGE_FILE=doc/layout_2.0.png IMAGE_ROUTING=1 $(IMAGE_TOOL) -exit -no_init -gui scripts/layout_image.tcl \
+	  > $(GRADE)/picture.log 2>&1 || { tail $(GRADE)/picture.log; exit 1; }
+	python3 scripts/shrink_png.py doc/layout_2.0.png doc/layout_2.0_small.png --factor 2 --colours 16
