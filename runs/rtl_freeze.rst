@@ -27,3 +27,27 @@ Changes considered at the freeze:
   default of the lane's table of entries per completed spectrum;
 * the mutants that survived the first routed sign-off run are answered in
   the testbench or listed in the README.
+
+Release 2.0: RTL freeze of the 1474.56 MHz grade
+------------------------------------------------
+
+The grade's RTL was frozen once its carry-save modules (runs t3 and t4)
+met sign-off timing with margin, passed the testbench, coverage and the
+mutant bars, and its outline came out of the sizing at 53.96%. From then on
+the same rule holds as for release 1.0.
+
+What was frozen:
+
+* the grade's modules in ``grade/rtl/`` (``fft_twiddle``, ``basis_gen``,
+  ``gram_lane``, ``gram_sums``) over release 1.1's RTL, NUM_BASIS = 5
+  (55,827 cells and 12,888 flops synthesized);
+* the outline, fixed in ``grade/flow/config.mk``: a core of 179.928 x
+  127.440 um (472 rows of 3,332 sites) in a die of 184.248 x 131.760 um,
+  24,276.5 um2, which is now the goal ``die_area_um2`` of the grade's
+  sign-off (at most 24,277 um2). The grade's die is 11.7% larger than
+  release 1.1's (21,729.6 um2).
+
+At the freeze the testbench passed on the grade's sources (block cycles
+4,556), coverage was 99.8% of lines and branches with only the lane clamp's
+two saturating arms unreached, as in release 1.1, and the mutant run read
+26 of 30 and 20 of 20 by the design's own bench.

@@ -50,3 +50,10 @@ t2,dpd_lse_1475 trial,grt,16.9,0.0,10.0,,,9144.8,57568,16.6,
 t2,dpd_lse_1475 trial,route,19.2,0.0,5.3,,,9144.8,57568,16.6,extracted
 t2,dpd_lse_1475 trial,eco,19.2,0.0,8.8,,,9152.7,57672,16.6,104 hold buffers
 t2,dpd_lse_1475 trial,signoff,23.5,0.0,8.7,,,9152.7,57672,16.6,"signoff --only slack,clocks,electrical: all pass"
+t3,dpd_lse_1475 trial,placed,19.9,0.0,3.0,,,9727.3,58558,5.0,"carry-save twiddle, basis, lane and sums; flops 12888; core 179.118 x 129.600 um"
+t3,dpd_lse_1475 trial,grt,24.7,0.0,10.1,,,10283.9,61985,6.2,
+t3,dpd_lse_1475 trial,route,27.8,0.0,9.5,,0,10283.9,61985,6.2,extracted
+t3,dpd_lse_1475 trial,signoff,33.9,0.0,10.0,,,10293.4,62107,6.2,"signoff --only slack,clocks,electrical,power,ir: all pass; 80.9 mW"
+t4,dpd_lse_1475 trial,route,,,,,915,9449.7,57950,7.8,"twiddle and basis only; 3219 sites put the spectra pin edge a quarter M5 pitch off release 1.0's: 915 router violations on M4, extraction refused"
+t4,dpd_lse_1475 trial,placed,13.8,0.0,2.4,,,8991.6,54962,8.3,"twiddle and basis only, core 8n + 4 sites (3220)"
+t4,dpd_lse_1475 trial,route,21.9,0.0,6.5,,0,9525.8,58254,16.1,extracted; no violation

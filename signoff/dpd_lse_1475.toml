@@ -151,3 +151,9 @@ plusargs = [
   "+test=fb_slice +seed=11 +watch_gates",
   "+test=ahb_collisions +seed=12 +watch_gates",
 ]
+
+# OUTLINE
+# Fixed at the grade's RTL freeze: die 184.248 x 131.760 um, core at 54% utilization, 1.4:1.
+[[goal]]
+figure = "die_area_um2"
+max = 24277

@@ -5,8 +5,9 @@ export SDC_FILE = $(abspath grade/constraints/dpd_lse.sdc)
 export DESIGN_SDC = $(abspath grade/constraints/dpd_lse.sdc)
 
 # FLOORPLAN
-# Sized from the grade's own netlist at 54% and 1.4:1 until its RTL freeze.
-export FROZEN_CORE =
+# Fixed at the grade's RTL freeze from its own netlist at 54% and 1.4:1: a core of
+# 179.928 x 127.440 um in a die of 184.248 x 131.760 um.
+export FROZEN_CORE = 472 3332
 
 # PINS
 # The stream pins start 15.12 um above the capture buffer (its 1.08 um halo and a 14 um channel),
