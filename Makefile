@@ -111,20 +111,23 @@ own-checks:
 	echo "own checks: $$passed passed, $$listed failed as listed, $$failed failed"; [ $$failed -eq 0 ]
 
 # RELEASE
-# Sign-off of both releases with the release bars and every own check, then the hand-over set of
-# release 1.1 built from its run, its check, and the check's failing cases (make views builds
-# release 1.0's). Each step runs only if the one before passed.
+# Sign-off of the three releases with the release bars and every own check, then the hand-over
+# sets of releases 1.1 and 2.0 built from their runs, their checks, and the checks' failing cases
+# (make views builds release 1.0's). Each step runs only if the one before passed.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
 	$(MAKE) --no-print-directory eco-views RELEASE=1
 	$(MAKE) --no-print-directory eco-check-views-test
+	$(MAKE) --no-print-directory grade-views RELEASE=1
+	$(MAKE) --no-print-directory grade-check-views-test
 
 # CONTINUOUS INTEGRATION
 # Releases 1.0 and 1.1 in one lane, the grade in another beside it; the grade lane's log
-# follows the first lane's.
+# follows the first lane's. The bridge bench reads release 1.1's sources too, so it comes last
+# in the grade's lane, when the first lane has long built them.
 CI_STEPS := test-model test-checks bench-ci eco-bench-ci reset-x reset-x-test latency ci-place gating slvt
-CI_GRADE_STEPS := grade-bench-ci grade-latency grade-ci-place grade-gating grade-slvt
+CI_GRADE_STEPS := grade-bench-ci grade-latency grade-ci-place grade-gating grade-slvt fab-status fab-status-test
 
 # ci_lane STEPS
 define ci_lane
