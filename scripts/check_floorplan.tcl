@@ -35,14 +35,18 @@ proc um {value} {
   expr {double($value) / $dbu}
 }
 
-proc read_setting {file name} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*(.*)\$" $text -> value]} {
-    error "$name is not set in $file"
+# The first of the files that sets the name gives its value, so that a grade's settings can
+# include release 1.0's and override some of them.
+proc read_setting {files name} {
+  foreach file $files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*(.*)\$" $text -> value]} {
+      return [string trim $value]
+    }
   }
-  string trim $value
+  error "$name is not set in $files"
 }
 
 # OUTLINE AND UTILIZATION
@@ -271,7 +275,6 @@ foreach bterm [$block getBTerms] {
 pass "every port on its edge and in its part of the edge ($wrong off)"
 
 # ROUTING LAYERS
-# flow/config.mk
 set top_layer [read_setting $::env(CHECK_CONFIG) MAX_ROUTING_LAYER]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 if {$top_layer ne "M7"} {
