@@ -126,7 +126,9 @@ check-place-test: $(PLACED_DB)
 	  grep -E "CHECK FAIL|STA-0363|STA-0471" $(RUN)/reports/bad_place.txt; \
 	done
 
-CHECK_FLOORPLAN = CHECK_SIZE=$(RUN)/floorplan.mk CHECK_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
+# The settings files that the floorplan check reads, the first that sets a name giving its value.
+FLOW_SETTINGS ?= $(FLOW_CONFIG)
+CHECK_FLOORPLAN = CHECK_SIZE=$(RUN)/floorplan.mk CHECK_CONFIG="$(FLOW_SETTINGS)" PLATFORM_DIR=$(PLATFORM_DIR) \
   $(IMAGE_TOOL) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 check-floorplan: $(PLACED_DB)

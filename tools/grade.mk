@@ -11,6 +11,7 @@ GRADE_MODULES := $(sort $(wildcard grade/rtl/*.v))
 GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_JSON)"))["files"]))')
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE) BUILD=$(GRADE) RUN=$(GRADE)/dpd_lse \
   DESIGN_JSON=$(GRADE_JSON) CONSTRAINTS=$(GRADE_SDC) FLOW_CONFIG=grade/flow/config.mk \
+  FLOW_SETTINGS="grade/flow/config.mk flow/config.mk" \
   SIGNOFF_CONFIG=$(GRADE_SIGNOFF) RTL_FILES="$(GRADE_RTL_FILES)" BENCH_FILES=$(GRADE_SRC)/tb/dpd_lse_tb.sv
 
 GRADE_STAGES := synth place cts grt route eco ci-place place-endpoints gating slvt
