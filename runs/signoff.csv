@@ -19,6 +19,26 @@ dpd_lse,setup_slack_ns,0.028019
 dpd_lse,synth_cells,49024
 dpd_lse,timed_endpoints,44892
 dpd_lse,wire_length_um,250430
+dpd_lse_1475,bench_block_cycles,4556
+dpd_lse_1475,bench_cycles,36439
+dpd_lse_1475,bench_done_cycles,4548
+dpd_lse_1475,bench_idle_end_ns,39658
+dpd_lse_1475,bench_idle_start_ns,35589
+dpd_lse_1475,bench_workload_end_ns,33675
+dpd_lse_1475,bench_workload_start_ns,8943
+dpd_lse_1475,cell_area_um2,10278
+dpd_lse_1475,core_area_um2,22930
+dpd_lse_1475,die_area_um2,24276.5
+dpd_lse_1475,excepted_endpoints,332
+dpd_lse_1475,exceptions,10
+dpd_lse_1475,hold_slack_ns,0.009697
+dpd_lse_1475,max_delays_ns,0.67817
+dpd_lse_1475,period_ns,0.67817
+dpd_lse_1475,power_mw,80.6387
+dpd_lse_1475,setup_slack_ns,0.022061
+dpd_lse_1475,synth_cells,55827
+dpd_lse_1475,timed_endpoints,54260
+dpd_lse_1475,wire_length_um,276513
 dpd_lse_eco,bench_block_cycles,4553
 dpd_lse_eco,bench_cycles,36414
 dpd_lse_eco,bench_done_cycles,4545
