@@ -10,7 +10,12 @@ its plan and RTL went, with the requirements, to a review that had no part
 in the change, which worked each case through the RTL edge by edge at
 clk_core a third of, equal to, 3.07 times and ten times clk_fab, and ran
 small simulations of its own with a synchronizer model that resolves at
-random. Each finding
+random. The cases marked G came from the review of the first plan of the
+1474.56 MHz grade, worked from sign-off's timing of release 1.0 at the new
+period, and those marked F from the review of the grade's section of the
+specification, which re-timed the placed and routed trial of release 1.1's
+RTL at 678.17 ps read-only and ran small syntheses and arithmetic checks of
+its own. Each finding
 was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
@@ -296,8 +301,12 @@ so, and the README lists it among the open points.
      - medium
      - Specified: ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 0 for the
        first two clk_fab cycles after a fabric reset. No design change.
-     - Interface, Resets. The bench does not read ``FAB_STATUS`` in the first
-       two cycles after a fabric reset with the core held in reset (open).
+     - Interface, Resets. ``make fab-status``: reads of ``FAB_STATUS`` in the
+       first and second clk_fab cycle after fabric resets of 1, 2 and 5
+       cycles with the core held in reset, at eight clock ratios, on release
+       1.1's and the grade's sources, passing; ``make fab-status-test``: a
+       copy whose ``CORE_RESET_SEEN`` or ``CORE_IN_RESET`` keeps its value
+       across the fabric reset fails it.
    * - E5
      - The plan gave the handshake as about 4 clk_fab plus 6 clk_core cycles,
        which is right only at the specified ratio and leaves out a request
@@ -354,3 +363,167 @@ so, and the README lists it among the open points.
        response, and held fields never change under the core). Two wrong changes fail the proof: a flush that falls
        without the core's answer, and the release 1.0 abort of a raised
        request.
+   * - G1
+     - The grade's first plan changed only the stage counter in the
+       butterflies, but 309 butterfly and delay-line endpoints start at a
+       data register: ``u_fft.u_stage1.out_re[15]`` from ``u_delay1.dout[0]``
+       loses 135.6 ps and goes from +57.5 to -78.2 ps (17-bit add, rounding
+       increment and saturation in series). A stage more per butterfly gives
+       L = 560 > 554.
+     - high
+     - Planned: the rounding increment into the adder's carry-in and
+       saturation from the carry-out. Not needed in the end: with repair at
+       678.17 ps no butterfly or delay-line endpoint fails at placement in
+       run t1, and the butterflies are release 1.1's.
+     - Run t1, class table (no butterfly among the 243 failing endpoints).
+       Grade sign-off slack (runs g1 and s9). ``make grade-latency``: L = 551.
+   * - G2
+     - The lane's ``product_re``, the weighted operands and the basis
+       magnitude each add four products, eight vectors in carry-save form;
+       two 4:2 levels (about 320 ps) and a 35-bit adder (at least 265 ps)
+       exceed 535 ps, and those stages already miss
+       (``u_lane.product_re[26]`` -76.6 ps, ``u_basis.g_floor_re[16]``
+       -71.5 ps, estimated from release 1.0).
+     - high
+     - Each product stage reduces its rows to carry-save vectors in the stage
+       register (three in the lane, four in the basis generator, two in the
+       twiddles), and each receiving stage is built for its own vector count
+       (specification, Release 2.0). The lane gains one stage and the sums
+       one, outside L; the basis generator keeps its 7 stages.
+     - Testbench: ``bench_block_cycles`` 4,556 of 4,600 (runs g1 and s9).
+       ``make grade-latency``: L = 551 of 554. Run t3 and the freeze run,
+       placed class tables.
+   * - G3
+     - The first class table missed about 210 endpoints: the twiddle ROM
+       read ``u_twiddle1.w_im[2]`` from ``count[2]`` (-32.5 ps, about -172 ps
+       with recoding moved there), ``u_sums.add_old_re[21]`` from
+       ``u_lane.fold_entry[0]`` (-12.8 ps), the one-cycle accumulator
+       ``u_lane.bin_sum_re[41]`` (-37.7 ps) and ``u_csr.error_count[14]``
+       (-23.5 ps), all estimated from release 1.0 at the new period.
+     - medium
+     - The class table is rebuilt from every failing endpoint of a placed
+       run at 678.17 ps (run t1). The twiddle multipliers do without
+       recoding (AND rows of the coefficient), so the ROM read is unchanged;
+       the bin accumulator keeps a carry-save sum; the sums' 48-bit add is
+       split at bit 24 with the carry registered.
+     - Run t1, class table of all 243 failing endpoints: none of these four
+       among them once repaired. Grade sign-off slack (runs g1 and s9).
+   * - G4
+     - The registers that gain a carry vector, about 1,540, add about
+       560 um2, which in release 1.1's fixed outline gives about 56.7%
+       starting utilization against 54%.
+     - medium
+     - The grade is not a drop-in: its outline is derived at its own RTL
+       freeze at 54% and 1.4:1 with the same edges and pin order, and its
+       die area then joins the grade's sign-off as a goal.
+     - ``make grade-ci-place`` (floorplan check on the placed design).
+       Sign-off goal ``die_area_um2`` (runs g1 and s9).
+   * - G5
+     - With ``cells = 112000`` the size check lets synthesis hold 1.5 times
+       that, three times the planned 56,000 cells.
+     - low
+     - No change: the figure is twice the level's own estimate, as for
+       release 1.0, because synthesis settings alone move the count by
+       half.
+     - Run table: cells of every grade run against 56,000 (t1 57,310 placed,
+       g1 58,527 placed and 62,015 routed).
+   * - F1
+     - Carry-save output of single products puts a 4:2 level into receiving
+       stages that have no room: the twiddle half sum ``imag_low`` (+7.9 ps
+       placed in t1) would reach about -84 ps, the basis ``g_floor``
+       (+1.6 ps) with eight vectors and a 32-bit adder about -104 ps, and
+       ten of t1's failing endpoints are sum stages, not product stages.
+     - high
+     - The cross-product compression moves into the product stage: each
+       twiddle half sum reduces both products' rows to one sum and carry
+       pair before its adder, the basis magnitude and the x g and x h
+       products reduce their rows and correction rows to four vectors, and
+       the lane compresses six vectors to two before the weighted operand's
+       add. The specification states each receiving stage's vector count.
+     - Runs t3 and the freeze run: placed slack of every sum stage (worst
+       twiddle full sum +19.9 ps, basis fifth-order high sum +26.0 ps in
+       t3). Grade sign-off slack (runs g1 and s9).
+   * - F2
+     - The twiddle full sum ``imag_high[0]`` to ``imag_sum[32]`` is at
+       -8.3 ps placed, almost all SLVT already, and no change touched it.
+     - high
+     - The half-sum stage now leaves one sum and carry pair for each output,
+       so the full-sum stage is a single 33-bit add.
+     - Run t3: worst twiddle full sum +19.9 ps placed. Grade sign-off slack
+       (runs g1 and s9).
+   * - F3
+     - Sum and carry vectors sign-extended one by one give wrong sums: a
+       17 x 9 product split into 26-bit vectors and extended separately
+       fails 919 of 200,000 random cases (a = -45828, b = 191 gives
+       58,355,716 for -8,753,148).
+     - high
+     - No vector is sign-extended: sign bits of rows are inverted and one
+       constant row per product makes up the difference, and each vector is
+       kept at the width of the final sum (twiddle 33, lane 42, basis 32 and
+       35 bits) or with bits that are zero for every input left out.
+     - FFT and back-end unit benches on the grade's sources (random and
+       extreme samples), front-end unit bench at K = 3 to 5, the testbench's
+       ``saturate`` and ``maxsum`` cases, all passing; sign-off equiv and rtl
+       on the grade's netlists (runs g1 and s9).
+   * - F4
+     - The plan forbade any stage inside L, although L has 3 spare cycles
+       that the basis generator could take, and it did not count that a
+       stage inside L also costs the block a cycle.
+     - high
+     - The specification states both costs of a stage inside L and allows
+       the basis generator up to 3 more. The basis generator kept its 7
+       stages, so none was spent.
+     - ``make grade-latency``: L = 551. Testbench ``bench_block_cycles``
+       4,556 (runs g1 and s9).
+   * - F5
+     - A root gate's enable loses the gate's early clock: ``u_seq.en_sums``
+       is clocked 208 ps after ``u_cg_sums``, and with the gate's 85 ps
+       enable setup about 250 ps of logic are left, not 490 ps.
+     - medium
+     - The specification budgets a root gate's enable from its own clock
+       arrival: one register and the reset NAND, placed beside the gate by
+       the tree step, which also takes repair buffers off that path.
+     - Sign-off gating slack in every grade run (t2 onwards passing).
+   * - F6
+     - The stream input budget was overstated: the reference register sits
+       on another gated branch (about 38 ps, not 13 ps, of early derate and
+       skew), and hold repair puts 90 to 115 ps of buffers on each stream
+       input at 0 ps minimum delay, so about 150 ps are left for logic.
+     - medium
+     - The budget is restated in the specification with the hold padding.
+       The handshake meets it without a change: ``ref_tvalid`` to
+       ``u_capture.ref_tready`` has +38 ps placed in t3.
+     - Sign-off port budgets and setup slack at SS (runs g1 and s9).
+   * - F7
+     - The lane's bin accumulator is a 42-bit one-cycle loop at +5.8 ps
+       placed, about -10 to -14 ps at global route, which no added stage
+       helps.
+     - medium
+     - The accumulator keeps its sum in carry-save form and the fold makes
+       the final add.
+     - Run t3: ``u_lane.fold_re`` +20.7 ps placed, no accumulator endpoint
+       under +49 ps. Back-end unit bench and testbench passing.
+   * - F8
+     - In the flow's mode ``scan_en`` was timed with 330 ps, which leaves
+       about 58 ps for its tree to 10,400 pins and 650 gates; it was the
+       worst path of t1 at global route (-25.3 ps) and took the repair's
+       effort.
+     - medium
+     - The flow's mode gives ``scan_en`` no outside budget, with its reason
+       in the constraints; the two signed-off modes hold it constant.
+     - Run t2: placed WNS from -26.9 to +15.4 ps with the same RTL, and
+       SLVT from 14.2% to 13.5%.
+   * - F9
+     - The AHB-Lite figure of 709 ps leaves out the gate's setup and the
+       clk_fab tree: ``haddr[0]`` to ``clockgate$_3/ENA`` has about 585 ps.
+     - low
+     - Figure corrected in the specification; the path uses 250 ps.
+     - Sign-off setup slack and port budgets (runs g1 and s9).
+   * - F10
+     - 15 of the 68 stream pins faced the capture buffer: the pin span
+       started at 43.9 um, below the buffer's top edge and halo at 45.2 um.
+     - low
+     - The grade's stream pins start 15.12 um above the capture buffer
+       (halo and a 14 um channel), inside the middle third of the west edge.
+     - ``make grade-ci-place`` (floorplan check) on the placed design; routing with no
+       violation (runs g1 and s9).

@@ -1,7 +1,7 @@
 Whole sign-off runs on the routed design
 ========================================
 
-Seven whole runs of the sign-off command were made on one routed layout. Runs
+Seven whole runs of the sign-off command were made on release 1.0's routed layout, and later runs on release 1.1's and 2.0's (sections below). Runs
 s1 to s3 read the layout of run r2, built in a work tree from the sources of
 commit ``9962cd9``. Runs s4 and s6 are ``make signoff`` from a fresh clone
 with an empty ``build`` folder: the flow from RTL to GDS, the whole sign-off
@@ -189,6 +189,57 @@ set are copied to ``runs/release_1.1_figures.txt`` and
   SS and FF). In the step run again, all 17 damaged copies of the set and
   both damaged reports (another GDS hash, a failed verdict) failed the
   checks.
+
+Release 2.0
+-----------
+
+Run g1 is the first whole run of ``signoff/dpd_lse_1475.toml``, with
+``--record``, on the grade's frozen layout, built in the work tree from the
+sources of commit ``6dfab80``. It wrote the grade's rows of
+``runs/signoff.csv``. Before it, run t2 had passed a whole run on release
+1.1's RTL at 678.17 ps in every check but ``record`` (no rows yet), and
+t1, t2 and t3 passed or failed the slack, clock and electrical groups as
+their records say.
+
+::
+
+  PASS  equiv        6 of 6 items passed, 370 s
+  PASS  slack        36 of 36 items passed, 387 s
+  PASS  rtl          6 of 6 items passed, 781 s
+  PASS  clocks       16 of 16 items passed, 934 s
+  PASS  drc          3 of 3 items passed, 984 s
+  PASS  gatesim      24 of 24 items passed, 1048 s
+  PASS  mutants      2 of 2 items passed, 1123 s
+  SIGNOFF PASS dpd_lse_1475: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ====================  ====================
+figure                          g1 (mode, corner)     limit
+==============================  ====================  ====================
+setup, func                     +22.1 / +115.5 /      no negative slack
+                                +164.8 ps (SS/TT/FF)
+hold, func                      +25.7 / +16.3 /       no negative slack
+                                +9.7 ps (SS/TT/FF)
+setup, shift                    +363 / +473 / +531 ps no negative slack
+clock_core skew, insertion      26.3 ps, 232 ps mean
+power, full load (TT)           80.6 mW               (each SRAM at 2 mW)
+static IR drop                  1.08% (7.58 mV)       2.5% per rail
+die area                        24,276.5 um2          goal: at most 24,277
+synthesized cells               55,827                112,000
+mutants                         90.0%, 100% control   26 of 30, 14 of 20
+==============================  ====================  ====================
+
+Our own checks ran beside it (``make grade-own-checks``): the final-netlist
+proof EQUIVALENT in 30 s and its damaged copy failing, the four-state reset
+check and its damaged copy, L = 551 cycles, SLVT 5.22% of 62,015 cells,
+99.29% of clk_core flops gated, scan flush through seven chains of 1,820
+and 1,821 clk_core flops and one of 142 clk_fab flops with its damaged
+copies, and idle power 2.24% of full load (0.949 of 42.46 mW at TT) with
+its damaged inputs: 10 of 11 passed. The floorplan check could not run,
+because it looked for ``MAX_ROUTING_LAYER`` in the grade's settings file,
+which takes it from release 1.0's by an include; it now reads both files,
+and on g1's placed design all its targets held (core 179.928 x 127.440 um
+as sized, aspect 1.412, 53.96% start utilization, every pin on its edge,
+eight chains each on one clock, a ``scan_en`` tree of 695 buffers).
 
 Worst paths
 -----------
