@@ -182,3 +182,49 @@ fab-status-test: fab-status
 	  if ! grep -q "^FAIL" $$folder/run.log; then echo "$$name: the bench did not run its checks"; cat $$folder/check.txt; exit 1; fi ; \
 	  echo "$$name: the bench fails as it should" ; head -4 $$folder/check.txt ; \
 	done
+
+# BASIS GENERATOR AT THE ROUNDING STEPS OF g
+# The bench runs at K = 3, 4 and 5 on release 1.1's basis generator and on the grade's, and
+# every run must pass.
+BASIS_ROUND_DIR := $(BUILD)/basis_round
+BASIS_ROUND_BENCH := tests/unit/basis_round/tb_basis_round.sv
+BASIS_ROUND_K := 3 4 5
+
+# basis_round_sim BASIS_GEN,K,FOLDER
+define basis_round_sim
+	source=$$(realpath $(1)) && mkdir -p $(3) && \
+	  python3 tests/unit/basis_round/boundary_samples.py $(3) --num-basis $(2) > $(3)/samples.txt \
+	  || { echo "no samples for $(3)"; cat $(3)/samples.txt; exit 1; } ; \
+	cd $(3) && $(POPPY) sim --top tb_basis_round -G NUM_BASIS=$(2) $(abspath $(BASIS_ROUND_BENCH)) $$source \
+	  > run.log 2>&1 ; status=$$? ; \
+	  grep "^FAIL\|rror" run.log | head -6 ; grep "BASIS-ROUND" run.log | tail -1 ; \
+	  grep -q "^BASIS-ROUND PASS" run.log && [ $$status -eq 0 ]
+endef
+
+.PHONY: basis-round basis-round-test
+basis-round: eco-sources grade-sources
+	@status=0 ; \
+	for k in $(BASIS_ROUND_K); do \
+	  echo "release 1.1, K = $$k:" ; \
+	  ( $(call basis_round_sim,$(ECO_SRC)/rtl/basis_gen.v,$$k,$(BASIS_ROUND_DIR)/release_1.1/k$$k) ) || status=1 ; \
+	  echo "grade, K = $$k:" ; \
+	  ( $(call basis_round_sim,$(GRADE_SRC)/rtl/basis_gen.v,$$k,$(BASIS_ROUND_DIR)/grade/k$$k) ) || status=1 ; \
+	done ; \
+	exit $$status
+
+# Each case is a sed script applied to a copy of the grade's basis generator. The bench must
+# then fail at every K, with failing outputs of its own rather than a build error.
+basis-round-test: basis-round
+	@for case in tests/cases/basis_round/*.sed; do \
+	  name=$$(basename $$case .sed) ; folder=$(BASIS_ROUND_DIR)/$$name ; \
+	  rm -rf $$folder ; mkdir -p $$folder ; \
+	  sed -f $$case $(GRADE_SRC)/rtl/basis_gen.v > $$folder/basis_gen.v ; \
+	  if cmp -s $(GRADE_SRC)/rtl/basis_gen.v $$folder/basis_gen.v; then echo "$$case changes nothing"; exit 1; fi ; \
+	  for k in $(BASIS_ROUND_K); do \
+	    if ( $(call basis_round_sim,$$folder/basis_gen.v,$$k,$$folder/k$$k) ) > $$folder/k$$k.txt 2>&1; then \
+	      echo "$$name, K = $$k: the bench passed a damaged copy"; exit 1; fi ; \
+	    if ! grep -q "^FAIL frame" $$folder/k$$k/run.log; then \
+	      echo "$$name, K = $$k: the bench did not run its checks"; cat $$folder/k$$k.txt; exit 1; fi ; \
+	    echo "$$name, K = $$k: the bench fails as it should" ; head -3 $$folder/k$$k.txt ; tail -1 $$folder/k$$k.txt ; \
+	  done ; \
+	done
