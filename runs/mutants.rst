@@ -122,3 +122,35 @@ Weaknesses found
   bridge can complete a request on a stale acknowledge.
 * The interface does not say what ``hrdata`` shows outside the data phase
   of a read, so mutant 92 has no test.
+
+Release 2.0
+-----------
+
+The grade's draw comes from its own RTL, so it differs from release 1.x's
+in the modules that the grade replaces. The mutant run before the freeze
+(``--only lock,design,bench,coverage,mutants`` on commit ``a141771``) and
+the whole run g1 read 27 of 30 (26 of 30 by the design's own bench, which
+binds at a release) and 20 of 20 in control logic. Survivors of g1:
+
+====  =================================================  ==========================================
+no.   mutant                                             answer
+====  =================================================  ==========================================
+0     ``u_seq.rst`` inverted in the condition of         release 1.1's sequencer, unchanged in the
+      ``u_seq.flush_count``'s reset                      grade; not proved
+2     ``u_capture.head_frame[0]`` stuck at 0 in          release 1.1's capture unit, unchanged in
+      ``head_frame <= LAST_FRAME``                       the grade; not proved
+5     ``u_basis.magnitude_term0[1]`` inverted in the     caught by ``make basis-round``, outside the
+      16-bit sum that gives the round-up bit of g        locked bench (below)
+====  =================================================  ==========================================
+
+Mutant 5 changes the round-up bit of g = rnd(m2, 15) only where the low 16
+bits of m2 are exactly 0x4000 with an even quotient, which the testbench's
+random samples never hit. The testbench is locked, so the better test is a
+bench of the basis generator alone (``tests/unit/basis_round``): 486
+samples whose m2 sits at or next to each reachable step of the rounding,
+in all four sign quadrants and with -32768 in either component, checked
+against the model in every frame at K = 3, 4 and 5. It passes on release
+1.1's and the grade's RTL and fails on a copy with the mutant
+(``make basis-round-test``: 36 errors in 3,072 outputs at K = 5, all in the
+cube frames at the 0x4000 samples). Sign-off still counts mutant 5 as a
+survivor, since the bench is not among its runs.
