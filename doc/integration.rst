@@ -112,6 +112,41 @@ flow's: that timer computes this block up to 25 ps slower than sign-off's
 (Tools, Hand-off views), so those numbers no longer describe
 the signed-off block.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1474.56 MHz grade of the block, with release 1.1's
+function, ports, register map and reset behaviour. ``make grade-views``
+builds its hand-over set into ``build/grade/views/`` in the same way and
+under the same file names as the table above, from the whole sign-off run
+of ``signoff/dpd_lse_1475.toml`` on its layout. It is not a drop-in for
+release 1.1:
+
+* The die is 184.248 x 131.760 um (release 1.1: 173.448 x 125.280 um),
+  with the same edges, pin order and macro arrangement. The core sits
+  2.16 um inside the die on every side, as before.
+* The stream pins sit on the west edge from 15.12 um above the capture
+  buffer to two thirds of the die height, so they start higher than in
+  release 1.1; the north-edge pins keep their order at the same fractions
+  of the die width, so their coordinates scale with it.
+* clk_core runs at 678.17 ps. Its mean insertion delay is 232 ps at the
+  slow corner with 26.3 ps of skew across its registers (sign-off). The
+  constraints views time clk_fab at 2,034.5 ps (three clk_core periods),
+  for the reason given under Constraints views.
+* The Liberty views carry the grade's minimum periods: at SS, clk_core's is
+  678.17 ps less the worst setup slack of the sign-off run they are built
+  from (656.1 ps for run g1's +22.1 ps; the set of the release run is not
+  built yet). A top with its own uncertainty compares against that less the
+  25 ps already counted.
+* Power at full load is 80.6 mW at the typical corner with each SRAM at
+  2 mW (release 1.1: 68.0 mW). Simulated on the routed netlist, the
+  standard cells draw 42.5 mW under full load and 0.95 mW idle (2.24%).
+* The block's own static IR drop is 7.58 mV, 1.08% of the supply, with its
+  M7 pins as ideal sources, which leaves the top's grid 1.42% of the 2.5%
+  budget. The M7 straps keep their width, spacing and 5.4 um pitch.
+* Scan: seven clk_core chains of 1,820 and 1,821 flops and one clk_fab
+  chain of 142 flops, under the same rules as below.
+
 Placement at the top
 --------------------
 

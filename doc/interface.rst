@@ -11,7 +11,7 @@ Ports
 =================  ===  =====  =========  =========================================
 port               dir  width  clock      function
 =================  ===  =====  =========  =========================================
-``clk_core``       in   1                 1228.8 MHz sample clock
+``clk_core``       in   1                 sample clock: 1228.8 MHz in release 1.x, 1474.56 MHz in release 2.0
 ``clk_fab``        in   1                 400 MHz AHB clock, asynchronous
 ``rst_core_n``     in   1      clk_core   core reset, active low, synchronous
 ``rst_fab_n``      in   1      clk_fab    fabric reset (HRESETn), active low, synchronous
