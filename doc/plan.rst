@@ -505,6 +505,24 @@ The butterflies, delay lines, capture handshake, register file and gate
 enables are release 1.1's: once repaired at 678.17 ps they meet with the
 rest (runs t1 and t2).
 
+Clocks, resets and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's register bridge, AHB-Lite slave, reset
+pipeline and register file unchanged. So it keeps their behaviour: the
+bridge rests on no ratio between clk_core and clk_fab, a reset of either
+domain alone behaves as the interface's Resets section states for release
+1.1 (the flush handshake after a fabric reset, the core's held reset level
+and its error answer to a request that a core reset left unarmed), and no
+port accepts a transfer while the logic behind it is in reset. Every
+crossing is release 1.1's: the request, acknowledge, busy, held reset,
+flush and interrupt levels through two-flop synchronizers, and the held
+address, data and result sampled only behind their handshake level. The
+constraints bound each crossing to one clk_core period, now 678.17 ps; the
+bridge's own timing does not rest on that bound, since the held fields are
+stable for several cycles of both clocks. ``make grade-bridge-proof`` runs
+release 1.1's two-clock proof of the bridge on the grade's sources.
+
 Outline
 ~~~~~~~
 
