@@ -533,7 +533,11 @@ order and macro arrangement scaled to the new outline. The height is a
 whole number of 8-row grids and the width 8n + 4 sites, so that the east
 edge, where the spectra stack stands flush, falls on the M3 and M5 tracks
 as in release 1.0; of the outlines next to the ideal one, the nearest to 54%
-with its aspect within 1% of 1.4 is taken. The stream pins start 15.12 um
+with its aspect within 1% of 1.4 is taken. At the grade's RTL freeze the
+netlist had 55,827 cells and 12,888 flops (runs g1 and s9: 58,527 placed
+and 62,015 routed, against an estimate of about 56,000 placed), which gives
+a core of 179.928 x 127.440 um at 53.96% and a die of 184.248 x 131.760 um,
+11.7% larger than release 1.1's. The stream pins start 15.12 um
 above the capture buffer, inside the middle third of the west edge, so
 that every pin keeps a 14 um channel. The outline is fixed at the grade's RTL freeze, and its die area
 then becomes a goal of the grade's sign-off. The grade is not a drop-in

@@ -189,6 +189,30 @@ def minimum_period(pins, clock):
 
 
 # FIGURES
+# Worst setup slack in ps of sign-off's paths between two registers, from its path list.
+def register_setup_slack(run, corner):
+    path = os.path.join(run, 'timing', 'func', corner, 'sta.tsv')
+    if not os.path.isfile(path):
+        fail(f'{path}: missing')
+        return 0.0
+    worst = None
+    with open(path) as facts:
+        for line in facts:
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] != 'slack' or fields[1] != 'max':
+                continue
+            if len(fields) < 7:
+                fail(f'{path}: short slack line {fields}')
+                continue
+            if '/' in fields[5] and '/' in fields[6]:
+                slack = float(fields[4]) * 1000.0
+                worst = slack if worst is None else min(worst, slack)
+    if worst is None:
+        fail(f'{path}: no setup path between registers')
+        return 0.0
+    return worst
+
+
 def read_figures(path):
     figures = {}
     for number, line in enumerate(open(path), 1):
@@ -288,6 +312,7 @@ def run_timing(sta, lefs, libs, netlist, spef, sdc, threads):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--dir', required=True)  # folder of the views
+    parser.add_argument('--signed-off-run')  # sign-off's output folder, for its path list
     parser.add_argument('--netlist-name', default='dpd_lse.v')
     parser.add_argument('--top', default='dpd_lse')
     parser.add_argument('--corners', nargs='+', default=['SS', 'TT', 'FF'])
@@ -344,16 +369,20 @@ def main():
         setups = [value for value in setups if value]
         delays = [value for value in delays if value]
         # The model's minimum period counts the paths between clk_core registers. It can't exceed the
-        # period less sign-off's worst func setup slack at the corner, and at the slow corner, whose
-        # worst path is such a register path, it equals it.
+        # period less sign-off's worst func setup slack at the corner, and at the slow corner it equals
+        # the period less the worst slack of those register paths. Without sign-off's path list that
+        # is taken to be the worst path of all, as it is in release 1.x.
         expected = periods['func'][0] - figures[f'setup_slack_func_{corner}_ps']
+        exact = expected
+        if args.signed_off_run and corner == args.corners[0]:
+            exact = periods['func'][0] - register_setup_slack(args.signed_off_run, corner)
         found = minimum_period(views[corner], args.clocks[0])
         if found is None:
             fail(f'{path}: {args.clocks[0]} has no minimum period')
-        if found > expected + 0.5 or (corner == args.corners[0] and abs(found - expected) > 0.5):
+        if found > expected + 0.5 or (corner == args.corners[0] and abs(found - exact) > 0.5):
             fail(f'{path}: {args.clocks[0]} minimum period {found:.1f} ps, but sign-off leaves '
                  f'{figures[f"setup_slack_func_{corner}_ps"]:.1f} ps of {periods["func"][0]}: expected '
-                 f'{"" if corner == args.corners[0] else "at most "}{expected:.1f}')
+                 f'{"" if corner == args.corners[0] else "at most "}{exact if corner == args.corners[0] else expected:.1f}')
         print(f'ok   {os.path.basename(path)}: every port, clocks {" ".join(args.clocks)}, '
               f'{len(outputs)} outputs with clock-to-output arcs; '
               f'ref_tdata setup {max(v[0] for v in setups):.1f} ps, '
