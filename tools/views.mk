@@ -27,7 +27,7 @@ VIEW_PERIODS ?= func=813.8,2441.4 shift=4000,4000
 
 CHECK_VIEWS = python3 scripts/check_views.py --netlist-name dpd_lse.v --corners $(VIEW_CORNERS) \
   --modes $(VIEW_MODES) --libs "$(VIEW_CHECK_LIBS)" --lefs "$(VIEW_LEFS)" --threads $(THREADS) \
-  --die $(VIEW_DIE) --periods "$(VIEW_PERIODS)"
+  --die $(VIEW_DIE) --periods "$(VIEW_PERIODS)" --signed-off-run $(SIGNED_OFF)
 
 views: $(VIEW_MANIFEST)
 	$(CHECK_VIEWS) --dir $(VIEWS)
