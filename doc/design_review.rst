@@ -376,7 +376,8 @@ so, and the README lists it among the open points.
        678.17 ps no butterfly or delay-line endpoint fails at placement in
        run t1, and the butterflies are release 1.1's.
      - Run t1, class table (no butterfly among the 243 failing endpoints).
-       Grade sign-off slack (runs g1 and s9). ``make grade-latency``: L = 551.
+       Grade sign-off slack (runs g1 and s9): the worst butterfly endpoint,
+       stage 7 into stage 8, +26.8 ps. ``make grade-latency``: L = 551.
    * - G2
      - The lane's ``product_re``, the weighted operands and the basis
        magnitude each add four products, eight vectors in carry-save form;
@@ -493,7 +494,9 @@ so, and the README lists it among the open points.
      - The budget is restated in the specification with the hold padding.
        The handshake meets it without a change: ``ref_tvalid`` to
        ``u_capture.ref_tready`` has +38 ps placed in t3.
-     - Sign-off port budgets and setup slack at SS (runs g1 and s9).
+     - Sign-off port budgets and setup slack at SS (runs g1 and s9): the
+       handshake is the grade's worst setup path, ``fb_tvalid`` into
+       ``u_capture.pair_level[2]`` at +22.1 ps.
    * - F7
      - The lane's bin accumulator is a 42-bit one-cycle loop at +5.8 ps
        placed, about -10 to -14 ps at global route, which no added stage

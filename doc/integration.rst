@@ -133,11 +133,15 @@ release 1.1:
   slow corner with 26.3 ps of skew across its registers (sign-off). The
   constraints views time clk_fab at 2,034.5 ps (three clk_core periods),
   for the reason given under Constraints views.
-* The Liberty views carry the grade's minimum periods: at SS, clk_core's is
-  678.17 ps less the worst setup slack of the sign-off run they are built
-  from (656.1 ps for run g1's +22.1 ps; the set of the release run is not
-  built yet). A top with its own uncertainty compares against that less the
-  25 ps already counted.
+* The Liberty views carry the grade's minimum periods. At SS, clk_core's is
+  653.0 ps (run s9): 678.17 ps less sign-off's worst slack between
+  registers, 25.2 ps, at the basis generator's fifth-order high sum. The
+  worst path of all, 22.1 ps, starts at ``fb_tvalid`` and is held by the
+  port arcs, not by the minimum period. A top with its own uncertainty
+  compares against 653.0 ps less the 25 ps already counted.
+* The set comes from run s9, ``make release`` from a fresh clone of
+  ``c40773e``, fast-forwarded to ``4e1bf1b`` before the views were checked
+  (commits that change no build input).
 * Power at full load is 80.6 mW at the typical corner with each SRAM at
   2 mW (release 1.1: 68.0 mW). Simulated on the routed netlist, the
   standard cells draw 42.5 mW under full load and 0.95 mW idle (2.24%).

@@ -1,3 +1,71 @@
+Release 2.0
+===========
+
+Release 2.0 of ``dpd_lse`` is level ``dpd_lse_1475``, the 1474.56 MHz speed
+grade, with the function of release 1.1. It is commit ``3a549a5`` with the
+hand-over set that run s9 built from it (checked at ``4e1bf1b``, whose
+commits change the view check and documents only); its layout is the one that run g1
+judged first (commit ``6dfab80``), rebuilt byte for byte. Every figure here
+comes from s9's reports (Whole sign-off runs on the routed design, Release
+2.0).
+
+What changed
+------------
+
+* clk_core runs at 678.17 ps. The grade's own constraints time it there,
+  with clk_fab at three clk_core periods and the crossings bounded to one,
+  and give ``scan_en`` no outside budget in the flow's own mode.
+* Four modules are the grade's own (``grade/rtl/``): the twiddle
+  multiplier, the basis generator, the Gram lane and the sums keep their
+  partial products in carry-save form, each product's selecting operand has
+  a register copy per product, and the lane and sums gain one stage each.
+  L stays 551 cycles; a block takes 4,556 cycles in the testbench.
+* The outline is derived from the grade's netlist at 54% and 1.4:1 and
+  fixed at its RTL freeze: die 184.248 x 131.760 um (24,276.5 um2), on the
+  same grid as release 1.0 at the spectra stack's edge, with the stream
+  pins a channel above the capture buffer. It is not a drop-in for release
+  1.1.
+* The testbench, model, ports, registers, macros and bridge are release
+  1.1's.
+
+============================  =================  =================  =================
+figure                        limit              release 1.1, s9    release 2.0, s9
+============================  =================  =================  =================
+clk_core                                         813.8 ps           678.17 ps
+setup, SS, functional mode    no negative slack  +28.0 ps           +22.1 ps
+setup, SS, shift mode         no negative slack  +553 ps            +363 ps
+hold, FF, both modes          no negative slack  +9.7 ps            +9.7 ps
+power, full load (TT)                            68.0 mW            80.6 mW
+static IR drop                2.5% per rail      1.06%              1.08%
+latency L                     554 cycles         551 cycles         551 cycles
+SLVT share                    32% of cells       10.7%              5.2%
+die                                              21,729.6 um2       24,276.5 um2
+============================  =================  =================  =================
+
+How to rebuild it
+-----------------
+
+From a fresh clone with ``build`` a link to an empty folder, ``make release``
+rebuilds and signs off releases 1.0, 1.1 and 2.0 in that order with the
+release bars, each beside its own checks, then builds and checks the
+hand-over sets of releases 1.1 and 2.0. Run s9 took 128 minutes up to
+release 2.0's first view check, which failed on the slow view's minimum
+period (the check took the worst path of all, which here starts at a stream
+port); with the check corrected (commit ``4e1bf1b``) the view steps passed
+on s9's set in 13 more minutes, every damaged copy failing. ``make grade-layout``
+alone builds release 2.0's layout and ``make grade-views`` its set.
+
+What stays open
+---------------
+
+* The top level has not accepted release 2.0's abstract.
+* At the release the bench caught 26 of 30 mutants (the bar) and 20 of 20 in
+  control logic; survivor 5, in the grade's basis generator, is caught by a
+  bench of its own outside the locked testbench (``make basis-round``), and
+  survivors 0 and 2 are in modules that the grade shares with release 1.1.
+* Release 1.1's open points that concern the bridge, the DRC draws and the
+  clock timing of clk_fab (2,034.5 ps here) stand for release 2.0 too.
+
 Release 1.1
 ===========
 

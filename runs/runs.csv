@@ -57,3 +57,12 @@ t3,dpd_lse_1475 trial,signoff,33.9,0.0,10.0,,,10293.4,62107,6.2,"signoff --only 
 t4,dpd_lse_1475 trial,route,,,,,915,9449.7,57950,7.8,"twiddle and basis only; 3219 sites put the spectra pin edge a quarter M5 pitch off release 1.0's: 915 router violations on M4, extraction refused"
 t4,dpd_lse_1475 trial,placed,13.8,0.0,2.4,,,8991.6,54962,8.3,"twiddle and basis only, core 8n + 4 sites (3220)"
 t4,dpd_lse_1475 trial,route,21.9,0.0,6.5,,0,9525.8,58254,16.1,extracted; no violation
+g1,dpd_lse_1475,placed,9.2,0.0,2.2,,,9743.7,58527,5.6,"frozen RTL and outline: core 179.928 x 127.440 um (472 rows, 3332 sites), 53.96%; flops 12888"
+g1,dpd_lse_1475,cts,18.5,0.0,10.0,,,10199.0,61139,5.3,"enable registers and NANDs beside the unit gates"
+g1,dpd_lse_1475,grt,19.4,0.0,10.0,0.000,,10266.5,61862,5.2,"first routes overflowed 720 tracks on 496 gcell edges, final routes none"
+g1,dpd_lse_1475,route,22.2,0.0,9.8,,0,10266.5,61862,5.2,"extracted; no router or antenna violation"
+g1,dpd_lse_1475,eco,22.2,0.0,9.8,,0,10278.0,62015,5.2,"153 hold buffers on the extracted design"
+g1,dpd_lse_1475,signoff,22.1,0.0,9.7,,0,10278.0,62015,5.2,"first whole run with --record: SIGNOFF PASS (28 checks); own checks 10 of 11, the floorplan check could not read its settings (fixed, then passing)"
+s9,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"release 2.0 run, release 1.0 part: make release from a clean clone of c40773e rebuilt release 1.0 byte for byte; signoff run --release SIGNOFF PASS (29 checks); own checks 11 of 11"
+s9,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,10.7,"release 1.1 rebuilt on it; signoff run --release SIGNOFF PASS (30 checks); own checks 8 passed, 1 listed"
+s9,dpd_lse_1475,signoff,22.1,0.0,9.7,,0,10278.0,62015,5.2,"release 2.0: final DEF byte for byte g1's; signoff run --release SIGNOFF PASS (29 checks, record compared); own checks 11 of 11; views built, first check failed on the SS minimum period, passed after 4e1bf1b with 19 damaged cases failing; 128 + 13 minutes"

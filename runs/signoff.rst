@@ -241,6 +241,45 @@ and on g1's placed design all its targets held (core 179.928 x 127.440 um
 as sized, aspect 1.412, 53.96% start utilization, every pin on its edge,
 eight chains each on one clock, a ``scan_en`` tree of 695 buffers).
 
+Run s9 is ``make release`` from a fresh clone of ``c40773e`` in a folder
+beside the project's, with ``build`` a link to an empty folder, started at
+15:24; before its views step the clone was fast-forwarded to ``3a549a5``,
+which adds only records and documents (the grade's clone record among
+them, which the views copy). It rebuilt release 1.0 byte for byte (final
+DEF equal to s7's and s8's) and gave **SIGNOFF PASS** with the release bars
+(29 checks, record compared) with its own checks 11 of 11; built release
+1.1 on it and gave **SIGNOFF PASS** with the release bars (30 checks,
+``[frozen]`` and goals compared) with its own checks 8 passed and the
+listed final-netlist proof failing as listed; then built release 2.0 from
+RTL to GDS, whose final DEF is byte for byte g1's, and gave **SIGNOFF
+PASS** with the release bars (29 checks, the die-area goal and the record
+of g1 compared) with its own checks 11 of 11. Every figure of release 2.0
+equals g1's. The mutant draw read 26 of 30 (survivors 0, 2, 5 and 25; the
+gate watch, which catches 25, does not count at a release) and 20 of 20 in
+control logic for release 2.0, 27 of 30 and 19 of 20 for release 1.0, and
+27 of 30 and 20 of 20 for release 1.1. Release 1.1's hand-over set was
+built and checked, every damaged copy failing. Release 2.0's set was built,
+but its check failed on the slow Liberty view:
+
+::
+
+  FAIL: build/grade/views/dpd_lse_SS.lib: clk_core minimum period 653.0 ps, but sign-off leaves 22.1 ps of 678.17: expected 656.1
+
+The check took the minimum period to be the period less the worst setup
+slack of all paths, which in release 1.x is a path between registers. In
+release 2.0 the worst path starts at ``fb_tvalid`` (below), which the
+model's port arcs hold and its minimum period leaves out; the worst path
+between registers has 25.2 ps, and 678.17 - 25.2 = 653.0 ps is what the
+view gives. The check now reads that slack from sign-off's path list
+(commit ``4e1bf1b``). With the clone fast-forwarded to it, ``make
+grade-views RELEASE=1`` checked s9's set unchanged (every constraints view
+read alone gave sign-off's slack of its mode and corner to the picosecond)
+and ``make grade-check-views-test`` saw all 17 damaged views and both
+damaged reports fail. s9 took 128 minutes up to the failed check and 13
+more for the view steps. The lines of its log are in
+``runs/release_2.0.txt``, the set's figures and manifest in
+``runs/release_2.0_figures.txt`` and ``runs/release_2.0_manifest.txt``.
+
 Worst paths
 -----------
 
@@ -305,3 +344,47 @@ Hold does not follow the period, so a faster clock would move these only
 through the clock tree. The first change to try would be a larger hold
 margin in the repair after the clock tree, since the scan hops have no
 functional path to slow down.
+
+Worst paths of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ten worst endpoints of run s9 for release 2.0, listed by
+``scripts/worst_paths.py``::
+
+  setup, SS, func
+  slack ps  mode   unit                                endpoint  <-  startpoint
+      22.1  func   capture                             u_capture.pair_level[2]$_SDFF_PP0_/D  <-  fb_tvalid
+      25.2  func   basis generator, fifth-order term   u_basis.fifth.fifth_im_high[16]/D  <-  u_basis.fifth.fifth_im_vector0[17]/QN
+      26.8  func   FFT butterfly                       u_fft.u_stage8.out_im[13]/D  <-  u_fft.u_stage7.out_im[0]/QN
+      27.1  func   FFT delay line                      u_fft.u_delay2.din_last[21]/D  <-  u_fft.u_stage1.out_im[0]/QN
+      27.5  func   FFT delay line                      u_fft.u_delay8.line[0][31]/D  <-  u_fft.u_stage7.out_im[0]/QN
+      27.6  func   Gram lane                           u_lane.fold_im[40]/D  <-  u_lane.bin_sum_im_carry[29]/QN
+      28.0  func   FFT delay line                      u_fft.u_delay2.din_last[29]/D  <-  u_fft.u_stage1.out_im[4]/QN
+      28.2  func   FFT delay line                      u_fft.u_delay8.line[0][29]/D  <-  u_fft.u_stage7.out_im[0]/QN
+      29.0  func   FFT delay line                      u_fft.u_delay2.din_last[31]/D  <-  u_fft.u_stage1.out_im[0]/QN
+      29.1  func   capture                             u_capture.capturing$_SDFFE_PP0P_/D  <-  ref_tvalid
+
+  hold, FF, func and shift
+  slack ps  mode   unit                                endpoint  <-  startpoint
+       9.7  both   register bridge                     u_bridge.held_wdata[13]/D  <-  hwdata[13]
+       9.9  both   FFT twiddle multiplier              u_fft.u_twiddle1.imag_partial[18]/SI  <-  u_fft.u_stage3.out_im[9]/QN
+      10.1  both   FFT butterfly                       u_fft.u_stage4.out_re[4]/SI  <-  u_fft.u_stage4.out_re[3]/QN
+      10.1  both   FFT delay line                      u_fft.u_delay4.line[15][14]/SI  <-  u_fft.u_stage3.out_re[2]/QN
+      10.1  both   FFT butterfly                       u_fft.u_stage3.out_im[4]/SI  <-  u_fft.u_stage3.out_im[7]/QN
+      10.3  both   Gram lane                           u_lane.weighted_rr_multiplicand[9]/SI  <-  u_lane.weighted_ri_multiplicand[9]/QN
+      10.4  both   FFT butterfly                       u_fft.u_stage3.out_re[4]/SI  <-  u_fft.u_stage3.out_re[8]/QN
+      10.4  both   FFT butterfly                       u_fft.u_stage7.count[0]$_SDFF_PP1_/SI  <-  u_fft.u_stage7.out_im[5]/QN
+      10.4  both   Gram lane                           u_lane.weighted_rr_multiplicand[8]/SI  <-  u_lane.weighted_ri_multiplicand[6]/QN
+      10.7  both   register bridge                     u_bridge.held_wdata[8]/D  <-  hwdata[8]
+
+At 678.17 ps the carry-save stages are no longer the worst. The worst setup
+path is the stream handshake, ``fb_tvalid`` into the capture unit's pairing
+level, the budget that review finding F6 restated (about 150 ps of logic
+behind the hold buffers). Then come the basis generator's fifth-order high
+sum, and the stage 7 and stage 1 butterflies into their delay lines, whose
+rounding and saturation sit behind the 17-bit add as in release 1.1 (review
+finding G1). For a faster clock these are the first to change: the
+handshake as a late select of ``tvalid``, and the butterfly's rounding
+increment into the adder's carry-in with saturation from its carry-out.
+Hold is bound by the AHB-Lite write data into the bridge's held fields and
+by scan hops, at the flow's 10 ps margin.

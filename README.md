@@ -27,12 +27,22 @@ are release 1.1's with four modules of its own in `grade/rtl/` (twiddle
 multiplier, basis generator, Gram lane and sums, which keep their partial
 products in carry-save form), its own constraints, flow settings and
 outline, and its sign-off configuration `signoff/dpd_lse_1475.toml`.
-Its whole sign-off run g1, on the frozen layout built from commit
-`6dfab80`, gave **SIGNOFF PASS** (28 checks, without the release bars),
-and our own checks on that layout passed. The release run of all three
-releases from a fresh clone (`make release`) has not finished yet, so
-release 2.0 is not yet signed off with the release bars, and its hand-over
-set is not yet built.
+`make release` from a fresh clone of commit `c40773e`, with an empty
+`build` folder (run s9), rebuilt and signed off all three releases with the
+release bars: release 1.0 (**SIGNOFF PASS**, 29 checks, final DEF byte for
+byte s7's), release 1.1 (**SIGNOFF PASS**, 30 checks) and release 2.0
+(**SIGNOFF PASS**, 29 checks, its die-area goal and the record of its first
+whole run g1 compared; its final DEF byte for byte g1's). Every own check of
+release 2.0 passed (11 of 11, the final-netlist proof EQUIVALENT among
+them), as did release 1.0's (11 of 11) and release 1.1's but for its listed
+final-netlist proof. Release 2.0's hand-over set was built and checked; its
+first view check failed because it took the slow view's minimum period to
+be the period less the worst path of all, which in release 2.0 starts at a
+stream port, and it passed, with every damaged copy failing, once the check
+read sign-off's worst path between registers (commit `4e1bf1b`; the clone
+was fast-forwarded over commits that change no build input). The top-level
+owner has not yet taken release 2.0's abstract, so its hand-over is not
+complete.
 
 Releases 1.0 and 1.1 are unchanged: release 1.1 is release 1.0 (commit
 `da36725`, run s7) with the register-bridge ECO (commit `bafa1ac`, run s8,
@@ -48,8 +58,9 @@ over them; `make` builds all three. `make signoff` rebuilds and signs off
 `make release` adds the hand-over sets of 1.1 and 2.0 (`make views` builds
 1.0's).
 
-Release 2.0's figures come from run g1 (layout of commit `6dfab80`) unless the source column names
-another run; release 1.1's from run s8 at commit `bafa1ac`.
+Release 2.0's figures come from run s9 (layout of commit `c40773e`, equal to
+g1's of `6dfab80`) unless the source column names another run; release
+1.1's from run s8 at commit `bafa1ac`, which s9 repeated.
 
 | target | limit | release 2.0 | release 1.1 | source (2.0) |
 |---|---|---|---|---|
@@ -58,7 +69,7 @@ another run; release 1.1's from run s8 at commit `bafa1ac`.
 | setup, shift mode (250 MHz) | no negative slack | +363 ps | +553 ps | sign-off |
 | hold, FF, both modes | no negative slack | +9.7 ps | +9.7 ps | sign-off |
 | clock skew, clk_core | | 26.3 ps, 232 ps mean insertion | 22.5 ps, 252 ps | sign-off |
-| placed cells | about 56,000 for 2.0, 52,000 for 1.x | 58,527 placed; 62,015 routed with tree and hold buffers | 51,513; 55,004 | `make grade-place`, g1 |
+| placed cells | about 56,000 for 2.0, 52,000 for 1.x | 58,527 placed; 62,015 routed with tree and hold buffers | 51,513; 55,004 | `make grade-place`, g1 and s9 |
 | die area | 2.0: at most 24,277 um2 (at its freeze); 1.x: 21,730 | 24,276.5 um2 (184.248 x 131.760 um) | 21,729.6 um2 | sign-off goals |
 | throughput | 4,600 cycles a block | 4,556 (testbench spacing), 4,548 from pair 0 to `irq` | 4,553, 4,545 | bench, workload run |
 | latency L | 554 cycles | 551 | 551 | `make grade-latency` |
@@ -71,10 +82,10 @@ another run; release 1.1's from run s8 at commit `bafa1ac`.
 | DRC, LVS, routing | no error | 0 | 0 | sign-off |
 | scan chains | 8, none mixing clocks | 7 clk_core chains of 1,820 and 1,821, 142 clk_fab flops, flush passes | 1,479 to 1,483, 142 | `make grade-own-checks` (scan-flush) |
 | final netlist equal to RTL | proved | EQUIVALENT (own proof, 30 s) and sign-off equiv | sign-off equiv; own proof undecided (open) | `make grade-own-checks` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 (27 of 30 in g1, which counts the gate watch); survivor 5 caught by `make basis-round` | 27 of 30, 20 of 20 | sign-off |
 | bridge at any clock ratio | no stale or lost access | release 1.1's bridge; proved on the grade's sources | proved | `make grade-bridge-proof` |
 | `FAB_STATUS` after a fabric reset | as specified | passes at eight clock ratios; fails on two damaged bridges | passes | `make fab-status`, `fab-status-test` |
-| hand-off views | read alone, agree with sign-off | not yet built | every view within 0.05 ps; 785.8 ps | `make grade-views` |
+| hand-off views | read alone, agree with sign-off | every constraints view gives sign-off's worst setup and hold slack of its mode and corner to the picosecond; slow view's clk_core minimum period 653.0 ps | every view within 0.05 ps; 785.8 ps | `make grade-views` |
 
 What rests on estimates: every path through a macro is timed with the
 typical-only macro views derated by 10%, and so are the timing views' arcs
@@ -124,7 +135,7 @@ Open points:
 * Mutants: the draw is not always decided in time by the command's short
   proof, so its result varies between runs. Release 1.0's release runs read
   26 of 30 and 19 of 20 in control logic (s7 and s8), release 1.1's 27 of 30
-  and 20 of 20 (s8), and release 2.0's 27 of 30 (26 by the design's own bench) and 20 of 20 (g1; survivors 0, 2 and 5). Of the survivors of
+  and 20 of 20 (s8), and release 2.0's 26 of 30 and 20 of 20 (s9; survivors 0, 2, 5 and 25, which the gate watch catches). Of the survivors of
   release 1.0's draws, five are proved and four are argued from the RTL only
   (`runs/mutants.rst`, `make mutant-proofs`); release 2.0's survivors
   (two of them in the sequencer and capture unit, which the grade shares
@@ -142,10 +153,12 @@ Open points:
   sign-off's on the same parasitics (Tools, Hand-off views). The flow still
   closes on it, which leaves margin; the hand-off views are written and
   checked by sign-off's timer.
-* Release 2.0 keeps 22.1 ps of setup slack at sign-off against 33.9 ps in
-  its trial t3 on a slightly larger outline; the shortest paths are the
-  adders behind the carry-save stages (twiddle full sums, the lane's fold
-  and the basis generator's high sums).
+* Release 2.0 keeps 22.1 ps of setup slack at sign-off, against 33.9 ps in
+  its trial t3 on another outline. Its worst paths are the stream
+  handshake (`fb_tvalid` into the capture unit's pairing level), the basis
+  generator's fifth-order high sum and the butterflies of stages 1 and 7
+  into their delay lines, whose rounding still follows the 17-bit add
+  (`runs/signoff.rst`, Worst paths of release 2.0).
 
 ## Hand-off views
 
@@ -158,11 +171,16 @@ sign-off's parasitics for each corner, the figures file (latency, power at
 full load and idle, IR drop, slacks), the register clone record and a
 manifest with the commit and SHA-256 sums. `make check-views` checks them;
 `make check-views-test` shows each of its checks failing on a damaged copy.
-The integration notes list every file with the run
-and commit it comes from, and what a top integrator needs beyond them.
+`make eco-views` and `make grade-views` build the sets of releases 1.1 and
+2.0 in the same way into `build/eco/views/` and `build/grade/views/`, with
+release 2.0's own constraints, clone record (`runs/clones_1475.rst`), die
+and periods. The integration notes list every file with the run and commit
+it comes from, what differs in release 2.0, and what a top integrator
+needs beyond them.
 
-The ten worst setup and hold endpoints, with what limits them and what to
-try first for a faster clock, are in `runs/signoff.rst` (Worst paths).
+The ten worst setup and hold endpoints of each grade, with what limits them
+and what to try first for a faster clock, are in `runs/signoff.rst` (Worst
+paths, and Worst paths of release 2.0).
 
 ## Layout of the repository
 
@@ -196,7 +214,9 @@ the placed netlist. The second runs the same for release 2.0 on its
 sources: `--only design,bench`, the latency probe, the flow through
 placement with the checks of `ci-place`, and the gating and SLVT checks;
 then the `FAB_STATUS` bench and the basis generator's rounding bench, each
-with its damaged copies.
+with its damaged copies. From a fresh clone of `089fd3c`, with an empty HOME
+and no other environment than PATH, it passed 10 of 10 and 9 of 9 steps in
+10.0 minutes here, beside the release run's view steps.
 
 CI leaves out everything after placement (clock tree, routing, the whole
 sign-off, the own checks of the routed layouts, the views), coverage and
