@@ -12,7 +12,8 @@ AHB-Lite. The block is hardened flat in ASAP7 with eight SRAM macros, at
 
 ![routed dpd_lse, release 2.0](doc/layout_2.0_small.png)
 
-Release 2.0, run g1: a 179.9 x 127.4 um core in a 184.2 x 131.8 um die,
+Release 2.0, runs g1 and s9 (one layout): a 179.9 x 127.4 um core in a
+184.2 x 131.8 um die,
 capture buffer in the south-west corner, FFT delay lines and the weight
 table along the south edge, the spectra stack on the east edge, stream pins
 on the west edge and AHB-Lite, interrupt and scan pins on the north edge, as
@@ -130,12 +131,15 @@ Open points:
 * The DRC deck runs on 47 of the die's 234 windows a draw. Eleven draws of
   release 1.0 (s3 and d1 to d10, `runs/drc_coverage.rst`) reached 176
   windows; 58 windows, 24.8% of the die, were reached by none, 33 of them
-  mostly standard cells. The release 1.1 and 2.0 runs drew their own windows;
-  no further draws were made on release 2.0.
+  mostly standard cells. The release 1.1 and 2.0 runs drew their own windows
+  (s9 checked 54 of release 2.0's 266); no further draws were made on
+  release 2.0.
 * Mutants: the draw is not always decided in time by the command's short
   proof, so its result varies between runs. Release 1.0's release runs read
-  26 of 30 and 19 of 20 in control logic (s7 and s8), release 1.1's 27 of 30
-  and 20 of 20 (s8), and release 2.0's 26 of 30 and 20 of 20 (s9; survivors 0, 2, 5 and 25, which the gate watch catches). Of the survivors of
+  26 of 30 and 19 of 20 in control logic (s7 and s8) and 27 of 30 and 19 of
+  20 (s9), release 1.1's 27 of 30 and 20 of 20 (s8 and s9), and release
+  2.0's 26 of 30 and 20 of 20 (s9; survivors 0, 2, 5 and 25, of which the
+  gate watch catches 25 and `make basis-round` catches 5). Of the survivors of
   release 1.0's draws, five are proved and four are argued from the RTL only
   (`runs/mutants.rst`, `make mutant-proofs`); release 2.0's survivors
   (two of them in the sequencer and capture unit, which the grade shares
@@ -143,8 +147,9 @@ Open points:
 * The gate-closing check runs only on the RTL, in a second build of the
   bench that sign-off does not count at a release.
 * The 18-bit clamp of the cross operand cannot act for any feedback spectrum
-  the FFT produces (specification, Bins and spectra); its two saturating
-  arms are the only uncovered branches, in both grades.
+  the FFT produces (specification, Bins and spectra); its negative branch in
+  release 1.x and its two saturating arms in release 2.0's lane are the only
+  uncovered branches.
 * clk_fab is timed at three clk_core periods, tighter than its 2,500 ps,
   because the timer needs a common period to bound the crossings: 2,441.4 ps
   in release 1.x and 2,034.5 ps in release 2.0, where every fab path loses
