@@ -219,9 +219,10 @@ the placed netlist. The second runs the same for release 2.0 on its
 sources: `--only design,bench`, the latency probe, the flow through
 placement with the checks of `ci-place`, and the gating and SLVT checks;
 then the `FAB_STATUS` bench and the basis generator's rounding bench, each
-with its damaged copies. From a fresh clone of `089fd3c`, with an empty HOME
+with its damaged copies. From a fresh clone of `0db4933`, with an empty HOME
 and no other environment than PATH, it passed 10 of 10 and 9 of 9 steps in
-10.0 minutes here, beside the release run's view steps.
+9.3 minutes here (and at `089fd3c` in 10.0, beside the release run's view
+steps).
 
 CI leaves out everything after placement (clock tree, routing, the whole
 sign-off, the own checks of the routed layouts, the views), coverage and
