@@ -62,3 +62,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 4600                     # one block folded into the sums
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 24277                    # die fixed at the grade's RTL freeze: 184.248 x 131.760 um, core at 54% utilization, 1.4:1
