@@ -2,16 +2,24 @@
 # Release 1.1's sources are copied, the ECO's patches applied, and the grade's own modules in
 # grade/rtl replace or join the copies. The grade then runs release 1.0's rules in a build
 # folder of its own, with its own sources, constraints, flow settings and sign-off configuration.
+# A later release of the grade sets the variables below to its own folders (release21.mk), and
+# may bring its changes as a patch on release 1.1's sources instead of whole modules.
 GRADE ?= $(BUILD)/grade
-GRADE_SRC := $(GRADE)/src
-GRADE_JSON := grade/design.json
+GRADE_DIR ?= grade
+GRADE_LEVEL ?= dpd_lse_1475
+GRADE_SRC = $(GRADE)/src
+GRADE_JSON = $(GRADE_DIR)/design.json
 GRADE_SDC := grade/constraints/dpd_lse.sdc
-GRADE_SIGNOFF := signoff/dpd_lse_1475.toml
-GRADE_MODULES := $(sort $(wildcard grade/rtl/*.v))
+GRADE_SIGNOFF = signoff/$(GRADE_LEVEL).toml
+GRADE_MODULES = $(sort $(wildcard $(GRADE_DIR)/rtl/*.v))
+GRADE_PATCHES = $(wildcard $(GRADE_DIR)/rtl.patch)
+GRADE_FLOW = $(GRADE_DIR)/flow/config.mk
+GRADE_CLONES ?= runs/clones_1475.rst
+GRADE_PICTURE ?= doc/layout_2.0
 GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_JSON)"))["files"]))')
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE) BUILD=$(GRADE) RUN=$(GRADE)/dpd_lse \
-  DESIGN_JSON=$(GRADE_JSON) CONSTRAINTS=$(GRADE_SDC) FLOW_CONFIG=grade/flow/config.mk \
-  FLOW_SETTINGS="grade/flow/config.mk flow/config.mk" \
+  DESIGN_JSON=$(GRADE_JSON) CONSTRAINTS=$(GRADE_SDC) FLOW_CONFIG=$(GRADE_FLOW) \
+  FLOW_SETTINGS="$(GRADE_FLOW) flow/config.mk" \
   SIGNOFF_CONFIG=$(GRADE_SIGNOFF) RTL_FILES="$(GRADE_RTL_FILES)" BENCH_FILES=$(GRADE_SRC)/tb/dpd_lse_tb.sv
 
 GRADE_STAGES := synth place cts grt route eco ci-place place-endpoints gating slvt
@@ -19,13 +27,13 @@ GRADE_STAGES := synth place cts grt route eco ci-place place-endpoints gating sl
 
 # SOURCES
 $(GRADE)/stamps/sources.key: FORCE
-	$(call stamp,$@,$(RTL_FILES) tb/dpd_lse_tb.sv tb/clock_gate_watch.sv $(ECO_PATCHES) $(GRADE_MODULES) $(GRADE_JSON),sources)
+	$(call stamp,$@,$(RTL_FILES) tb/dpd_lse_tb.sv tb/clock_gate_watch.sv $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_MODULES) $(GRADE_JSON),sources)
 
 $(GRADE_SRC)/done: $(GRADE)/stamps/sources.key
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r rtl tb constraints $(GRADE_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	$(if $(GRADE_MODULES),cp $(GRADE_MODULES) $(GRADE_SRC)/rtl/)
 	for file in $(GRADE_RTL_FILES); do test -f $$file || { echo "$(GRADE_JSON) names $$file, which no source gives"; exit 1; }; done
 	touch $@
@@ -41,7 +49,7 @@ grade-layout: $(GRADE_SRC)/done
 	$(GRADE_MAKE) final
 
 grade-bench-ci: $(GRADE_SRC)/done
-	signoff run $(GRADE_SIGNOFF) --only design,bench --out $(BUILD)/signoff_grade_ci
+	signoff run $(GRADE_SIGNOFF) --only design,bench --out $(GRADE)/signoff_ci
 
 # SIGN-OFF
 grade-signoff-run: grade-layout
@@ -66,7 +74,7 @@ grade-latency: $(GRADE_SRC)/done
 GRADE_DIE = $(shell awk '/^export DIE_AREA/ {print $$6, $$7}' $(GRADE)/dpd_lse/floorplan.mk)
 GRADE_VIEWS = RTL_DIR=$(abspath $(GRADE_SRC))/rtl TB_FILE=$(abspath $(GRADE_SRC))/tb/dpd_lse_tb.sv \
   BUILD_DIR=$(abspath $(GRADE))/latency $(GRADE_MAKE) VIEWS=$(GRADE)/views VIEW_WORK=$(GRADE)/views_work \
-  SIGNED_OFF=$(BUILD)/signoff/dpd_lse_1475 VIEW_CONSTRAINTS=$(GRADE_SDC) VIEW_CLONES=runs/clones_1475.rst \
+  SIGNED_OFF=$(BUILD)/signoff/$(GRADE_LEVEL) VIEW_CONSTRAINTS=$(GRADE_SDC) VIEW_CLONES=$(GRADE_CLONES) \
   VIEW_DIE="$(GRADE_DIE)" VIEW_PERIODS="func=678.17,2034.51 shift=4000,4000"
 
 .PHONY: grade-views grade-check-views-test
@@ -76,10 +84,10 @@ grade-views: grade-layout
 grade-check-views-test: grade-views
 	$(GRADE_VIEWS) check-views-test
 
-# PICTURE OF RELEASE 2.0
+# PICTURE OF THE GRADE'S RELEASE
 .PHONY: grade-picture
 grade-picture: grade-layout
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(GRADE)/dpd_lse/final.def \
-	  IMAGE_FILE=doc/layout_2.0.png IMAGE_ROUTING=1 $(IMAGE_TOOL) -exit -no_init -gui scripts/layout_image.tcl \
+	  IMAGE_FILE=$(GRADE_PICTURE).png IMAGE_ROUTING=1 $(IMAGE_TOOL) -exit -no_init -gui scripts/layout_image.tcl \
 	  > $(GRADE)/picture.log 2>&1 || { tail $(GRADE)/picture.log; exit 1; }
-	python3 scripts/shrink_png.py doc/layout_2.0.png doc/layout_2.0_small.png --factor 2 --colours 16
+	python3 scripts/shrink_png.py $(GRADE_PICTURE).png $(GRADE_PICTURE)_small.png --factor 2 --colours 16
