@@ -3,6 +3,7 @@ include tools/sim.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/release21.mk
 
 # Every release's layout: 1.0 from the RTL, 1.1 as the ECO on it, and the 1474.56 MHz grade 2.0.
 .DEFAULT_GOAL := all

@@ -129,8 +129,15 @@ foreach inst [$block getInsts] {
 # average over all layers, which is more than twice as resistive.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_options {}
+if {[info exists ::env(CTS_LEAF_SLEW)]} {
+  lappend tree_options -max_slew $::env(CTS_LEAF_SLEW)
+}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)]} {
+  lappend tree_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
 # SRAM CLOCK PINS ONTO THE REGISTER TREE
 # Each macro gets a leaf buffer of its own beside its clock pins, driven from the net that feeds

@@ -84,6 +84,25 @@ foreach grids [list [expr {int(floor($height / $row_height / $rows_per_grid))}] 
     }
   }
 }
+# Where neither grid has such a width next to the ideal area, every width of those two grids
+# within 1% of the aspect is tried.
+if {$best eq ""} {
+  foreach grids [list [expr {int(floor($height / $row_height / $rows_per_grid))}] \
+      [expr {int(ceil($height / $row_height / $rows_per_grid))}]] {
+    set candidate_rows [expr {$rows_per_grid * $grids}]
+    set candidate_height [expr {$candidate_rows * $row_height}]
+    set low [expr {int(ceil((0.99 * $aspect * $candidate_height / $site_width - 4) / 8.0))}]
+    set high [expr {int(floor((1.01 * $aspect * $candidate_height / $site_width - 4) / 8.0))}]
+    for {set step $low} {$step <= $high} {incr step} {
+      set candidate_sites [expr {8 * $step + 4}]
+      set candidate_width [expr {$candidate_sites * $site_width}]
+      set error [expr {abs($needed / ($candidate_width * $candidate_height) - $utilization)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $candidate_rows $candidate_sites]
+      }
+    }
+  }
+}
 if {$best eq ""} {
   error "floorplan: no outline on the grids is within 1% of the aspect"
 }
