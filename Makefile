@@ -73,6 +73,50 @@ slvt: $(PLACED_DB)
 latency:
 	scripts/measure_latency
 
+# POWER BREAKDOWN
+# Sign-off's standard-cell power and area by unit and by kind, from a sign-off run folder and the
+# routed netlist of its level; release 2.0's unless SIGNED_OFF and NETLIST name another.
+POWER_BREAKDOWN_DIR := $(BUILD)/power_breakdown
+POWER_BREAKDOWN_BAD := $(POWER_BREAKDOWN_DIR)/bad
+POWER_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+.PHONY: power-breakdown power-breakdown-test
+power-breakdown power-breakdown-test: SIGNED_OFF = $(BUILD)/signoff/dpd_lse_1475
+power-breakdown power-breakdown-test: NETLIST = $(BUILD)/grade/dpd_lse/final.v
+
+power-breakdown:
+	@mkdir -p $(POWER_BREAKDOWN_DIR)
+	python3 scripts/power_breakdown.py --run $(SIGNED_OFF) --netlist $(NETLIST) --lef $(POWER_LEFS) \
+	  --out $(POWER_BREAKDOWN_DIR)/$(notdir $(SIGNED_OFF)).rst
+	@cat $(POWER_BREAKDOWN_DIR)/$(notdir $(SIGNED_OFF)).rst
+
+# Each case damages one input in a copy of the inputs, named by its file, and the breakdown must
+# then fail; so must it when the power table is missing. The undamaged copy must pass first.
+power-breakdown-test:
+	@rm -rf $(POWER_BREAKDOWN_BAD); mkdir -p $(POWER_BREAKDOWN_BAD)/run/power $(POWER_BREAKDOWN_BAD)/lef
+	@ln -s $(abspath $(SIGNED_OFF))/report.json $(POWER_BREAKDOWN_BAD)/run/report.json
+	@ln -s $(abspath $(SIGNED_OFF))/power/instances.tsv $(POWER_BREAKDOWN_BAD)/run/power/instances.tsv
+	@ln -s $(abspath $(NETLIST)) $(POWER_BREAKDOWN_BAD)/final.v
+	@ln -s $(abspath $(POWER_LEFS)) $(POWER_BREAKDOWN_BAD)/lef/
+	@breakdown="python3 scripts/power_breakdown.py --run $(POWER_BREAKDOWN_BAD)/run \
+	  --netlist $(POWER_BREAKDOWN_BAD)/final.v --lef $(POWER_BREAKDOWN_BAD)/lef/*.lef"; \
+	  if ! $$breakdown > $(POWER_BREAKDOWN_BAD)/check.txt 2>&1; then \
+	    tail -3 $(POWER_BREAKDOWN_BAD)/check.txt; echo "power_breakdown fails on the undamaged inputs"; exit 1; fi; \
+	  for case in tests/cases/power_breakdown/*.sed; do \
+	    input=$$(basename $$case .sed); input=$${input%.*}; \
+	    target=$$(find $(POWER_BREAKDOWN_BAD) -name $$input); source=$$(readlink $$target); \
+	    rm $$target; sed -f $$case $$source > $$target; \
+	    if cmp -s $$source $$target; then echo "$$case changes nothing"; exit 1; fi; \
+	    if $$breakdown > $(POWER_BREAKDOWN_BAD)/check.txt 2>&1; then \
+	      echo "$$case: power_breakdown passed a bad input"; exit 1; fi; \
+	    echo "$$case: power_breakdown fails as it should"; grep "^FAIL" $(POWER_BREAKDOWN_BAD)/check.txt | cut -c1-160; \
+	    rm $$target; ln -s $$source $$target; \
+	  done; \
+	  rm $(POWER_BREAKDOWN_BAD)/run/power/instances.tsv; \
+	  if $$breakdown > $(POWER_BREAKDOWN_BAD)/check.txt 2>&1; then \
+	    echo "power_breakdown passed a run without its power table"; exit 1; fi; \
+	  echo "no power table: power_breakdown fails as it should"; grep "^FAIL" $(POWER_BREAKDOWN_BAD)/check.txt
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the proof of the final netlist against the
 # RTL and our own checks of the targets the run does not measure; every step runs, and any
