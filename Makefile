@@ -25,7 +25,8 @@ bridge-proof: eco-sources
 
 .PHONY: mutant-proofs
 # Proofs that mutants which survive the bench change no output; each must also fail on a wrong change.
-mutant-proofs:
+# Mutant 1's proof also runs on the capture units of releases 1.1 and 2.0.
+mutant-proofs: eco-sources grade-sources
 	$(MAKE) --no-print-directory -C tests/cases/mutant_proofs
 
 .PHONY: ci test-model test-checks reset-x-test bench-ci gating slvt latency
