@@ -302,6 +302,14 @@ and again from 2 clk_core cycles after ``DONE`` is set until the next
 Stream beats offered while the engine is idle are discarded on the free
 clock and open no gate.
 
+An aborted block leaves the basis and FFT gates open for a flush. If A is
+the clk_core edge at which the missing beat was due, both gates pass every
+edge from A + 1 to A + 16 and then no edge up to the one at which the next
+pair 0 is taken. In those 16 edges the capture unit's count, which rests at
+frame 7 position 511 after an abort, is carried through the basis generator
+into the FFT's count copies, so that when the clocks stop every copy reads
+frame 6 or 7 and none holds a count of the aborted frame 0.
+
 About 85 flops stay on the free clock: the reset pipeline and stretcher,
 the gate-enable registers, the pairing count of the capture unit and the
 core side of the bridge. The pairing count must run whenever the core is

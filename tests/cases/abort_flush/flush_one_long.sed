@@ -1,0 +1,1 @@
+s/|| flush_next != 4'd0;/|| flush_next != 4'd0 || flush_count != 4'd0;/
