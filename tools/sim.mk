@@ -228,3 +228,45 @@ basis-round-test: basis-round
 	    echo "$$name, K = $$k: the bench fails as it should" ; head -3 $$folder/k$$k.txt ; tail -1 $$folder/k$$k.txt ; \
 	  done ; \
 	done
+
+# BASIS AND FFT GATES AFTER AN ABORT
+# The bench runs at K = 3, 4 and 5 on release 1.1's sources and on the grade's, and every run must pass.
+ABORT_FLUSH_DIR := $(BUILD)/abort_flush
+ABORT_FLUSH_BENCH := tests/unit/abort_flush/tb_abort_flush.sv tests/unit/abort_flush/abort_flush_probe.sv
+ABORT_FLUSH_K := 3 4 5
+
+# abort_flush_sim RTL_FILES,K,FOLDER
+define abort_flush_sim
+	sources=$$(realpath $(ABORT_FLUSH_BENCH) $(1) $(MACRO_MODELS) $(CELL_MODELS)) && mkdir -p $(3) && cd $(3) && \
+	  $(POPPY) sim --top tb_abort_flush -G NUM_BASIS=$(2) -nospecify $$sources > run.log 2>&1 ; status=$$? ; \
+	  grep "^FAIL\|rror" run.log | head -6 ; grep "^gate rule\|^ABORT-FLUSH" run.log | tail -2 ; \
+	  grep -q "^ABORT-FLUSH PASS" run.log && [ $$status -eq 0 ]
+endef
+
+.PHONY: abort-flush abort-flush-test
+abort-flush: eco-sources grade-sources
+	@status=0 ; \
+	for k in $(ABORT_FLUSH_K); do \
+	  echo "release 1.1, K = $$k:" ; \
+	  ( $(call abort_flush_sim,$(ECO_RTL_FILES),$$k,$(ABORT_FLUSH_DIR)/release_1.1/k$$k) ) || status=1 ; \
+	  echo "grade, K = $$k:" ; \
+	  ( $(call abort_flush_sim,$(GRADE_RTL_FILES),$$k,$(ABORT_FLUSH_DIR)/grade/k$$k) ) || status=1 ; \
+	done ; \
+	exit $$status
+
+# Each case is a sed script applied to the sequencer in a copy of the grade's RTL. The bench must then
+# fail at every K, on its checks of the gates rather than on a build error.
+abort-flush-test: abort-flush
+	@for case in tests/cases/abort_flush/*.sed; do \
+	  name=$$(basename $$case .sed) ; folder=$(ABORT_FLUSH_DIR)/$$name ; \
+	  rm -rf $$folder ; mkdir -p $$folder ; cp -r $(GRADE_SRC)/rtl $$folder/ ; \
+	  sed -f $$case $(GRADE_SRC)/rtl/sequencer.v > $$folder/rtl/sequencer.v ; \
+	  if cmp -s $(GRADE_SRC)/rtl/sequencer.v $$folder/rtl/sequencer.v; then echo "$$case changes nothing"; exit 1; fi ; \
+	  for k in $(ABORT_FLUSH_K); do \
+	    if ( $(call abort_flush_sim,$(addprefix $$folder/,$(RTL_FILES)),$$k,$$folder/k$$k) ) > $$folder/k$$k.txt 2>&1; then \
+	      echo "$$name, K = $$k: the bench passed a damaged copy"; exit 1; fi ; \
+	    if ! grep -q "^FAIL abort at edge" $$folder/k$$k/run.log; then \
+	      echo "$$name, K = $$k: the bench did not run its checks"; cat $$folder/k$$k.txt; exit 1; fi ; \
+	    echo "$$name, K = $$k: the bench fails as it should" ; head -2 $$folder/k$$k.txt ; tail -2 $$folder/k$$k.txt ; \
+	  done ; \
+	done
