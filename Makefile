@@ -125,11 +125,11 @@ release:
 
 # CONTINUOUS INTEGRATION
 # Releases 1.0 and 1.1 in one lane, the grade in another beside it; the grade lane's log
-# follows the first lane's. The bridge bench and the basis generator bench read release 1.1's
-# sources too, so they come last in the grade's lane, when the first lane has long built them.
+# follows the first lane's. The bridge bench, the basis generator bench and the abort bench read
+# release 1.1's sources too, so they come last in the grade's lane, when the first lane has long built them.
 CI_STEPS := test-model test-checks bench-ci eco-bench-ci reset-x reset-x-test latency ci-place gating slvt
 CI_GRADE_STEPS := grade-bench-ci grade-latency grade-ci-place grade-gating grade-slvt fab-status fab-status-test \
-  basis-round basis-round-test
+  basis-round basis-round-test abort-flush abort-flush-test
 
 # ci_lane STEPS
 define ci_lane

@@ -172,8 +172,9 @@ so, and the README lists it among the open points.
        Each other survivor is proved or argued, and a second draw was run.
      - Mutants after the gate-closing check: the watch fails on RTL with the run gate forced
        open; runs m1 (27 of 30, 20 of 20) and m2 (seed 7, 29 of 30, 15 of
-       20); ``make mutant-proofs``. Mutants 0, 92, 94 and 102 are argued
-       only; seed-7 mutant 101 is proved only at the outputs the sums read.
+       20); ``make mutant-proofs``. Mutants 92, 94 and 102 are argued
+       only; seed-7 mutant 101 is proved only at the outputs the sums read;
+       mutant 0 is caught by ``make abort-flush``.
    * - C3
      - The handed-over netlist comes after the clock tree, hold repair and
        the ECO stage, and only the placed netlist was proved equal to the

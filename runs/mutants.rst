@@ -51,23 +51,24 @@ Survivors
 ---------
 
 "Proved" names the proof in ``tests/cases/mutant_proofs`` (``make
-mutant-proofs`` runs each one and its must-fail cases). "Argued" means the
-reason was worked out by reading the RTL and was not proved. The proofs of
+mutant-proofs`` runs each one and its must-fail cases). "Caught" names a
+bench outside the locked testbench that fails on the mutant. "Argued" means
+the reason was worked out by reading the RTL and was not proved. The proofs of
 seed-7 mutants 12 and 101 were added on 2026-12-21; each note in its folder
 gives the miter, the assumptions and the wrong changes that fail it.
 
 =====  =====  ===========================================  ==========  ===========================================
 run    no.    change                                       status      reason
 =====  =====  ===========================================  ==========  ===========================================
-m1     0      sequencer: ``rst`` inverted in the reset of  argued      The basis and FFT clocks stop up to 14
-              ``flush_count``                                          edges early after an abort; what they hold
-                                                                       then is counted as frame 6 or 7, which
-                                                                       marks no data. Too large to prove with
-                                                                       the open tools.
+m1     0      sequencer: ``rst`` inverted in the reset of  caught      The basis and FFT clocks stop up to 14
+              ``flush_count``                                          edges early after an abort, which breaks
+                                                                       the flush that the specification now
+                                                                       states; ``make abort-flush`` (below).
+                                                                       No port shows it.
 m1     1      capture: ``head_frame[0]`` stuck at 0 in     proved      Yosys ``equiv_make``, ``equiv_struct``,
               ``head_frame <= LAST_FRAME``                             ``equiv_simple`` on the unit, registers
                                                                        matched by name. Holds at NUM_BASIS = 5
-                                                                       only.
+                                                                       only. Runs on releases 1.0, 1.1 and 2.0.
 m1     4      register file: ``weight_wait`` set at every  proved      SymbiYosys (``abc pdr``) on a miter of
               edge out of reset                                        the register file and its mutant sharing
                                                                        one weight table, assuming the bridge's
@@ -135,10 +136,10 @@ binds at a release) and 20 of 20 in control logic. Survivors of g1:
 ====  =================================================  ==========================================
 no.   mutant                                             answer
 ====  =================================================  ==========================================
-0     ``u_seq.rst`` inverted in the condition of         release 1.1's sequencer, unchanged in the
-      ``u_seq.flush_count``'s reset                      grade; not proved
-2     ``u_capture.head_frame[0]`` stuck at 0 in          release 1.1's capture unit, unchanged in
-      ``head_frame <= LAST_FRAME``                       the grade; not proved
+0     ``u_seq.rst`` inverted in the condition of         caught by ``make abort-flush``, outside the
+      ``u_seq.flush_count``'s reset                      locked bench (below)
+2     ``u_capture.head_frame[0]`` stuck at 0 in          proved equivalent by mutant 1's proof, run
+      ``head_frame <= LAST_FRAME``                       on the grade's capture unit (below)
 5     ``u_basis.magnitude_term0[1]`` inverted in the     caught by ``make basis-round``, outside the
       16-bit sum that gives the round-up bit of g        locked bench (below)
 ====  =================================================  ==========================================
@@ -154,3 +155,54 @@ against the model in every frame at K = 3, 4 and 5. It passes on release
 (``make basis-round-test``: 36 errors in 3,072 outputs at K = 5, all in the
 cube frames at the 0x4000 samples). Sign-off still counts mutant 5 as a
 survivor, since the bench is not among its runs.
+
+Mutants 0 and 2 are the same changes as mutants 0 and 1 of release 1.x's
+default draw, in the sequencer and capture unit that releases 1.1 and 2.0
+take unchanged from release 1.0. The capture units that ``make
+eco-sources`` and ``make grade-sources`` build are identical to
+``rtl/capture.v``, and every top sets NUM_BASIS = 5. Mutant 1's proof now
+reads the default NUM_BASIS of the top it is given and runs on all three
+sources. ``make mutant-proofs`` proved the mutant equal to the unit in
+each (512 equivalence cells, all proved), and its must-fail cases, both on
+the grade's unit, left ``head_accesses`` unproven as they should.
+
+Mutant 0 needed a rule to break. The specification did not say how long
+the basis and FFT gates stay open after an abort, so we wrote down the rule
+the RTL has (Clocking, gating and reset): from the edge A at which the
+missing beat was due, both gates pass A + 1 to A + 16 and then no edge up
+to the next pair 0, which leaves frame 6 or 7 in every count copy of the
+FFT. ``make abort-flush`` runs a bench of the whole design
+(``tests/unit/abort_flush``) in the simulator. A probe bound onto the top
+records which clk_core edges the two gated clocks pass, and the bench
+aborts 22 blocks through a missing reference or feedback beat at reference
+beats 1 to 9, 255, 256 and 508 to 511 and feedback beats 1 to 3, 64 and
+127. After each abort it offers no beat for 0 to 40 cycles, so the next
+pair 0 falls from A + 2 to A + 45, twice at A + 16 and once at A + 17, and
+some blocks are aborted again within the flush of the one before. It
+checks the rule at every abort, frames 6 or 7 at the FFT input and output
+where the clocks stop, and ``ERROR_COUNT``, ``DONE`` and ``STREAM_ERROR``
+at the end of the run. It makes 1,307, 1,310 and 1,313 checks at K = 3, 4
+and 5.
+
+===========================  ==================  ===========  ======================================
+sources                      failed at K = 3,    aborts       result
+                             4 and 5             breaking
+                                                 the rule
+===========================  ==================  ===========  ======================================
+release 1.1                  0, 0, 0             0 of 22      pass
+release 2.0                  0, 0, 0             0 of 22      pass
+2.0 with mutant 0            514, 514, 512       22 of 22     fail; 8, 8 and 6 aborts stop the
+                                                              clocks on a frame 0 count at the
+                                                              FFT input
+2.0, flush one edge short    30, 30, 30          15 of 22     fail
+2.0, flush one edge long     26, 26, 26          13 of 22     fail
+===========================  ==================  ===========  ======================================
+
+The damaged copies are the sed scripts of ``tests/cases/abort_flush``,
+applied to the grade's sequencer by ``make abort-flush-test``. Both targets
+take about 7 s together. The bench was also built once by hand in Verilator
+with the clock gate model of ``tests/unit/top`` and passed at K = 5. Sign-off
+still counts mutants 0 and 2 as survivors, since neither check is among its
+runs. The bench watches the gates, not the ports: no port shows mutant 0,
+and what the clocks leave behind after the shortened flush is still argued
+to be harmless (``tests/cases/mutant_proofs/mutant_0``).
