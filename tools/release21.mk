@@ -7,7 +7,7 @@ R21_MAKE = $(MAKE) --no-print-directory GRADE=$(BUILD)/grade21 GRADE_DIR=grade21
 
 R21_STEPS := sources layout bench-ci signoff-run own-checks latency views check-views-test picture \
   $(GRADE_STAGES)
-R21_SHARED := fab-status fab-status-test basis-round basis-round-test grade-bridge-proof
+R21_SHARED := fab-status fab-status-test basis-round basis-round-test abort-flush abort-flush-test grade-bridge-proof
 .PHONY: $(addprefix r21-,$(R21_STEPS) $(R21_SHARED))
 
 $(addprefix r21-,$(R21_STEPS)):
