@@ -169,12 +169,14 @@ release:
 	$(MAKE) --no-print-directory grade-check-views-test
 
 # CONTINUOUS INTEGRATION
-# Releases 1.0 and 1.1 in one lane, the grade in another beside it; the grade lane's log
-# follows the first lane's. The bridge bench, the basis generator bench and the abort bench read
-# release 1.1's sources too, so they come last in the grade's lane, when the first lane has long built them.
+# Releases 1.0 and 1.1 in one lane, release 2.1 of the grade in another beside it; the grade
+# lane's log follows the first lane's. Release 2.0 keeps only its damaged-copy cases there, since
+# release 2.1 runs the rest on its own sources. The bridge bench, the basis generator bench and the
+# abort bench read release 1.1's sources too, so they come last in the grade's lane, when the
+# first lane has long built them.
 CI_STEPS := test-model test-checks bench-ci eco-bench-ci reset-x reset-x-test latency ci-place gating slvt
-CI_GRADE_STEPS := grade-bench-ci grade-latency grade-ci-place grade-gating grade-slvt fab-status fab-status-test \
-  basis-round basis-round-test abort-flush abort-flush-test
+CI_GRADE_STEPS := r21-bench-ci r21-latency r21-ci-place r21-gating r21-slvt r21-fab-status fab-status-test \
+  r21-basis-round basis-round-test r21-abort-flush abort-flush-test
 
 # ci_lane STEPS
 define ci_lane
