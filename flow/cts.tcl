@@ -136,7 +136,11 @@ if {[info exists ::env(CTS_LEAF_SLEW)]} {
 if {[info exists ::env(CTS_CLUSTER_DIAMETER)]} {
   lappend tree_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+set root_buffer BUFx16f_ASAP7_75t_L
+if {[info exists ::env(CTS_ROOT_BUFFER)]} {
+  set root_buffer $::env(CTS_ROOT_BUFFER)
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
   -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
 # SRAM CLOCK PINS ONTO THE REGISTER TREE

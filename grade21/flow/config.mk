@@ -15,4 +15,8 @@ export STREAM_PIN_CLEARANCE = 15.12
 export FROZEN_CORE =
 
 # CLOCK TREE
+# Leaves aim at 55 ps of clock-pin slew at SS (about 40 ps at TT, against sign-off's 60 ps), so a
+# leaf buffer takes more registers. Each gated branch starts with the root buffer; behind the
+# leaf gates of six or seven registers a small one serves.
 export CTS_LEAF_SLEW = 55
+export CTS_ROOT_BUFFER = BUFx4_ASAP7_75t_L
