@@ -550,3 +550,116 @@ above the capture buffer, inside the middle third of the west edge, so
 that every pin keeps a 14 um channel. The outline is fixed at the grade's RTL freeze, and its die area
 then becomes a goal of the grade's sign-off. The grade is not a drop-in
 for release 1.1's outline.
+
+Release 2.1: area and power recovery of the grade
+-------------------------------------------------
+
+Release 2.1 is a second spin of the 1474.56 MHz grade (level
+``dpd_lse_1475``) with the function, ports, registers, macros, clocks and
+targets of release 2.0, and less area and power. It adds two goals, both
+measured by sign-off on the workload test at TT: standard-cell power (clock,
+sequential and combinational together) at most 26.0 mW, 15% below release
+2.0's 30.68 mW, and standard-cell area at most 9,450 um2, 8% below release
+2.0's 10,278 um2. The SRAMs' figure is not part of either goal, and a saving
+there counts only where a macro is enabled in fewer cycles. Its sources are
+release 1.1's with a patch of its own on three FFT modules
+(``grade21/rtl.patch``), so that releases 1.0, 1.1 and 2.0 still rebuild as
+they were.
+
+Where release 2.0's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of run s9 by unit and kind of cell (run record "Power of
+release 2.0 by unit and kind") gives:
+
+==============  =====  =====  =========
+kind            cells  mW     area, um2
+==============  =====  =====  =========
+flops           12888  13.89  4,709
+tree buffers     1281   7.37    347
+combinational   41981   7.60  4,586
+clock gates       834   0.84    219
+repair buffers   1769   0.57    160
+hold buffers     2809   0.42    237
+==============  =====  =====  =========
+
+Three items make up most of what can be recovered:
+
+* The carry-save stages of the twiddle multipliers, basis generator, lane
+  and sums hold 4,584 flops and take 5.90 mW in them. Release 1.1's RTL met
+  sign-off at 678.17 ps by 23.5 ps once ``scan_en`` had no outside budget in
+  the flow (run t2), with 2,389 fewer flops, 12% less cell area and 3.7 mW
+  less at full load than the grade's RTL in the same flow (run t3), at an
+  SLVT share of 16.6% against a cap of 32%.
+* The FFT's flop delay lines of 32, 16 and 8 samples (``u_delay4`` to
+  ``u_delay6``) shift all 1,792 of their flops at every edge and take
+  2.74 mW. Each sample is only written once and read once.
+* The clock tree has one buffer for every ten sinks. Its leaves aim at a
+  clock-pin slew of 37.5 ps at SS, so 683 of its 1,136 leaf buffers drive
+  seven registers (tree step of run g1), and most leaf gates that synthesis
+  put on a bank of six or seven registers have a buffer of their own behind
+  them. The lane's part of the tree alone is 412 buffers and 2.56 mW, more
+  than its 2,255 flops take. Sign-off allows 60 ps of clock-pin slew at TT,
+  and release 2.0 has 34.4 ps.
+
+Changes
+~~~~~~~
+
+* The twiddle multipliers, basis generator, Gram lane and sums are release
+  1.1's again. L is back to 550 to 551 cycles and a block to 4,552 cycles
+  in the testbench.
+* A flop delay line of D = 8 samples or more is a ring: an input register,
+  D - 2 words of 32 bits written in turn by a pointer, and an output
+  register that loads, at each edge, the word that the same edge
+  overwrites. Only three words load in a cycle, so synthesis gates the
+  clock of each word by its write enable. Each sample still comes out
+  exactly D cycles after it went in, so the butterflies, counts and L are
+  unchanged. Lines of 4, 2 and 1 samples stay shift registers, where a ring
+  saves nothing. The pointer is reset with the FFT's reset copy, so that
+  four-state simulation leaves reset with a known pointer.
+* In each memory delay line the first sample of a word pair is loaded only
+  at the edge before the write, and the read word only at the edge after
+  the read, and the output takes the upper half straight from the read
+  word. This saves 32 flops and half the loads of 96 others per line.
+* The clock tree's leaves aim at 55 ps at SS (about 42 ps at TT), which
+  allows more registers per leaf buffer.
+
+Expected gains, from release 2.0's breakdown and runs t2 and t3:
+
+======================================  ============  ============
+change                                  cells, mW     area, um2
+======================================  ============  ============
+multipliers of release 1.1              -3.7          -1,140
+flop delay lines as rings               -2.3          +60
+memory delay lines                      -0.3          -35
+leaf slew of 55 ps                      -0.5          -150
+total, from 30.68 mW and 10,278 um2     about 23.9    about 9,010
+======================================  ============  ============
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new path starts and ends at registers of one FFT delay line, under
+the FFT's unit gate, and leaves the butterflies' paths as they were: the
+butterfly still writes one input register and reads one output register.
+
+* Pointer to output register: the pointer's low bit selects among 32 x 15
+  pairs of inputs, so it is buffered in about three levels (45 ps at SS),
+  and a 30-to-1 selection is five levels (about 125 ps). With about 50 ps
+  of clock-to-output and 30 ps of setup this is about 250 ps of the 535 ps
+  that a stage inside a unit has.
+* Input register to the words: one bit drives 30 data pins, two buffer
+  levels (about 40 ps).
+* Pointer to the word gates: a compare of five bits and the gate's enable
+  setup (about 85 ps), from a register whose clock arrives with the
+  registers' while the leaf gates sit a level above them.
+
+Outline
+~~~~~~~
+
+The outline is derived from release 2.1's netlist as the grade's was, at
+54% and 1.4:1 on release 1.0's row, site and track grids with the same
+edges, pin order and macro arrangement. Where neither grid next to the
+ideal height has a width near the ideal area within 1% of the aspect, every
+width of those two grids within 1% of the aspect is tried and the one
+nearest 54% is taken.
