@@ -163,3 +163,9 @@ max = 76.0
 [[goal]]
 figure = "cell_area_um2"
 max = 9450
+
+# OUTLINE
+# Fixed at release 2.1's RTL freeze: die 175.176 x 127.440 um, core at 53.60% utilization, 1.388:1.
+[[goal]]
+figure = "die_area_um2"
+max = 22325

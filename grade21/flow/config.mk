@@ -11,8 +11,9 @@ export DESIGN_SDC = $(abspath grade/constraints/dpd_lse.sdc)
 export STREAM_PIN_CLEARANCE = 15.12
 
 # FLOORPLAN
-# Sized from release 2.1's own netlist at 54% and 1.4:1 until its RTL freeze.
-export FROZEN_CORE =
+# Fixed at release 2.1's RTL freeze from its own netlist at 54% and 1.4:1: a core of
+# 170.856 x 123.120 um in a die of 175.176 x 127.440 um.
+export FROZEN_CORE = 456 3164
 
 # CLOCK TREE
 # Leaves aim at 55 ps of clock-pin slew at SS (about 40 ps at TT, against sign-off's 60 ps), so a
