@@ -15,7 +15,11 @@ random. The cases marked G came from the review of the first plan of the
 period, and those marked F from the review of the grade's section of the
 specification, which re-timed the placed and routed trial of release 1.1's
 RTL at 678.17 ps read-only and ran small syntheses and arithmetic checks of
-its own. Each finding
+its own. The cases marked P came from the review of release 2.1's section
+of the specification and its RTL patch, which ran sign-off's power,
+placement and clock checks and the power breakdown by unit on a copy of
+the trial layout (the layout of run t6), and small simulations of the
+delay lines against release 1.1's. Each finding
 was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
@@ -531,3 +535,69 @@ so, and the README lists it among the open points.
        (halo and a 14 um channel), inside the middle third of the west edge.
      - ``make grade-ci-place`` (floorplan check) on the placed design; routing with no
        violation (runs g1 and s9).
+   * - P1
+     - Synthesis does not gate a ring word once: the leaf gate's drive splits
+       each 32-bit word into five gates (7, 7, 6, 6 and 6 registers), so
+       the FFT gains 295 leaf gates whose clock pins toggle in every FFT
+       cycle, and the rings take 1,013.6 um2 against 865.5 um2 in release
+       2.0 (+148 um2, not +60).
+     - medium
+     - Five gates a word kept: one gate a word needs a limit on the bits
+       behind a gate in synthesis settings that every release shares. The
+       specification states the five gates and the measured area.
+     - Breakdown of run g2 against s9: rings +148 um2 and -2.13 mW.
+   * - P2
+     - The table of expected gains left out the larger clock trunk (42 to
+       147 cells, +0.54 mW) and more repair buffers (+0.41 mW), and
+       counted the tree's saving twice, since run t2 already had the lane's
+       smaller tree; it promised about 23.9 mW and 9,010 um2.
+     - medium
+     - The table is replaced by the measured rows of run g2 against s9 by
+       unit, and the margin is stated (1.14 mW, 327 um2, glitch power not
+       counted).
+     - Sign-off goals ``power_mw`` (76.0) and ``cell_area_um2`` (9,450) of
+       release 2.1 (runs g2 and the release run).
+   * - P3
+     - The outline was sized anew at every run and never frozen; only
+       release 2.0's die goal (24,277 um2) held it, which any release 2.1
+       outline passes. Release 2.0's outline cannot be kept: 11,275 um2 of
+       cells, taps and macros in its 22,930 um2 core is 49.2%.
+     - medium
+     - Outline frozen at release 2.1's RTL freeze (170.856 x 123.120 um
+       core, 175.176 x 127.440 um die), its die area a goal of release
+       2.1's sign-off (22,325 um2); the specification and integration notes
+       say that release 2.1 is not a drop-in for release 2.0.
+     - Sign-off goal ``die_area_um2`` of release 2.1; ``make r21-ci-place``
+       (floorplan check).
+   * - P4
+     - With the grade's CI lane given to release 2.1, release 2.0 lost its
+       bench and its ``--early`` run in CI, though it must still rebuild.
+     - medium
+     - CI runs release 2.0's bench and placement with checks and
+       ``--early`` in a lane of its own beside release 2.1's.
+     - ``make ci`` (three lanes).
+   * - P5
+     - With ``BUFx4`` at the head of each gated branch the tree reaches the
+       unit gates 250.5 ps before the last register (release 2.0: about
+       200 ps), and the tree step shows 276.9 ps of setup skew from
+       ``u_seq.en_fft`` to ``u_cg_fft``, which the plan did not budget.
+     - low
+     - The specification states the root buffer and recomputes the enable's
+       budget: about 318 ps less derates for clock-to-output and the NAND.
+     - Sign-off setup slack of release 2.1 (+21.5 ps in run t6, and runs g2
+       and the release run).
+   * - P6
+     - The list of new paths missed the memory delay lines' gate enables
+       (bit 0 of the stage count to 15 leaf gates a line) and that each
+       ring decoder output drives five gate enables.
+     - low
+     - Both added to the specification's timing of the new paths.
+     - Placed slack of the freeze run (worst endpoint in the basis
+       generator, not in the FFT) and sign-off setup slack.
+   * - P7
+     - Release 2.1 drops release 2.0's register clones, but no clone record
+       of release 2.1 existed, though its hand-over set names one.
+     - low
+     - Clone record of release 2.1 written: no register cloned, with the
+       placed slack of the registers that release 2.0 had cloned.
+     - Run record "Register clones of release 2.1"; ``make r21-views``.

@@ -556,12 +556,16 @@ Release 2.1: area and power recovery of the grade
 
 Release 2.1 is a second spin of the 1474.56 MHz grade (level
 ``dpd_lse_1475``) with the function, ports, registers, macros, clocks and
-targets of release 2.0, and less area and power. It adds two goals, both
+targets of release 2.0, and less area and power. Its sign-off
+configuration is ``dpd_lse_1475_r21``, with the grade's limits. It adds two
+goals, both
 measured by sign-off on the workload test at TT: standard-cell power (clock,
 sequential and combinational together) at most 26.0 mW, 15% below release
 2.0's 30.68 mW, and standard-cell area at most 9,450 um2, 8% below release
 2.0's 10,278 um2. The SRAMs' figure is not part of either goal, and a saving
-there counts only where a macro is enabled in fewer cycles. Its sources are
+there counts only where a macro is enabled in fewer cycles. Sign-off holds
+the total, 76.0 mW, with the SRAMs' 49.95 mW of release 2.0 in it. Its
+sources are
 release 1.1's with a patch of its own on three FFT modules
 (``grade21/rtl.patch``), so that releases 1.0, 1.1 and 2.0 still rebuild as
 they were.
@@ -612,7 +616,13 @@ Changes
   D - 2 words of 32 bits written in turn by a pointer, and an output
   register that loads, at each edge, the word that the same edge
   overwrites. Only three words load in a cycle, so synthesis gates the
-  clock of each word by its write enable. Each sample still comes out
+  clocks of each word by its write enable, with five leaf gates to a word
+  (seven, seven, six, six and six registers, as far as one ``ICGx1``
+  drives). The 250 ring gates and 45 gates of the memory delay lines are
+  295 leaf gates in the FFT, which had none, and each of their clock pins
+  toggles in every FFT cycle. One gate to a word would need a larger gate
+  and a limit on the bits behind it in synthesis settings that every
+  release shares, so we keep five. Each sample still comes out
   exactly D cycles after it went in, so the butterflies, counts and L are
   unchanged. Lines of 4, 2 and 1 samples stay shift registers, where a ring
   saves nothing. The pointer is reset with the FFT's reset copy, so that
@@ -621,27 +631,40 @@ Changes
   at the edge before the write, and the read word only at the edge after
   the read, and the output takes the upper half straight from the read
   word. This saves 32 flops and half the loads of 96 others per line.
-* The clock tree's leaves aim at 55 ps at SS (about 42 ps at TT), which
+* The clock tree's leaves aim at 55 ps at SS (about 40 ps at TT), which
   allows more registers per leaf buffer.
+* Each gated branch of the tree starts with a ``BUFx4`` in place of the
+  ``BUFx16f`` of the tree's root. With 55 ps leaves, 390 leaf gates of six
+  or seven registers drove a ``BUFx16f`` each (run t5).
 
-Expected gains, from release 2.0's breakdown and runs t2 and t3:
+The first estimate of the gains, from release 2.0's breakdown and runs t2
+and t3, gave about 23.9 mW and 9,010 um2; it left out the larger clock trunk
+and counted the tree's saving twice (the lane's buffers go with the lane).
+Measured by unit, freeze run g2 against run s9 (run record "Runs t5 to t7",
+and the breakdown of each run):
 
-======================================  ============  ============
-change                                  cells, mW     area, um2
-======================================  ============  ============
-multipliers of release 1.1              -3.7          -1,140
-flop delay lines as rings               -2.3          +60
-memory delay lines                      -0.3          -35
-leaf slew of 55 ps                      -0.5          -150
-total, from 30.68 mW and 10,278 um2     about 23.9    about 9,010
-======================================  ============  ============
+==================================================  ==========  ==========
+units                                               mW          um2
+==================================================  ==========  ==========
+lane, basis generator, twiddle multipliers, sums    -3.89       -1,253
+flop delay lines 4 to 6 (rings)                     -2.13       +148
+memory delay lines 1 to 3                           -0.35       -31
+clock trunk (more gated branches)                   +0.54       +18
+all other units                                     +0.01       -37
+total                                               24.86       9,123
+==================================================  ==========  ==========
+
+The tree settings alone (trials t7 against t6) save 1.02 mW and 235 um2,
+spread over the units. Against the goals this leaves 1.14 mW and 327 um2,
+with glitch power not counted.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each new path starts and ends at registers of one FFT delay line, under
-the FFT's unit gate, and leaves the butterflies' paths as they were: the
-butterfly still writes one input register and reads one output register.
+The data paths of the rings start and end at registers of one FFT delay
+line, under the FFT's unit gate, and leave the butterflies' paths as they
+were: the butterfly still writes one input register and reads one output
+register. The leaf gates' enables are new paths into the tree:
 
 * Pointer to output register: the pointer's low bit selects among 32 x 15
   pairs of inputs, so it is buffered in about three levels (45 ps at SS),
@@ -650,9 +673,20 @@ butterfly still writes one input register and reads one output register.
   that a stage inside a unit has.
 * Input register to the words: one bit drives 30 data pins, two buffer
   levels (about 40 ps).
-* Pointer to the word gates: a compare of five bits and the gate's enable
-  setup (about 85 ps), from a register whose clock arrives with the
-  registers' while the leaf gates sit a level above them.
+* Pointer to the word gates: a compare of five bits that drives the
+  enables of a word's five gates, and the gate's enable setup (about
+  85 ps), from a register whose clock arrives with the registers' while the
+  leaf gates sit a level above them.
+* Stage count to the memory delay lines' gates: bit 0 of the stage's count
+  register drives the enables of 15 leaf gates per line (the read word and
+  the first sample), with the same budget.
+* Unit gates: with ``BUFx4`` at the head of each gated branch, the tree
+  reaches the unit gates about 250 ps before the last register (tree step
+  of run g2), against about 200 ps in release 2.0. The enable register's
+  path to its gate then has about 678 - 250 - 85 - 25 = 318 ps less the
+  early and late derates, for about 45 ps of clock-to-output and the NAND
+  with the reset copy, and nothing else is on it (specification, Release
+  2.0, Stage budget).
 
 Outline
 ~~~~~~~
@@ -662,4 +696,16 @@ The outline is derived from release 2.1's netlist as the grade's was, at
 edges, pin order and macro arrangement. Where neither grid next to the
 ideal height has a width near the ideal area within 1% of the aspect, every
 width of those two grids within 1% of the aspect is tried and the one
-nearest 54% is taken.
+nearest 54% is taken. Release 2.1's netlist gives a core of 170.856 x
+123.120 um (456 rows of 3,164 sites) at 53.60% and 1.388:1 and a die of
+175.176 x 127.440 um, 22,324.4 um2, 8.0% smaller than release 2.0's. It is
+fixed at release 2.1's RTL freeze, and its die area is then a goal of its
+sign-off. Release 2.1 is not a drop-in for release 2.0's outline, so the
+top needs its new abstract.
+
+Register clones
+~~~~~~~~~~~~~~~
+
+The operand copies of release 2.0 go with its carry-save modules. Release
+2.1 has release 1.1's registers in those units and clones none (run record
+"Register clones of release 2.1").
