@@ -169,14 +169,15 @@ release:
 	$(MAKE) --no-print-directory grade-check-views-test
 
 # CONTINUOUS INTEGRATION
-# Releases 1.0 and 1.1 in one lane, release 2.1 of the grade in another beside it; the grade
-# lane's log follows the first lane's. Release 2.0 keeps only its damaged-copy cases there, since
-# release 2.1 runs the rest on its own sources. The bridge bench, the basis generator bench and the
-# abort bench read release 1.1's sources too, so they come last in the grade's lane, when the
-# first lane has long built them.
+# Releases 1.0 and 1.1 in one lane, release 2.1 of the grade in a second and release 2.0 in a
+# third; the other lanes' logs follow the first lane's. The bridge bench, the basis generator
+# bench and the abort bench read release 1.1's and release 2.0's sources too, and write into
+# shared folders, so all of them and their damaged copies run in release 2.1's lane, last, when
+# the other lanes have long built those sources.
 CI_STEPS := test-model test-checks bench-ci eco-bench-ci reset-x reset-x-test latency ci-place gating slvt
 CI_GRADE_STEPS := r21-bench-ci r21-latency r21-ci-place r21-gating r21-slvt r21-fab-status fab-status-test \
   r21-basis-round basis-round-test r21-abort-flush abort-flush-test
+CI_GRADE20_STEPS := grade-bench-ci grade-latency grade-ci-place grade-gating grade-slvt
 
 # ci_lane STEPS
 define ci_lane
@@ -190,9 +191,11 @@ endef
 
 ci:
 	@mkdir -p $(BUILD)
-	@( $(call ci_lane,$(CI_GRADE_STEPS)) ) > $(BUILD)/ci_grade.log 2>&1 & grade=$$!; \
-	  ( $(call ci_lane,$(CI_STEPS)) ); status=$$?; wait $$grade || status=1; \
-	  echo "=== grade lane"; cat $(BUILD)/ci_grade.log; exit $$status
+	@( $(call ci_lane,$(CI_GRADE20_STEPS)) ) > $(BUILD)/ci_grade20.log 2>&1 & grade20=$$!; \
+	  ( $(call ci_lane,$(CI_GRADE_STEPS)) ) > $(BUILD)/ci_grade.log 2>&1 & grade=$$!; \
+	  ( $(call ci_lane,$(CI_STEPS)) ); status=$$?; wait $$grade || status=1; wait $$grade20 || status=1; \
+	  echo "=== release 2.1 lane"; cat $(BUILD)/ci_grade.log; \
+	  echo "=== release 2.0 lane"; cat $(BUILD)/ci_grade20.log; exit $$status
 
 .PHONY: grade-bridge-proof
 # The bridge proof on the grade's sources.
