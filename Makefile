@@ -5,13 +5,15 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/release21.mk
 
-# Every release's layout: 1.0 from the RTL, 1.1 as the ECO on it, and the 1474.56 MHz grade 2.0.
+# Every release's layout: 1.0 from the RTL, 1.1 as the ECO on it, and the 1474.56 MHz grade's
+# releases 2.0 and 2.1.
 .DEFAULT_GOAL := all
 .PHONY: all
 all:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory grade-layout
+	$(MAKE) --no-print-directory r21-layout
 
 .PHONY: picture
 # The README's picture: the routed layout drawn by the layout flow, halved and cut to 16 colours.
@@ -126,7 +128,8 @@ power-breakdown-test:
 OWN_CHECKS := equivalence-final equivalence-final-test reset-x reset-x-test latency slvt check-floorplan \
   scan-flush scan-flush-test power-ratio power-ratio-test
 .PHONY: signoff own-checks
-# Release 1.0 first, then the ECO of release 1.1 on its routed database, then the grade.
+# Release 1.0 first, then the ECO of release 1.1 on its routed database, then the grade's
+# releases 2.0 and 2.1.
 # Once a release's layout is built, its sign-off run and its own checks share no file, so
 # they run side by side; the own checks' log follows the run's. The sign-off command is called
 # directly there, so that only one make at a time looks at the stage stamps.
@@ -141,6 +144,9 @@ signoff:
 	  $(MAKE) --no-print-directory grade-layout || status=1; \
 	  $(MAKE) --no-print-directory grade-own-checks > $(BUILD)/grade_own_checks.log 2>&1 & own=$$!; \
 	  $(call SIGNOFF_RUN,$(GRADE_SIGNOFF)) || status=1; wait $$own || status=1; cat $(BUILD)/grade_own_checks.log; \
+	  $(MAKE) --no-print-directory r21-layout || status=1; \
+	  $(MAKE) --no-print-directory r21-own-checks > $(BUILD)/r21_own_checks.log 2>&1 & own=$$!; \
+	  $(call SIGNOFF_RUN,signoff/dpd_lse_1475_r21.toml) || status=1; wait $$own || status=1; cat $(BUILD)/r21_own_checks.log; \
 	  exit $$status
 
 # A check that fails while tb/pending lists it under its own name is a listed miss: it is
@@ -157,9 +163,9 @@ own-checks:
 	echo "own checks: $$passed passed, $$listed failed as listed, $$failed failed"; [ $$failed -eq 0 ]
 
 # RELEASE
-# Sign-off of the three releases with the release bars and every own check, then the hand-over
-# sets of releases 1.1 and 2.0 built from their runs, their checks, and the checks' failing cases
-# (make views builds release 1.0's). Each step runs only if the one before passed.
+# Sign-off of the four releases with the release bars and every own check, then the hand-over
+# sets of releases 1.1, 2.0 and 2.1 built from their runs, their checks, and the checks' failing
+# cases (make views builds release 1.0's). Each step runs only if the one before passed.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
@@ -167,6 +173,8 @@ release:
 	$(MAKE) --no-print-directory eco-check-views-test
 	$(MAKE) --no-print-directory grade-views RELEASE=1
 	$(MAKE) --no-print-directory grade-check-views-test
+	$(MAKE) --no-print-directory r21-views RELEASE=1
+	$(MAKE) --no-print-directory r21-check-views-test
 
 # CONTINUOUS INTEGRATION
 # Releases 1.0 and 1.1 in one lane, release 2.1 of the grade in a second and release 2.0 in a

@@ -39,6 +39,26 @@ dpd_lse_1475,setup_slack_ns,0.022061
 dpd_lse_1475,synth_cells,55827
 dpd_lse_1475,timed_endpoints,54260
 dpd_lse_1475,wire_length_um,276513
+dpd_lse_1475_r21,bench_block_cycles,4552
+dpd_lse_1475_r21,bench_cycles,36409
+dpd_lse_1475_r21,bench_done_cycles,4544
+dpd_lse_1475_r21,bench_idle_end_ns,39635
+dpd_lse_1475_r21,bench_idle_start_ns,35566
+dpd_lse_1475_r21,bench_workload_end_ns,33653
+dpd_lse_1475_r21,bench_workload_start_ns,8941
+dpd_lse_1475_r21,cell_area_um2,9123.19
+dpd_lse_1475_r21,core_area_um2,21035.8
+dpd_lse_1475_r21,die_area_um2,22324.4
+dpd_lse_1475_r21,excepted_endpoints,332
+dpd_lse_1475_r21,exceptions,10
+dpd_lse_1475_r21,hold_slack_ns,0.009743
+dpd_lse_1475_r21,max_delays_ns,0.67817
+dpd_lse_1475_r21,period_ns,0.67817
+dpd_lse_1475_r21,power_mw,74.8282
+dpd_lse_1475_r21,setup_slack_ns,0.021544
+dpd_lse_1475_r21,synth_cells,50159
+dpd_lse_1475_r21,timed_endpoints,45168
+dpd_lse_1475_r21,wire_length_um,275628
 dpd_lse_eco,bench_block_cycles,4553
 dpd_lse_eco,bench_cycles,36414
 dpd_lse_eco,bench_done_cycles,4545
