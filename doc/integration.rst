@@ -151,6 +151,36 @@ release 1.1:
 * Scan: seven clk_core chains of 1,820 and 1,821 flops and one clk_fab
   chain of 142 flops, under the same rules as below.
 
+Release 2.1
+-----------
+
+Release 2.1 is the second spin of the 1474.56 MHz grade, with release
+2.0's function, ports, register map, reset behaviour, clocks and budgets,
+and less area and power. ``make r21-views`` builds its hand-over set into
+``build/grade21/views/`` under the same file names, from the whole sign-off
+run of ``signoff/dpd_lse_1475_r21.toml`` on its layout. It is not a drop-in
+for release 2.0, so the top needs its abstract:
+
+* The die is 175.176 x 127.440 um (release 2.0: 184.248 x 131.760 um),
+  with the same edges, pin order and macro arrangement, the core 2.16 um
+  inside the die on every side.
+* The stream pins start 15.12 um above the capture buffer, as in release
+  2.0; the north-edge pins keep their order at the same fractions of the
+  die width.
+* clk_core's mean insertion delay is 296 ps at the slow corner, with
+  21.6 ps of skew across its registers (run g2), 64 ps more than release
+  2.0's, because each gated branch of the tree now starts with a smaller
+  buffer. A top that balances its own clk_core registers against the
+  block must use release 2.1's figure.
+* Power at full load is 74.8 mW at the typical corner (release 2.0:
+  80.6 mW), of which the standard cells take 24.9 mW and the SRAMs 50.0 mW
+  (below). Simulated on the routed netlist, the standard cells draw
+  34.5 mW under full load and 1.02 mW idle (2.97%).
+* The block's own static IR drop is 8.03 mV, 1.15% of the supply, which
+  leaves the top's grid 1.35% of the 2.5% budget.
+* Scan: six clk_core chains of 1,468 flops, one of 1,465 and one clk_fab
+  chain of 142.
+
 Placement at the top
 --------------------
 
@@ -198,7 +228,23 @@ registers.
 Power
 -----
 
-Figures of run s7 (``dpd_lse_figures.txt``). The workload of the testbench
+Sign-off's power at full load splits into standard cells and SRAMs as
+below. The SRAM figures are estimates: their Liberty views are typical-only,
+and sign-off adds 2 mW for each of the eight macros while it is enabled
+(16 mW at full load), so the SRAMs take the larger part of every release's
+figure. Release 2.1's recovery is in the standard cells alone; its SRAMs
+are enabled in the same cycles as release 2.0's.
+
+=======  ============  ==========  ===================  ============  ==========
+release  clk_core      run         standard cells, mW   SRAMs, mW     total, mW
+=======  ============  ==========  ===================  ============  ==========
+1.0      1228.8 MHz    s9          22.79                45.21         68.00
+1.1      1228.8 MHz    s9          22.80                45.21         68.01
+2.0      1474.56 MHz   s9          30.68                49.95         80.64
+2.1      1474.56 MHz   g2          24.86                49.97         74.83
+=======  ============  ==========  ===================  ============  ==========
+
+For release 1.0, figures of run s7 (``dpd_lse_figures.txt``). The workload of the testbench
 gives 68.0 mW at the typical corner with each SRAM counted at 2 mW while
 enabled (sign-off). Simulated on the routed netlist with extracted
 parasitics (``make power-ratio``), the standard cells draw 30.6 mW under

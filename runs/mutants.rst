@@ -206,3 +206,32 @@ still counts mutants 0 and 2 as survivors, since neither check is among its
 runs. The bench watches the gates, not the ports: no port shows mutant 0,
 and what the clocks leave behind after the shortened flush is still argued
 to be harmless (``tests/cases/mutant_proofs/mutant_0``).
+
+Release 2.1
+-----------
+
+Release 2.1's draw comes from its own RTL (release 1.1's with the FFT
+delay-line patch). The run before its freeze (``--only
+lock,design,bench,coverage,mutants``) and the whole run g2 read 27 of 30 by
+the design's own bench (28 of 30 with the gate watch, one proved equivalent
+by the check) and 20 of 20 in control logic. Both survivors are release
+2.0's again:
+
+====  =================================================  ==========================================
+no.   mutant                                             answer
+====  =================================================  ==========================================
+0     ``u_seq.rst`` inverted in the condition of         caught by ``make r21-abort-flush``
+      ``u_seq.flush_count``'s reset                      (release 2.1's sequencer is release 1.0's
+                                                         file, byte for byte)
+1     ``u_capture.head_frame[0]`` stuck at 0 in          proved by mutant 1's proof; release 2.1's
+      ``head_frame <= LAST_FRAME``                       capture unit is release 1.0's file, byte
+                                                         for byte, at NUM_BASIS = 5
+====  =================================================  ==========================================
+
+``make r21-abort-flush`` passed on release 1.1's and release 2.1's sources
+at K = 3, 4 and 5 (1,307 to 1,313 checks each). Four mutants fell in the
+patched FFT files, and the bench caught each: an output bit of
+``u_delay8`` (a shift-register line) stuck at 1, the enable of
+``u_delay2``'s memory inverted, a bit of ``out_count`` inverted, and, in the
+control draw, the write select of every word of ``u_delay5``'s ring stuck
+at 1.

@@ -51,3 +51,33 @@ At the freeze the testbench passed on the grade's sources (block cycles
 4,556), coverage was 99.8% of lines and branches with only the lane clamp's
 two saturating arms unreached, as in release 1.1, and the mutant run read
 26 of 30 and 20 of 20 by the design's own bench.
+
+Release 2.1: RTL freeze of the grade's second spin
+--------------------------------------------------
+
+Release 2.1's RTL was frozen once trial t6 met both recovery goals with
+sign-off's power, slack and clock checks, the testbench, coverage and the
+mutant bars passed on its sources, and the review of its section of the
+specification had found no fault in the RTL (design review, P1 to P7).
+
+What was frozen:
+
+* release 1.1's RTL with ``grade21/rtl.patch`` (the ring delay lines, the
+  memory delay lines' alternate-edge loads and the reset copy into the
+  rings), NUM_BASIS = 5 (50,159 cells and 10,415 flops synthesized);
+* the outline, fixed in ``grade21/flow/config.mk``: a core of 170.856 x
+  123.120 um (456 rows of 3,164 sites, 53.60%) in a die of 175.176 x
+  127.440 um, 22,324.4 um2, which is now the goal ``die_area_um2`` of
+  release 2.1's sign-off (at most 22,325 um2), 8.0% smaller than release
+  2.0's die.
+
+At the freeze the testbench passed on release 2.1's sources (block cycles
+4,552), coverage was 99.8% of lines and branches, and the mutant run
+(``--only lock,design,bench,coverage,mutants``) read 27 of 30 by the
+design's own bench (28 of 30 with the gate watch, one proved equivalent by
+the check) and 20 of 20 in control logic. Its two survivors are release
+2.0's 0 and 2 again: the abort bench catches the first and mutant 1's
+capture proof covers the second (run record "Mutants after the gate-closing
+check", Release 2.0). The freeze
+run g2 rebuilt t6's layout byte for byte and passed sign-off with
+``--record``.

@@ -66,3 +66,25 @@ g1,dpd_lse_1475,signoff,22.1,0.0,9.7,,0,10278.0,62015,5.2,"first whole run with 
 s9,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"release 2.0 run, release 1.0 part: make release from a clean clone of c40773e rebuilt release 1.0 byte for byte; signoff run --release SIGNOFF PASS (29 checks); own checks 11 of 11"
 s9,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,10.7,"release 1.1 rebuilt on it; signoff run --release SIGNOFF PASS (30 checks); own checks 8 passed, 1 listed"
 s9,dpd_lse_1475,signoff,22.1,0.0,9.7,,0,10278.0,62015,5.2,"release 2.0: final DEF byte for byte g1's; signoff run --release SIGNOFF PASS (29 checks, record compared); own checks 11 of 11; views built, first check failed on the SS minimum period, passed after 4e1bf1b with 19 damaged cases failing; 128 + 13 minutes"
+t5,dpd_lse_1475_r21 trial,placed,13.4,0.0,1.5,,,,52637,13.2,"release 2.1 RTL (release 1.1's multipliers, ring delay lines, memory lines loading half words when needed); outline sized at 53.60% (456 rows, 3164 sites); flops 10415"
+t5,dpd_lse_1475_r21 trial,cts,10.2,0.0,10.0,,,9080.6,55406,18.6,"leaves aim at 55 ps at SS; 1045 clock buffers (stock aim: 1613)"
+t5,dpd_lse_1475_r21 trial,grt,14.4,0.0,10.0,,,9152.5,56344,20.9,
+t5,dpd_lse_1475_r21 trial,route,24.2,0.0,8.8,,,9152.5,56344,20.9,extracted
+t5,dpd_lse_1475_r21 trial,eco,24.2,0.0,9.8,,,9163.3,56484,20.8,
+t5,dpd_lse_1475_r21 trial,signoff,26.7,0.0,9.7,,,,,,"signoff --only parasitics,power,slack,clocks,electrical: all pass; standard cells 25.13 mW, 75.10 mW in all"
+t6,dpd_lse_1475_r21 trial,cts,15.7,0.0,10.0,,,9037.3,55967,16.6,"as t5 with BUFx4 at the head of each gated branch; 1544 clock buffers"
+t6,dpd_lse_1475_r21 trial,grt,18.2,0.0,10.1,,,9113.3,56978,19.8,
+t6,dpd_lse_1475_r21 trial,route,20.8,0.0,7.5,,,9113.3,56978,19.8,extracted
+t6,dpd_lse_1475_r21 trial,eco,20.9,0.0,8.9,,,9123.2,57109,19.7,
+t6,dpd_lse_1475_r21 trial,signoff,21.5,0.0,9.7,,,9123.2,57109,19.7,"signoff --only size,placement,parasitics,power,slack,clocks,electrical: all pass; standard cells 24.86 mW, 74.83 mW in all"
+t7,dpd_lse_1475_r21 trial,cts,15.4,0.0,10.0,,,9252.4,56365,17.4,"release 2.0's tree settings; 1613 clock buffers"
+t7,dpd_lse_1475_r21 trial,grt,17.5,0.0,9.9,,,9347.3,57463,18.4,
+t7,dpd_lse_1475_r21 trial,route,18.8,0.0,5.3,,,9347.3,57463,18.4,extracted
+t7,dpd_lse_1475_r21 trial,eco,18.8,0.0,9.1,,,9358.1,57604,18.3,
+t7,dpd_lse_1475_r21 trial,signoff,22.6,0.0,9.1,,,9358.1,57604,18.3,"signoff --only size,placement,parasitics,power,slack,clocks,electrical: all pass; standard cells 25.88 mW, 75.85 mW in all"
+g2,dpd_lse_1475_r21,placed,13.4,0.0,1.5,,,,52637,13.2,"frozen RTL and outline: core 170.856 x 123.120 um (456 rows, 3164 sites), 53.60%; flops 10415"
+g2,dpd_lse_1475_r21,cts,15.7,0.0,10.0,,,9037.3,55967,16.6,"unit gates reached 250.5 ps before the last register"
+g2,dpd_lse_1475_r21,grt,18.2,0.0,10.1,0.000,,9113.3,56978,19.8,"first routes overflowed 426 tracks on 307 gcell edges, final routes 8 tracks on 8 edges"
+g2,dpd_lse_1475_r21,route,20.8,0.0,7.5,,0,9113.3,56978,19.8,"extracted; no router or antenna violation"
+g2,dpd_lse_1475_r21,eco,20.9,0.0,8.9,,0,9123.2,57109,19.7,"hold repaired on the extracted design; final DEF byte for byte t6's"
+g2,dpd_lse_1475_r21,signoff,21.5,0.0,9.7,,0,9123.2,57109,19.7,"first whole run with --record: SIGNOFF PASS (28 checks); standard cells 24.86 mW, 74.83 mW in all; own checks 11 of 11"
