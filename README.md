@@ -7,86 +7,94 @@ reference with one 512-point FFT, keeps 128 in-band bins of each spectrum and
 folds weighted Gram and cross products into exact 48-bit sums over up to eight
 blocks. Software loads the weight table, starts a run and reads the sums over
 AHB-Lite. The block is hardened flat in ASAP7 with eight SRAM macros, at
-1228.8 MHz (releases 1.0 and 1.1) and at 1474.56 MHz (release 2.0, level
-`dpd_lse_1475`).
+1228.8 MHz (releases 1.0 and 1.1) and at 1474.56 MHz (releases 2.0 and 2.1,
+level `dpd_lse_1475`).
 
-![routed dpd_lse, release 2.0](doc/layout_2.0_small.png)
+![routed dpd_lse, release 2.1](doc/layout_2.1_small.png)
 
-Release 2.0, runs g1 and s9 (one layout): a 179.9 x 127.4 um core in a
-184.2 x 131.8 um die,
+Release 2.1, run g2: a 170.9 x 123.1 um core in a 175.2 x 127.4 um die,
 capture buffer in the south-west corner, FFT delay lines and the weight
 table along the south edge, the spectra stack on the east edge, stream pins
 on the west edge and AHB-Lite, interrupt and scan pins on the north edge, as
-in release 1.x.
+in every release.
 
-## Status: release 2.0
+## Status: release 2.1
 
-Release 2.0 is the 1474.56 MHz speed grade (678.17 ps) with the function of
-release 1.1 exactly: the same model, testbench, ports, registers and macros
-(specification, Release 2.0; release note `doc/release.rst`). Its sources
-are release 1.1's with four modules of its own in `grade/rtl/` (twiddle
-multiplier, basis generator, Gram lane and sums, which keep their partial
-products in carry-save form), its own constraints, flow settings and
-outline, and its sign-off configuration `signoff/dpd_lse_1475.toml`.
-`make release` from a fresh clone of commit `c40773e`, with an empty
-`build` folder (run s9), rebuilt and signed off all three releases with the
-release bars: release 1.0 (**SIGNOFF PASS**, 29 checks, final DEF byte for
-byte s7's), release 1.1 (**SIGNOFF PASS**, 30 checks) and release 2.0
-(**SIGNOFF PASS**, 29 checks, its die-area goal and the record of its first
-whole run g1 compared; its final DEF byte for byte g1's). Every own check of
-release 2.0 passed (11 of 11, the final-netlist proof EQUIVALENT among
-them), as did release 1.0's (11 of 11) and release 1.1's but for its listed
-final-netlist proof. Release 2.0's hand-over set was built and checked; its
-first view check failed because it took the slow view's minimum period to
-be the period less the worst path of all, which in release 2.0 starts at a
-stream port, and it passed, with every damaged copy failing, once the check
-read sign-off's worst path between registers (commit `4e1bf1b`; the clone
-was fast-forwarded over commits that change no build input). The top-level
-owner has not yet taken release 2.0's abstract, so its hand-over is not
-complete.
+Release 2.1 is the area and power recovery of the 1474.56 MHz grade: the
+function, ports, registers, macros, clocks and targets of release 2.0, with
+less area and power (specification, Release 2.1; release note
+`doc/release.rst`). Its sources are release 1.1's with one patch of its own
+on the FFT (`grade21/rtl.patch`): the flop delay lines of 8 to 32 samples
+are rings of words written in turn, and the memory delay lines load each
+half word only when it is needed. Its multipliers, lane and sums are
+release 1.1's again, without release 2.0's carry-save stages. The clock
+tree's leaves aim at a wider slew and each gated branch starts with a small
+buffer. Its sign-off configuration is `signoff/dpd_lse_1475_r21.toml`, with
+the grade's locked limits and three goals of its own: power at most
+76.0 mW (standard cells at most 26.0 mW beside the SRAMs' 49.95 mW),
+standard-cell area at most 9,450 um2 and the die of its freeze.
 
-Releases 1.0 and 1.1 are unchanged: release 1.1 is release 1.0 (commit
-`da36725`, run s7) with the register-bridge ECO (commit `bafa1ac`, run s8,
-`runs/eco_1.1.rst`). The flow changes made for the grade leave release
-1.0's final DEF byte for byte as signed off in s7 and s8.
+Its first whole sign-off run g2 (commit `58aaf7a`, `--record`) gave
+**SIGNOFF PASS** (28 checks), and every own check of release 2.1 passed
+(11 of 11, the final-netlist proof EQUIVALENT among them). The release run
+from a fresh clone, which signs off all four releases with the release bars,
+is under Release runs below. The top-level owner has not yet taken
+release 2.1's abstract, so its hand-over is not complete. Release 2.1 is
+not a drop-in for release 2.0: its outline is 8% smaller in area.
+
+Releases 1.0, 1.1 and 2.0 are unchanged. Release 2.0 is commit `3a549a5`
+with the hand-over set of run s9, release 1.1 commit `bafa1ac` (run s8) and
+release 1.0 commit `da36725` (run s7).
 
 To build each release: `make final` builds release 1.0 from the RTL under
 `build/dpd_lse/`, `make eco-layout` builds release 1.1 from that database
-under `build/eco/`, and `make grade-layout` builds release 2.0 under
-`build/grade/` from copies of release 1.1's sources with `grade/rtl/` laid
-over them; `make` builds all three. `make signoff` rebuilds and signs off
-1.0, 1.1 and 2.0 in that order, each beside its own checks, and
-`make release` adds the hand-over sets of 1.1 and 2.0 (`make views` builds
-1.0's).
+under `build/eco/`, `make grade-layout` builds release 2.0 under
+`build/grade/` and `make r21-layout` release 2.1 under `build/grade21/`,
+each grade from copies of release 1.1's sources with its own modules or
+patch laid over them; `make` builds all four. `make signoff` rebuilds and
+signs off 1.0, 1.1, 2.0 and 2.1 in that order, each beside its own checks,
+and `make release` adds the hand-over sets of 1.1, 2.0 and 2.1
+(`make views` builds 1.0's).
 
-Release 2.0's figures come from run s9 (layout of commit `c40773e`, equal to
-g1's of `6dfab80`) unless the source column names another run; release
-1.1's from run s8 at commit `bafa1ac`, which s9 repeated.
+Release 2.1's figures come from run g2 unless the source column names
+another run; release 2.0's from run s9 at commit `c40773e`.
 
-| target | limit | release 2.0 | release 1.1 | source (2.0) |
+| target | limit | release 2.1 | release 2.0 | source (2.1) |
 |---|---|---|---|---|
-| clk_core | | 1474.56 MHz (678.17 ps) | 1228.8 MHz (813.8 ps) | |
-| setup, SS, functional mode | no negative slack | +22.1 ps | +28.0 ps | sign-off |
-| setup, shift mode (250 MHz) | no negative slack | +363 ps | +553 ps | sign-off |
+| clk_core | | 1474.56 MHz (678.17 ps) | 1474.56 MHz | |
+| standard-cell power, full load (TT) | 2.1: at most 26.0 mW | 24.86 mW (clock 6.08, sequential 9.43, combinational 9.34) | 30.68 mW | sign-off goal `power_mw` |
+| power, full load (TT) | 2.1: at most 76.0 mW | 74.8 mW, SRAMs 49.97 mW of it (estimate) | 80.6 mW, SRAMs 49.95 | sign-off goal |
+| standard-cell area | 2.1: at most 9,450 um2 | 9,123 um2 | 10,278 um2 | sign-off goal `cell_area_um2` |
+| setup, SS, functional mode | no negative slack | +21.5 ps | +22.1 ps | sign-off |
+| setup, shift mode (250 MHz) | no negative slack | +388 ps | +363 ps | sign-off |
 | hold, FF, both modes | no negative slack | +9.7 ps | +9.7 ps | sign-off |
-| clock skew, clk_core | | 26.3 ps, 232 ps mean insertion | 22.5 ps, 252 ps | sign-off |
-| placed cells | about 56,000 for 2.0, 52,000 for 1.x | 58,527 placed; 62,015 routed with tree and hold buffers | 51,513; 55,004 | `make grade-place`, g1 and s9 |
-| die area | 2.0: at most 24,277 um2 (at its freeze); 1.x: 21,730 | 24,276.5 um2 (184.248 x 131.760 um) | 21,729.6 um2 | sign-off goals |
-| throughput | 4,600 cycles a block | 4,556 (testbench spacing), 4,548 from pair 0 to `irq` | 4,553, 4,545 | bench, workload run |
-| latency L | 554 cycles | 551 | 551 | `make grade-latency` |
-| SLVT share | 32% of cells | 5.2% | 10.7% | `make grade-own-checks` (slvt) |
-| idle standard-cell power | 12% of full load | 2.24% (0.949 of 42.5 mW, TT, extracted) | 3.10% | `make grade-own-checks` (power-ratio) |
-| clock-gated clk_core flops | 95% | 99.3% | 99.1% | `make grade-own-checks` (slvt) |
-| static IR drop | 2.5% per rail | 1.08% (7.58 mV) | 1.06% | sign-off |
-| power, full load | | 80.6 mW (TT, each SRAM counted at 2 mW) | 68.0 mW | sign-off |
-| starting utilization, outline | 54%, 1.4:1 | 53.96%, 1.412 | 53.9%, 1.398 | floorplan check |
+| clock skew, clk_core | | 21.6 ps, 296 ps mean insertion | 26.3 ps, 232 ps | sign-off |
+| placed cells | about 56,000 for the grade | 52,637 placed; 57,109 routed with tree and hold buffers | 58,527; 62,015 | `make r21-place`, g2 |
+| die area | 2.1: at most 22,325 um2 (at its freeze); the grade: 24,277 | 22,324.4 um2 (175.176 x 127.440 um) | 24,276.5 um2 | sign-off goals |
+| throughput | 4,600 cycles a block | 4,552 (testbench spacing), 4,544 from pair 0 to `irq` | 4,556, 4,548 | bench, workload run |
+| latency L | 554 cycles | 551 | 551 | `make r21-latency` |
+| SLVT share | 32% of cells | 19.7% | 5.2% | `make r21-own-checks` (slvt) |
+| idle standard-cell power | 12% of full load | 2.97% (1.02 of 34.5 mW, TT, extracted) | 2.24% | `make r21-own-checks` (power-ratio) |
+| clock-gated clk_core flops | 95% | 99.1% | 99.3% | `make r21-own-checks` (slvt) |
+| static IR drop | 2.5% per rail | 1.15% (8.03 mV) | 1.08% | sign-off |
+| clock-pin slew, TT | 60 ps | 33.8 ps | 34.4 ps | sign-off |
+| starting utilization, outline | 54%, 1.4:1 | 53.60%, 1.388 | 53.96%, 1.412 | floorplan check |
 | DRC, LVS, routing | no error | 0 | 0 | sign-off |
-| scan chains | 8, none mixing clocks | 7 clk_core chains of 1,820 and 1,821, 142 clk_fab flops, flush passes | 1,479 to 1,483, 142 | `make grade-own-checks` (scan-flush) |
-| final netlist equal to RTL | proved | EQUIVALENT (own proof, 30 s) and sign-off equiv | sign-off equiv; own proof undecided (open) | `make grade-own-checks` |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 (27 of 30 in g1, which counts the gate watch); survivor 5 caught by `make basis-round` | 27 of 30, 20 of 20 | sign-off |
-| bridge at any clock ratio | no stale or lost access | release 1.1's bridge; proved on the grade's sources | proved | `make grade-bridge-proof` |
-| `FAB_STATUS` after a fabric reset | as specified | passes at eight clock ratios; fails on two damaged bridges | passes | `make fab-status`, `fab-status-test` |
-| hand-off views | read alone, agree with sign-off | every constraints view gives sign-off's worst setup and hold slack of its mode and corner to the picosecond; slow view's clk_core minimum period 653.0 ps | every view within 0.05 ps; 785.8 ps | `make grade-views` |
+| scan chains | 8, none mixing clocks | six clk_core chains of 1,468 flops, one of 1,465, 142 clk_fab flops, flush passes | 1,820 and 1,821, 142 | `make r21-own-checks` (scan-flush) |
+| final netlist equal to RTL | proved | EQUIVALENT (own proof) and sign-off equiv | EQUIVALENT | `make r21-own-checks` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (28 with the gate watch), 20 of 20; survivors caught by `make r21-abort-flush` or proved (`make mutant-proofs`) | 26 of 30, 20 of 20 | sign-off |
+| register clones | a record | none cloned (`runs/clones_2.1.rst`) | operand copies | run record |
+
+Sign-off's power splits into standard cells and SRAMs as follows. The SRAM
+figures are estimates from typical-only views, with 2 mW counted for each
+macro while it is enabled, which is 16 mW of each 1474.56 MHz figure.
+
+| release | standard cells | SRAMs | total | run |
+|---|---|---|---|---|
+| 1.0 | 22.79 mW | 45.21 mW | 68.00 mW | s9 |
+| 1.1 | 22.80 mW | 45.21 mW | 68.01 mW | s9 |
+| 2.0 | 30.68 mW | 49.95 mW | 80.64 mW | s9 |
+| 2.1 | 24.86 mW | 49.97 mW | 74.83 mW | g2 |
 
 What rests on estimates: every path through a macro is timed with the
 typical-only macro views derated by 10%, and so are the timing views' arcs
@@ -95,23 +103,26 @@ macros are black boxes in the GDS (the platform has no layout for them) and
 ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins. This
 block is flat, so there is no hierarchy to time flat.
 
-How release 2.0 closed (`runs/`): release 1.1's RTL at 678.17 ps missed by
-4.2 ps at sign-off (t1), all in multiplier stages. Most of the repair had
-gone into `scan_en`, which the flow's own mode timed with 330 ps of input
-delay; with no outside budget there (sign-off holds it constant in both its
-modes), the same RTL met sign-off by 23.5 ps (t2). The carry-save modules
-then added 10 ps of sign-off slack in a trial (t3) and cut SLVT from 16.6%
-to about 6%, for 12% more cell area and 5% more power. The floorplan keeps
-the core width on release 1.0's track grid after one outline left 915
-router violations at the spectra pins (t4), and the stream pins now start a
-channel above the capture buffer. No timing exception was added; the ECO
-stage on the routed database repaired hold only.
+How release 2.1 was recovered (`runs/power_2.0.rst`,
+`runs/grade21_trials.rst`): release 2.0's 30.68 mW of standard cells were
+45% flops, 24% tree buffers and 25% combinational logic. Release 2.0's
+carry-save stages held 4,584 flops, and release 1.1's RTL had already met
+sign-off at 678.17 ps (run t2), so release 2.1 takes release 1.1's
+multipliers again (-3.89 mW, -1,253 um2 by unit). The FFT's flop delay
+lines shifted all 1,792 flops of the three longest at every edge; as rings
+only three words load a cycle (-2.13 mW, +148 um2), and the memory delay
+lines load each half word once (-0.35 mW). The tree's wider leaf slew and
+small buffers behind the leaf gates saved 1.02 mW and 235 um2 (t7 against
+t6). Setup slack stayed at +21.5 ps against release 2.0's +22.1 ps, so the
+recovery gave up 0.6 ps of margin; SLVT rose from 5.2% to 19.7% of cells,
+within its 32% cap. No timing exception was added.
 
 Open points:
 
-* Top-level acceptance of release 2.0's and release 1.1's abstracts is
-  outstanding. Release 2.0 is not a drop-in for release 1.1: its outline
-  and pin positions differ (integration notes, Release 2.0).
+* Top-level acceptance of the abstracts of releases 2.1, 2.0 and 1.1 is
+  outstanding. Release 2.1 is not a drop-in for release 2.0: its outline,
+  pin positions and clock insertion delay differ (integration notes,
+  Release 2.1).
 * Our own proof of release 1.1's final netlist against the patched RTL ends
   INCONCLUSIVE (no relation between the registers found in 1,800 s), with the
   patched synthesis's hints, with release 1.0's, and with both resets named.
@@ -121,49 +132,53 @@ Open points:
 * After a core reset with no access in flight, at clk_fab below about a
   sixteenth of clk_core, the fabric may not see the core's reset level, and
   `CORE_RESET_SEEN` then stays clear (interface, Resets). No access is lost
-  or carried out twice. The grade keeps this, with the rest of release
+  or carried out twice. Both grades keep this, with the rest of release
   1.1's bridge.
 * The `FAB_STATUS` bench checks only what the interface states: it does not
   time when the core's level is seen again after a fabric reset (it reads
   it from cycle 8 on its own bound), and it does not test a `FAB_STATUS`
   write or `irq` in those cycles.
 * The bridge proof has no progress property; the bench's watchdog stands in.
-* The DRC deck runs on 47 of the die's 234 windows a draw. Eleven draws of
-  release 1.0 (s3 and d1 to d10, `runs/drc_coverage.rst`) reached 176
-  windows; 58 windows, 24.8% of the die, were reached by none, 33 of them
-  mostly standard cells. The release 1.1 and 2.0 runs drew their own windows
-  (s9 checked 54 of release 2.0's 266); no further draws were made on
-  release 2.0.
+* The DRC deck runs on 47 windows of the die a draw. Eleven draws of
+  release 1.0 reached 176 of its 234 windows (`runs/drc_coverage.rst`);
+  the draws on release 2.1 are recorded there too. Windows that no draw
+  reached are unchecked.
 * Mutants: the draw is not always decided in time by the command's short
-  proof, so its result varies between runs. Release 1.0's release runs read
-  26 of 30 and 19 of 20 in control logic (s7 and s8) and 27 of 30 and 19 of
-  20 (s9), release 1.1's 27 of 30 and 20 of 20 (s8 and s9), and release
-  2.0's 26 of 30 and 20 of 20 (s9; survivors 0, 2, 5 and 25, of which the
-  gate watch catches 25 and `make basis-round` catches 5). Of the survivors of
-  release 1.0's draws, five are proved and four are argued from the RTL only
-  (`runs/mutants.rst`, `make mutant-proofs`); release 2.0's survivors
-  (two of them in the sequencer and capture unit, which the grade shares
-  with release 1.1) were not proved.
+  proof, so its result varies between runs. The survivors of releases 2.0
+  and 2.1 (sequencer `flush_count` and capture `head_frame`) are answered
+  outside sign-off's runs: the abort bench (`make abort-flush`,
+  `make r21-abort-flush`) catches the first through the unit gates, though
+  no port shows it, and mutant 1's proof covers the second; sign-off still
+  counts both as survivors. Of release 1.0's survivors, six are proved or
+  caught (one only at the sums' inputs) and three are argued from the RTL
+  only (`runs/mutants.rst`).
 * The gate-closing check runs only on the RTL, in a second build of the
   bench that sign-off does not count at a release.
 * The 18-bit clamp of the cross operand cannot act for any feedback spectrum
-  the FFT produces (specification, Bins and spectra); its negative branch in
-  release 1.x and its two saturating arms in release 2.0's lane are the only
-  uncovered branches.
+  the FFT produces (specification, Bins and spectra); its negative branch is
+  the only uncovered branch of releases 1.x and 2.1.
 * clk_fab is timed at three clk_core periods, tighter than its 2,500 ps,
   because the timer needs a common period to bound the crossings: 2,441.4 ps
-  in release 1.x and 2,034.5 ps in release 2.0, where every fab path loses
+  in release 1.x and 2,034.5 ps in the grade, where every fab path loses
   18.6% of its period.
 * The layout tool's timer gives the worst path up to 25 ps less slack than
   sign-off's on the same parasitics (Tools, Hand-off views). The flow still
   closes on it, which leaves margin; the hand-off views are written and
   checked by sign-off's timer.
-* Release 2.0 keeps 22.1 ps of setup slack at sign-off, against 33.9 ps in
-  its trial t3 on another outline. Its worst paths are the stream
-  handshake (`fb_tvalid` into the capture unit's pairing level), the basis
-  generator's fifth-order high sum and the butterflies of stages 1 and 7
-  into their delay lines, whose rounding still follows the 17-bit add
-  (`runs/signoff.rst`, Worst paths of release 2.0).
+* Release 2.1's sums keep their part of the clock tree running while the
+  lane runs, 0.77 mW for flops that load once in 128 cycles; opening the
+  sums' unit gate only for the adds would save most of it and was not done
+  (`runs/grade21_trials.rst`). Its FFT has five leaf gates to a ring word,
+  where one larger gate would do (design review, P1).
+
+## Release runs
+
+| run | what | commit | result |
+|---|---|---|---|
+| s9 | `make release` from a fresh clone, releases 1.0, 1.1 and 2.0 | `c40773e` (views checked at `4e1bf1b`) | 1.0 **SIGNOFF PASS** (29 checks, final DEF byte for byte s7's), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29); own checks pass but for release 1.1's listed final-netlist proof; hand-over sets built and checked |
+
+Release 2.1 has had no release run yet: its sign-off with the release bars
+(which also compares run g2's record) is open.
 
 ## Hand-off views
 
@@ -176,12 +191,13 @@ sign-off's parasitics for each corner, the figures file (latency, power at
 full load and idle, IR drop, slacks), the register clone record and a
 manifest with the commit and SHA-256 sums. `make check-views` checks them;
 `make check-views-test` shows each of its checks failing on a damaged copy.
-`make eco-views` and `make grade-views` build the sets of releases 1.1 and
-2.0 in the same way into `build/eco/views/` and `build/grade/views/`, with
-release 2.0's own constraints, clone record (`runs/clones_1475.rst`), die
-and periods. The integration notes list every file with the run and commit
-it comes from, what differs in release 2.0, and what a top integrator
-needs beyond them.
+`make eco-views`, `make grade-views` and `make r21-views` build the sets of
+releases 1.1, 2.0 and 2.1 in the same way into `build/eco/views/`,
+`build/grade/views/` and `build/grade21/views/`, with each grade's own
+constraints, clone record (`runs/clones_1475.rst`, `runs/clones_2.1.rst`),
+die and periods. The integration notes list every file with the run and
+commit it comes from, what differs in releases 2.0 and 2.1, and what a top
+integrator needs beyond them.
 
 The ten worst setup and hold endpoints of each grade, with what limits them
 and what to try first for a faster clock, are in `runs/signoff.rst` (Worst
@@ -193,54 +209,58 @@ paths, and Worst paths of release 2.0).
 |---|---|
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, release note, design review, pictures |
 | `rtl/` | Verilog of releases 1.0 and 1.1 (with `eco/rtl.patch`), one module per file; macros, clock gates and synchronizers behind wrappers |
-| `grade/` | release 2.0: its own modules (`grade/rtl/`), constraints, flow settings and design file, over release 1.1's sources |
+| `grade/` | release 2.0: its own modules (`grade/rtl/`), constraints, flow settings and design file, over release 1.1's sources; the constraints serve release 2.1 too |
+| `grade21/` | release 2.1: its RTL patch on release 1.1's sources, flow settings and design file |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | top-level testbench and our macro simulation models |
 | `tests/` | unit benches, generated cases (`tests/cases/`), bad inputs of our own checks, power, reset and `FAB_STATUS` benches |
 | `constraints/` | the SDC of release 1.x for both modes |
 | `flow/` | floorplan, macro, pin, power-grid, scan, placement, clock-tree, routing, hold-repair ECO and final scripts, shared by all releases |
 | `eco/` | release 1.1: the patches of the RTL, testbench and constraints, and the scripts of the functional ECO on release 1.0's routed database |
-| `scripts/` | own checks (gating, SLVT, latency, floorplan, scan flush, power ratio, views), endpoint classes, DRC window and worst-path listings, view manifest |
-| `signoff/` | sign-off configurations of the three releases and the locked limits |
+| `scripts/` | own checks (gating, SLVT, latency, floorplan, scan flush, power ratio, views), power breakdown by unit and kind, endpoint classes, DRC window and worst-path listings, view manifest |
+| `signoff/` | sign-off configurations of the four releases and the locked limits |
 | `runs/` | run table (`runs.csv`), run records, clone records and the sign-off excerpts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs two lanes side by
-side. The first runs the model's self-test, our own checks on their bad
+The test command is `make ci` (run by `.ci/run`). It runs three lanes side
+by side. The first runs the model's self-test, our own checks on their bad
 inputs, `signoff run --only lock,design,bench,coverage,mutants` for release
 1.0 (which also runs the bench's second build with the gate watch) and
 `--only design,bench` for release 1.1 on its patched sources, the
 four-state reset check, the latency probe, release 1.0's flow through
 placement with its checks, the equivalence proof of the placed netlist,
 `signoff run --early` on the placed DEF, and the gating and SLVT checks on
-the placed netlist. The second runs the same for release 2.0 on its
-sources: `--only design,bench`, the latency probe, the flow through
-placement with the checks of `ci-place`, and the gating and SLVT checks;
-then the `FAB_STATUS` bench and the basis generator's rounding bench, each
-with its damaged copies. From a fresh clone of `0db4933`, with an empty HOME
-and no other environment than PATH, it passed 10 of 10 and 9 of 9 steps in
-9.3 minutes here (and at `089fd3c` in 10.0, beside the release run's view
-steps).
+the placed netlist. The second runs the same for release 2.1 on its
+sources (`--only design,bench`, the latency probe, the flow through
+placement with the checks of `ci-place`, and the gating and SLVT checks),
+then the `FAB_STATUS` bench, the basis generator's rounding bench and the
+abort bench on release 1.1's, 2.0's and 2.1's sources, each with its
+damaged copies. The third runs release 2.0's bench, latency probe, flow
+through placement with its checks and gating and SLVT checks.
 
 CI leaves out everything after placement (clock tree, routing, the whole
 sign-off, the own checks of the routed layouts, the views), coverage and
-mutants of releases 1.1 and 2.0, and the bridge and mutant proofs;
+mutants of releases 1.1, 2.0 and 2.1, and the bridge and mutant proofs;
 `make signoff` and `make release` run those outside CI.
 
 `make final` builds release 1.0 from RTL to GDS under `build/dpd_lse/`
 (about seven minutes on four threads), `make eco-layout` builds release
-1.1 from it under `build/eco/` (about three more), and `make grade-layout`
-builds release 2.0 under `build/grade/` (about nine). `make signoff` builds
-the three and runs, for each in turn, the whole sign-off and our own checks
+1.1 from it under `build/eco/` (about three more), `make grade-layout`
+builds release 2.0 under `build/grade/` (about nine) and `make r21-layout`
+release 2.1 under `build/grade21/` (about seven). `make signoff` builds
+the four and runs, for each in turn, the whole sign-off and our own checks
 side by side. `make release` runs `make signoff` with the release bars, then
-builds the hand-over sets of releases 1.1 and 2.0 (`make eco-views`,
-`make grade-views`) and shows their checks failing on damaged copies;
-`make views` builds release 1.0's. `make bridge-proof` and
-`make grade-bridge-proof` run the two-clock proof of the bridge on release
-1.1's and release 2.0's sources, and `make mutant-proofs` the proofs of
-release 1.0's surviving mutants. The tools, their versions and which step
-each runs are listed in `tools/README.rst`. The project needs the `signoff`
-command, which is the project's sign-off: only its SIGNOFF PASS counts as
-signed off.
+builds the hand-over sets of releases 1.1, 2.0 and 2.1 (`make eco-views`,
+`make grade-views`, `make r21-views`) and shows their checks failing on
+damaged copies; `make views` builds release 1.0's. `make bridge-proof`,
+`make grade-bridge-proof` and `make r21-grade-bridge-proof` run the
+two-clock proof of the bridge on release 1.1's, 2.0's and 2.1's sources,
+and `make mutant-proofs` the proofs of the surviving mutants.
+`make power-breakdown` splits a sign-off run's power and cell area by unit
+and kind of cell. The `r21-` targets run the grade's rules (`grade-`) with
+release 2.1's folders. The tools, their versions and which step each runs
+are listed in `tools/README.rst`. The project needs the `signoff` command,
+which is the project's sign-off: only its SIGNOFF PASS counts as signed
+off.
