@@ -1,3 +1,69 @@
+Release 2.1
+===========
+
+Release 2.1 of ``dpd_lse`` is the second spin of level ``dpd_lse_1475``,
+the 1474.56 MHz grade: release 2.0's function, ports, registers, macros,
+clocks and targets, with less area and power. Its sign-off configuration
+is ``signoff/dpd_lse_1475_r21.toml``. The figures here come from its
+freeze run g2 (commit ``58aaf7a``) unless a row names another run.
+
+What changed
+------------
+
+* The multipliers, the Gram lane and the sums are release 1.1's again, so
+  release 2.0's carry-save stages and operand copies are gone (2,473 fewer
+  flops). L stays 551 cycles; a block takes 4,552 cycles in the testbench.
+* The FFT's flop delay lines of 32, 16 and 8 samples are rings: an input
+  register, words written in turn and an output register, so three words
+  load a cycle in place of all of them. The memory delay lines load each
+  half word only at the edge that needs it. The change is one patch on
+  release 1.1's sources, ``grade21/rtl.patch``.
+* The clock tree's leaves aim at 55 ps of slew at SS, and each gated branch
+  starts with a ``BUFx4``.
+* The outline is derived from release 2.1's netlist at 54% and 1.4:1 and
+  fixed at its freeze: die 175.176 x 127.440 um (22,324.4 um2), 8% smaller
+  than release 2.0's, with the same edges, pin order and macro arrangement.
+  It is not a drop-in for release 2.0.
+* The testbench, model, constraints, bridge and register file are release
+  2.0's.
+
+============================  =================  =================  =================
+figure                        limit              release 2.0, s9    release 2.1, g2
+============================  =================  =================  =================
+standard-cell power (TT)      2.1: 26.0 mW       30.68 mW           24.86 mW
+power, full load (TT)         2.1: 76.0 mW       80.6 mW            74.8 mW
+standard-cell area            2.1: 9,450 um2     10,278 um2         9,123 um2
+setup, SS, functional mode    no negative slack  +22.1 ps           +21.5 ps
+setup, SS, shift mode         no negative slack  +363 ps            +388 ps
+hold, FF, both modes          no negative slack  +9.7 ps            +9.7 ps
+static IR drop                2.5% per rail      1.08%              1.15%
+latency L                     554 cycles         551 cycles         551 cycles
+SLVT share                    32% of cells       5.2%               19.7%
+idle standard-cell power      12% of full load   2.24%              2.97%
+die                                              24,276.5 um2       22,324.4 um2
+============================  =================  =================  =================
+
+How to rebuild it
+-----------------
+
+``make r21-layout`` builds release 2.1's layout under ``build/grade21/``
+and ``make r21-views`` its hand-over set. ``make release`` rebuilds and
+signs off releases 1.0, 1.1, 2.0 and 2.1 in that order with the release
+bars, each beside its own checks, then builds and checks the hand-over sets
+of releases 1.1, 2.0 and 2.1.
+
+What stays open
+---------------
+
+* The top level has not accepted release 2.1's abstract.
+* The recovery gave up 0.6 ps of setup slack against release 2.0 and took
+  the SLVT share from 5.2% to 19.7% of cells, within the cap.
+* Both mutants that survive the bench (the sequencer's flush count and the
+  capture unit's head frame) are answered outside sign-off's runs, by the
+  abort bench and a proof.
+* Release 2.0's open points that concern the bridge, the DRC draws and the
+  clock timing of clk_fab stand for release 2.1 too.
+
 Release 2.0
 ===========
 

@@ -43,6 +43,36 @@ clock-pin slew, TT             34.4 ps     \           32.7 ps     36.8 ps     3
 t2's power is its total of 77.2 mW less the SRAMs' 49.95 mW of run s9,
 which its run did not split; "\\" marks figures that its run did not give.
 
+Report lines behind the changes
+-------------------------------
+
+Each RTL or tree change answers lines of run s9's reports (sign-off's
+per-instance power of release 2.0, ``power/instances.tsv``, in W, and the
+tree step's log of its layout) and of the breakdown by unit:
+
+* Flop delay lines, one of the 1,024 flops of ``u_delay4`` that load at
+  every edge, and the unit's row of the breakdown::
+
+    u_fft.u_delay4.line[31][0]$_DFF_P_   SDFHx1_ASAP7_75t_L   ...   1.51191784425464e-6
+    u_fft.u_delay4     2547   1.625   0.480   0.002   2.107   6.9   473.5
+
+* Memory delay lines, registers that load at every edge though their
+  data changes every other one::
+
+    u_fft.u_delay1.rdata_high[3]$_DFF_P_   SDFHx1_ASAP7_75t_R   ...   1.975523446162697e-6
+    u_fft.u_delay1.din_first[3]$_DFF_P_    SDFHx1_ASAP7_75t_R   ...   1.5190713611445972e-6
+
+* Clock tree, leaves at the libraries' slew and seven registers to most
+  leaf buffers::
+
+    [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 37.5 ps ...
+    [INFO CTS-0016]     Fanout distribution for the current clock = ... 6:140, 7:683, ...
+
+* Multipliers, lane and sums: the breakdown's rows of ``u_lane`` (6.64 mW,
+  2,255 flops), ``u_basis`` (3.40 mW) and the four twiddle multipliers
+  (2.10 to 2.18 mW each), with release 2.0's carry-save registers 4,584
+  flops and 5.90 mW of them.
+
 What each change gave
 ---------------------
 
