@@ -596,8 +596,8 @@ Three items make up most of what can be recovered:
   less at full load than the grade's RTL in the same flow (run t3), at an
   SLVT share of 16.6% against a cap of 32%.
 * The FFT's flop delay lines of 32, 16 and 8 samples (``u_delay4`` to
-  ``u_delay6``) shift all 1,792 of their flops at every edge and take
-  2.74 mW. Each sample is only written once and read once.
+  ``u_delay6``) shift all 1,792 of their flops at every edge, and those
+  flops take 2.74 mW. Each sample is only written once and read once.
 * The clock tree has one buffer for every ten sinks. Its leaves aim at a
   clock-pin slew of 37.5 ps at SS, so 683 of its 1,136 leaf buffers drive
   seven registers (tree step of run g1), and most leaf gates that synthesis
@@ -640,8 +640,8 @@ Changes
 The first estimate of the gains, from release 2.0's breakdown and runs t2
 and t3, gave about 23.9 mW and 9,010 um2; it left out the larger clock trunk
 and counted the tree's saving twice (the lane's buffers go with the lane).
-Measured by unit, freeze run g2 against run s9 (run record "Runs t5 to t7",
-and the breakdown of each run):
+Measured by unit, freeze run g2 against run s9 (run records "Power of
+release 2.0 by unit and kind" and "Power of release 2.1 by unit and kind"):
 
 ==================================================  ==========  ==========
 units                                               mW          um2
@@ -664,7 +664,7 @@ Timing of the new paths
 The data paths of the rings start and end at registers of one FFT delay
 line, under the FFT's unit gate, and leave the butterflies' paths as they
 were: the butterfly still writes one input register and reads one output
-register. The leaf gates' enables are new paths into the tree:
+register. The new paths are these:
 
 * Pointer to output register: the pointer's low bit selects among 32 x 15
   pairs of inputs, so it is buffered in about three levels (45 ps at SS),
