@@ -172,6 +172,11 @@ for release 2.0, so the top needs its abstract:
   2.0's, because each gated branch of the tree now starts with a smaller
   buffer. A top that balances its own clk_core registers against the
   block must use release 2.1's figure.
+* The timing views are written as release 2.0's, one corner a session.
+  At SS, clk_core's minimum period is 652.8 ps (run g2's set): 678.17 ps
+  less sign-off's worst slack between registers. The worst path of all,
+  +21.5 ps, is held by the port arcs. A top with its own uncertainty
+  compares against 652.8 ps less the 25 ps already counted.
 * Power at full load is 74.8 mW at the typical corner (release 2.0:
   80.6 mW), of which the standard cells take 24.9 mW and the SRAMs 50.0 mW
   (below). Simulated on the routed netlist, the standard cells draw
