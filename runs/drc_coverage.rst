@@ -66,3 +66,51 @@ west edge::
 
 Column 17 holds the three spectra-store macros, and the south rows hold the
 capture, FFT and weight macros.
+
+Release 2.1
+-----------
+
+On release 2.1's routed layout (run g2, whose final DEF the release run
+rebuilds), the whole run g2 drew the default set and we ran ``signoff run
+signoff/dpd_lse_1475_r21.toml --only drc`` eight more times with
+``--seed`` 1 to 8, each into its own ``--out`` folder and one at a time
+(runs d11 to d18, three to eight minutes each). The window grid is again
+18 columns by 13 rows over the die, here about 9.7 by 9.8 um each::
+
+  python3 scripts/drc_windows.py --def build/grade21/dpd_lse/final.def \
+    build/signoff/dpd_lse_1475_r21 DRC_SEED1 ... DRC_SEED8
+
+=====  ========  ===========================  =======  ============================
+run    seed      windows drawn / new          result   markers not judged
+=====  ========  ===========================  =======  ============================
+g2     default   47 / 47                      pass     20,890 in 12 stock rules
+d11    1         47 / 32                      pass     20,530 in 13 stock rules
+d12    2         47 / 25                      pass     21,000 in 13 stock rules
+d13    3         47 / 24                      pass     20,941 in 13 stock rules
+d14    4         47 / 13                      pass     21,746 in 13 stock rules
+d15    5         47 / 16                      pass     20,315 in 13 stock rules
+d16    6         47 / 6                       pass     21,131 in 13 stock rules
+d17    7         47 / 8                       pass     21,162 in 13 stock rules
+d18    8         47 / 4                       pass     20,852 in 12 stock rules
+=====  ========  ===========================  =======  ============================
+
+Every draw passed with no judged marker. The nine draws reached 175 of the
+234 windows (74.8%), and 59 (25.2%) were reached by none. Of the 200
+windows that are mostly standard cells, 32 (16.0%) were never drawn; of the
+34 over the macros or the margin, 7 were. As on release 1.0, the last draws
+added few new windows, and the west column and the south row are rarely
+drawn::
+
+   12 ..#.##.#######....
+   11 ..##.############.
+   10 .################.
+    9 ..###############.
+    8 .##.###.##.######.
+    7 .##############.#.
+    6 #################.
+    5 ####.############.
+    4 #############.##..
+    3 ..###########.###.
+    2 ..########.#.####.
+    1 ..#..######...####
+    0 ...#..#..###...#..

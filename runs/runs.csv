@@ -88,3 +88,4 @@ g2,dpd_lse_1475_r21,grt,18.2,0.0,10.1,0.000,,9113.3,56978,19.8,"first routes ove
 g2,dpd_lse_1475_r21,route,20.8,0.0,7.5,,0,9113.3,56978,19.8,"extracted; no router or antenna violation"
 g2,dpd_lse_1475_r21,eco,20.9,0.0,8.9,,0,9123.2,57109,19.7,"hold repaired on the extracted design; final DEF byte for byte t6's"
 g2,dpd_lse_1475_r21,signoff,21.5,0.0,9.7,,0,9123.2,57109,19.7,"first whole run with --record: SIGNOFF PASS (28 checks); standard cells 24.86 mW, 74.83 mW in all; own checks 11 of 11"
+d11-d18,dpd_lse_1475_r21,drc,,,,,0,,,,"signoff --only drc --seed 1 to 8 on run g2's GDS: every draw passes; with g2's draw 175 of 234 windows reached, 32 of the 200 standard-cell windows never"

@@ -140,9 +140,10 @@ Open points:
   write or `irq` in those cycles.
 * The bridge proof has no progress property; the bench's watchdog stands in.
 * The DRC deck runs on 47 windows of the die a draw. Eleven draws of
-  release 1.0 reached 176 of its 234 windows (`runs/drc_coverage.rst`);
-  the draws on release 2.1 are recorded there too. Windows that no draw
-  reached are unchecked.
+  release 1.0 reached 176 of its 234 windows and nine draws of release 2.1
+  (g2 and d11 to d18) 175, every draw passing; 59 windows of release 2.1,
+  32 of them mostly standard cells, were reached by none and are unchecked
+  (`runs/drc_coverage.rst`). No further draws were made on release 2.0.
 * Mutants: the draw is not always decided in time by the command's short
   proof, so its result varies between runs. The survivors of releases 2.0
   and 2.1 (sequencer `flush_count` and capture `head_frame`) are answered
