@@ -280,6 +280,95 @@ more for the view steps. The lines of its log are in
 ``runs/release_2.0.txt``, the set's figures and manifest in
 ``runs/release_2.0_figures.txt`` and ``runs/release_2.0_manifest.txt``.
 
+Release 2.1
+-----------
+
+Run g2 is the first whole run of ``signoff/dpd_lse_1475_r21.toml``, with
+``--record``, on release 2.1's frozen layout, built in the work tree from
+the sources of commit ``58aaf7a``. It wrote release 2.1's rows of
+``runs/signoff.csv``. Before it, trials t5 to t7 passed the slack, clock,
+electrical and power groups (run record "Runs t5 to t7").
+
+::
+
+  PASS  slack        36 of 36 items passed, 244 s
+  PASS  routing      6 of 6 items passed, 814 s
+  PASS  rtl          7 of 7 items passed, 839 s
+  PASS  clocks       16 of 16 items passed, 898 s
+  PASS  power        4 of 4 items passed, 1028 s
+  SIGNOFF PASS dpd_lse_1475_r21: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ====================  ====================
+figure                          g2 (mode, corner)     limit
+==============================  ====================  ====================
+setup, func                     +21.5 / +117.2 /      no negative slack
+                                +165.2 ps (SS/TT/FF)
+hold, func                      +25.0 / +15.4 /       no negative slack
+                                +9.7 ps (SS/TT/FF)
+setup, shift                    +388 / +488 / +541 ps no negative slack
+clock_core skew, insertion      21.6 ps, 296 ps mean
+power, full load (TT)           74.8 mW               goal: at most 76.0
+standard-cell power (TT)        24.86 mW              26.0 mW (within 76.0)
+cell area                       9,123.2 um2           goal: at most 9,450
+static IR drop                  1.15% (8.03 mV)       2.5% per rail
+die area                        22,324.4 um2          goal: at most 22,325
+synthesized cells               50,159                112,000
+mutants                         90.0%, 100% control   26 of 30, 14 of 20
+==============================  ====================  ====================
+
+Our own checks ran beside it (``make r21-own-checks``), 11 of 11 passing:
+the final-netlist proof EQUIVALENT and its damaged copy failing, the
+four-state reset check and its damaged copy, L = 551 cycles, SLVT 19.71%
+of 57,109 cells, 99.12% of clk_core flops gated, the floorplan check (core
+170.856 x 123.120 um as sized, aspect 1.388, every pin on its edge, eight
+chains each on one clock, a ``scan_en`` tree of 527 buffers), scan flush
+through six chains of 1,468 clk_core flops, one of 1,465 and one of 142
+clk_fab flops with its damaged copies, and idle power 2.97% of full load
+(1.023 of 34.48 mW at TT) with its damaged inputs. The hand-over set built
+from g2 (``make r21-views``) passed its check, with the slow view's
+clk_core minimum period 652.8 ps, and every damaged copy failed once the
+damaged-layout case matched build paths with digits (commit ``c9f1f7b``);
+before that the case changed nothing in release 2.1's stamp and the test
+stopped.
+
+Worst paths of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ten worst endpoints of run g2, listed by ``scripts/worst_paths.py``::
+
+  setup, SS, func
+  slack ps  mode   unit                                endpoint  <-  startpoint
+      21.5  func   capture                             u_capture.ref_tready$_SDFF_PP0_/D  <-  fb_tvalid
+      24.0  func   capture                             u_capture.pair_level[0]$_SDFF_PP1_/D  <-  ref_tvalid
+      25.4  func   FFT twiddle multiplier              u_fft.u_twiddle4.re_re_high[18]/D  <-  u_fft.u_twiddle4.w_re[9]/QN
+      26.1  func   basis generator                     u_basis.cube_re_low[19]/D  <-  u_basis.g_floor_re[1]/QN
+      26.4  func   FFT twiddle multiplier              u_fft.u_twiddle4.re_re_low[21]/D  <-  u_fft.u_twiddle4.w_re[3]/QN
+      26.5  func   FFT twiddle multiplier              u_fft.u_twiddle1.re_im_high[22]/D  <-  u_fft.u_twiddle1.w_im[12]/QN
+      26.5  func   basis generator, fifth-order term   u_basis.fifth.square_g_high[17]/D  <-  u_basis.fifth.g_floor_square[15]/QN
+      26.8  func   FFT twiddle multiplier              u_fft.u_twiddle1.re_im_low[18]/D  <-  u_fft.u_twiddle1.w_im[2]/QN
+      27.1  func   basis generator, fifth-order term   u_basis.fifth.square_g_low[22]/D  <-  u_basis.fifth.g_floor_square[5]/QN
+      27.1  func   basis generator, fifth-order term   u_basis.fifth.fifth_re_high[19]/D  <-  u_basis.fifth.h_floor_re[10]/QN
+
+  hold, FF, func and shift
+  slack ps  mode   unit                                endpoint  <-  startpoint
+       9.7  both   basis generator, fifth-order term   u_basis.fifth.square_g_high[23]/SI  <-  u_basis.fifth.h_floor_im[14]/QN
+       9.9  both   basis generator, fifth-order term   u_basis.fifth.h_floor_re[9]/SI  <-  u_basis.fifth.h_floor_im[13]/QN
+      10.2  both   FFT twiddle multiplier              u_fft.u_twiddle2.w_re[14]/SI  <-  u_fft.u_twiddle2.w_re[10]/QN
+      10.2  both   FFT butterfly                       u_fft.u_stage3.out_re[4]/SI  <-  u_fft.u_stage3.out_re[3]/QN
+      10.4  both   FFT butterfly                       u_fft.u_stage7.out_re[15]/SI  <-  u_fft.u_stage7.out_re[1]/QN
+      10.4  both   FFT butterfly                       u_fft.u_stage1.out_re[3]/SI  <-  u_fft.u_stage1.out_re[1]/QN
+      10.4  both   FFT butterfly                       u_fft.u_stage1.out_im[5]/SI  <-  u_fft.u_stage1.out_im[6]/QN
+      10.5  both   AHB-Lite slave                      u_ahb.hrdata[30]$_SDFFE_PP0P_/SI  <-  scan_in[7]
+      10.6  both   FFT butterfly                       u_fft.u_stage1.out_im[0]/SI  <-  u_fft.u_stage1.out_im[2]/QN
+      10.6  both   FFT butterfly                       u_fft.u_stage7.out_im[14]/SI  <-  u_fft.u_stage7.out_im[10]/QN
+
+
+The stream handshake is still the worst path, now into ``ref_tready`` from
+``fb_tvalid`` (+21.5 ps), and after it the product stages of the twiddle
+multipliers and the basis generator that release 2.0's carry-save stages
+had taken off the list (+25.4 to +27.1 ps). Hold is set by scan hops and
+ends at the repair's 10 ps margin, as in every release.
+
 Worst paths
 -----------
 
