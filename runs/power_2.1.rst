@@ -22,6 +22,8 @@ Against release 2.0 (run s9):
 * Clock gates rose from 834 to 935, with five to each ring word.
 * The sums keep 369 tree buffers and 0.77 mW of clock power for 2,250 flops
   that take 0.02 mW, because their unit gate is open while the lane runs.
+* The SRAMs' figure is 49.97 mW against 49.95 mW: release 2.1 enables its
+  macros in the same cycles as release 2.0, so it claims no saving there.
 
 Against the sign-off report
 ---------------------------
