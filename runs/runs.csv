@@ -89,3 +89,7 @@ g2,dpd_lse_1475_r21,route,20.8,0.0,7.5,,0,9113.3,56978,19.8,"extracted; no route
 g2,dpd_lse_1475_r21,eco,20.9,0.0,8.9,,0,9123.2,57109,19.7,"hold repaired on the extracted design; final DEF byte for byte t6's"
 g2,dpd_lse_1475_r21,signoff,21.5,0.0,9.7,,0,9123.2,57109,19.7,"first whole run with --record: SIGNOFF PASS (28 checks); standard cells 24.86 mW, 74.83 mW in all; own checks 11 of 11"
 d11-d18,dpd_lse_1475_r21,drc,,,,,0,,,,"signoff --only drc --seed 1 to 8 on run g2's GDS: every draw passes; with g2's draw 175 of 234 windows reached, 32 of the 200 standard-cell windows never"
+s10,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"release 2.1 run, release 1.0 part: make release from a fresh clone of e8422bc rebuilt release 1.0 byte for byte; signoff run --release SIGNOFF PASS (29 checks); own checks 11 of 11"
+s10,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,10.7,"release 1.1 rebuilt byte for byte; signoff run --release SIGNOFF PASS (30 checks); own checks 8 passed, 1 listed"
+s10,dpd_lse_1475,signoff,22.1,0.0,9.7,,0,10278.0,62015,5.2,"release 2.0 rebuilt byte for byte (final DEF s9's); signoff run --release SIGNOFF PASS (29 checks); own checks 11 of 11"
+s10,dpd_lse_1475_r21,signoff,21.5,0.0,9.7,,0,9123.2,57109,19.7,"release 2.1: final DEF byte for byte g2's; signoff run --release SIGNOFF PASS (29 checks, goals and record compared); standard cells 24.86 mW, 74.83 mW in all; own checks 11 of 11; 87 minutes to its sign-off"

@@ -331,6 +331,29 @@ damaged-layout case matched build paths with digits (commit ``c9f1f7b``);
 before that the case changed nothing in release 2.1's stamp and the test
 stopped.
 
+Run s10 is ``make release`` from a fresh clone of ``e8422bc`` in a folder
+beside the project's, with ``build`` a link to an empty folder, started at
+22:06. The clone was fast-forwarded to ``c9f1f7b`` during release 1.1's
+checks, over commits that change records, documents and the view check's
+damaged-layout case only. It rebuilt and signed off the four releases in
+order with the release bars:
+
+=======  ==========================  ===========================  ==========================================
+release  sign-off                    layout                       own checks
+=======  ==========================  ===========================  ==========================================
+1.0      SIGNOFF PASS, 29 checks     final DEF byte for byte s9's  11 of 11
+1.1      SIGNOFF PASS, 30 checks     final DEF byte for byte s9's  8 passed, final-netlist proof listed
+2.0      SIGNOFF PASS, 29 checks     final DEF byte for byte s9's  11 of 11
+2.1      SIGNOFF PASS, 29 checks     final DEF byte for byte g2's  11 of 11
+=======  ==========================  ===========================  ==========================================
+
+Release 2.1's record check compared g2's 20 figures and its goals held
+(power 74.828 of 76 mW, cell area 9,123.2 of 9,450 um2, die 22,324 of
+22,325 um2 and of the grade's 24,277). Every figure equals g2's but the
+mutant share, 27 of 30 by the design's own bench (g2: 28 of 30 with the
+gate watch, which the release bars leave out). Release 2.1's sign-off
+ended 87 minutes after the start.
+
 Worst paths of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
