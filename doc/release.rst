@@ -4,8 +4,12 @@ Release 2.1
 Release 2.1 of ``dpd_lse`` is the second spin of level ``dpd_lse_1475``,
 the 1474.56 MHz grade: release 2.0's function, ports, registers, macros,
 clocks and targets, with less area and power. Its sign-off configuration
-is ``signoff/dpd_lse_1475_r21.toml``. The figures here come from its
-freeze run g2 (commit ``58aaf7a``) unless a row names another run.
+is ``signoff/dpd_lse_1475_r21.toml``. It is commit ``e8422bc`` with the
+hand-over set that run s10 built from it (the clone was fast-forwarded to
+``c9f1f7b`` during release 1.1's checks, over commits that change records,
+documents and the view check's damaged-layout case only); its layout is the one that run g2 judged first (commit
+``58aaf7a``), rebuilt byte for byte. Every figure here comes from s10's
+reports, which equal g2's but for the mutant share.
 
 What changed
 ------------
@@ -28,7 +32,7 @@ What changed
   2.0's.
 
 ============================  =================  =================  =================
-figure                        limit              release 2.0, s9    release 2.1, g2
+figure                        limit              release 2.0, s9    release 2.1, s10
 ============================  =================  =================  =================
 standard-cell power (TT)      2.1: 26.0 mW       30.68 mW           24.86 mW
 power, full load (TT)         2.1: 76.0 mW       80.6 mW            74.8 mW
@@ -46,11 +50,13 @@ die                                              24,276.5 um2       22,324.4 um2
 How to rebuild it
 -----------------
 
-``make r21-layout`` builds release 2.1's layout under ``build/grade21/``
-and ``make r21-views`` its hand-over set. ``make release`` rebuilds and
-signs off releases 1.0, 1.1, 2.0 and 2.1 in that order with the release
-bars, each beside its own checks, then builds and checks the hand-over sets
-of releases 1.1, 2.0 and 2.1.
+From a fresh clone with ``build`` a link to an empty folder, ``make
+release`` rebuilds and signs off releases 1.0, 1.1, 2.0 and 2.1 in that
+order with the release bars, each beside its own checks, then builds and
+checks the hand-over sets of releases 1.1, 2.0 and 2.1. Run s10 took
+87 minutes up to release 2.1's sign-off and 140 in all, with the three sets of
+views. ``make r21-layout`` alone builds release 2.1's layout under
+``build/grade21/`` and ``make r21-views`` its set.
 
 What stays open
 ---------------
@@ -58,9 +64,10 @@ What stays open
 * The top level has not accepted release 2.1's abstract.
 * The recovery gave up 0.6 ps of setup slack against release 2.0 and took
   the SLVT share from 5.2% to 19.7% of cells, within the cap.
-* Both mutants that survive the bench (the sequencer's flush count and the
-  capture unit's head frame) are answered outside sign-off's runs, by the
-  abort bench and a proof.
+* At the release the bench caught 27 of 30 mutants and 20 of 20 in control
+  logic. Both survivors (the sequencer's flush count and the capture
+  unit's head frame) are answered outside sign-off's runs, by the abort
+  bench and a proof, and sign-off still counts them.
 * Release 2.0's open points that concern the bridge, the DRC draws and the
   clock timing of clk_fab stand for release 2.1 too.
 

@@ -34,12 +34,17 @@ the grade's locked limits and three goals of its own: power at most
 76.0 mW (standard cells at most 26.0 mW beside the SRAMs' 49.95 mW),
 standard-cell area at most 9,450 um2 and the die of its freeze.
 
-Its first whole sign-off run g2 (commit `58aaf7a`, `--record`) gave
-**SIGNOFF PASS** (28 checks), and every own check of release 2.1 passed
-(11 of 11, the final-netlist proof EQUIVALENT among them). The release run
-from a fresh clone, which signs off all four releases with the release bars,
-is under Release runs below. The top-level owner has not yet taken
-release 2.1's abstract, so its hand-over is not complete. Release 2.1 is
+`make release` from a fresh clone of commit `e8422bc`, with an empty
+`build` folder (run s10), rebuilt and signed off all four releases with
+the release bars: release 1.0 (**SIGNOFF PASS**, 29 checks), release 1.1
+(**SIGNOFF PASS**, 30), release 2.0 (**SIGNOFF PASS**, 29) and release 2.1
+(**SIGNOFF PASS**, 29 checks, its three goals and the record of its first
+whole run g2 compared), the final DEFs of 1.0, 1.1 and 2.0 byte for byte
+run s9's and that of 2.1 byte for byte g2's. Every own check of release
+2.1 passed (11 of 11, the final-netlist proof EQUIVALENT among them).
+Release 2.1's hand-over set was built and checked (Release runs, below).
+The top-level owner has not yet taken release 2.1's abstract, so its
+hand-over is not complete. Release 2.1 is
 not a drop-in for release 2.0: its outline is 8% smaller in area.
 
 Releases 1.0, 1.1 and 2.0 are unchanged. Release 2.0 is commit `3a549a5`
@@ -56,8 +61,10 @@ signs off 1.0, 1.1, 2.0 and 2.1 in that order, each beside its own checks,
 and `make release` adds the hand-over sets of 1.1, 2.0 and 2.1
 (`make views` builds 1.0's).
 
-Release 2.1's figures come from run g2 unless the source column names
-another run; release 2.0's from run s9 at commit `c40773e`.
+Release 2.1's figures come from run s10 (commit `e8422bc`), whose every
+figure equals that of run g2 (commit `58aaf7a`) but the mutant share,
+unless the source column names another run; release 2.0's from run s9 at
+commit `c40773e`.
 
 | target | limit | release 2.1 | release 2.0 | source (2.1) |
 |---|---|---|---|---|
@@ -82,7 +89,7 @@ another run; release 2.0's from run s9 at commit `c40773e`.
 | DRC, LVS, routing | no error | 0 | 0 | sign-off |
 | scan chains | 8, none mixing clocks | six clk_core chains of 1,468 flops, one of 1,465, 142 clk_fab flops, flush passes | 1,820 and 1,821, 142 | `make r21-own-checks` (scan-flush) |
 | final netlist equal to RTL | proved | EQUIVALENT (own proof) and sign-off equiv | EQUIVALENT | `make r21-own-checks` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (28 with the gate watch), 20 of 20; survivors caught by `make r21-abort-flush` or proved (`make mutant-proofs`) | 26 of 30, 20 of 20 | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (s10; g2 28 of 30 with the gate watch); survivors caught by `make r21-abort-flush` or proved (`make mutant-proofs`) | 26 of 30, 20 of 20 | sign-off |
 | register clones | a record | none cloned (`runs/clones_2.1.rst`) | operand copies | run record |
 
 Sign-off's power splits into standard cells and SRAMs as follows. The SRAM
@@ -94,7 +101,7 @@ macro while it is enabled, which is 16 mW of each 1474.56 MHz figure.
 | 1.0 | 22.79 mW | 45.21 mW | 68.00 mW | s9 |
 | 1.1 | 22.80 mW | 45.21 mW | 68.01 mW | s9 |
 | 2.0 | 30.68 mW | 49.95 mW | 80.64 mW | s9 |
-| 2.1 | 24.86 mW | 49.97 mW | 74.83 mW | g2 |
+| 2.1 | 24.86 mW | 49.97 mW | 74.83 mW | g2 and s10 |
 
 What rests on estimates: every path through a macro is timed with the
 typical-only macro views derated by 10%, and so are the timing views' arcs
@@ -177,9 +184,7 @@ Open points:
 | run | what | commit | result |
 |---|---|---|---|
 | s9 | `make release` from a fresh clone, releases 1.0, 1.1 and 2.0 | `c40773e` (views checked at `4e1bf1b`) | 1.0 **SIGNOFF PASS** (29 checks, final DEF byte for byte s7's), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29); own checks pass but for release 1.1's listed final-netlist proof; hand-over sets built and checked |
-
-Release 2.1 has had no release run yet: its sign-off with the release bars
-(which also compares run g2's record) is open.
+| s10 | `make release` from a fresh clone, releases 1.0, 1.1, 2.0 and 2.1 | `e8422bc`, fast-forwarded to `c9f1f7b` during release 1.1's checks (records, documents and the view check's damaged-layout case) | 1.0 **SIGNOFF PASS** (29), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29), 2.1 **SIGNOFF PASS** (29); final DEFs of 1.0, 1.1 and 2.0 byte for byte s9's, of 2.1 byte for byte g2's; own checks 11 of 11 for 1.0, 2.0 and 2.1, 8 and 1 listed for 1.1; hand-over sets of 1.1, 2.0 and 2.1 built and checked, every damaged copy failing (`runs/release_2.1.txt`); 140 minutes in all |
 
 ## Hand-off views
 
@@ -239,7 +244,10 @@ placement with the checks of `ci-place`, and the gating and SLVT checks),
 then the `FAB_STATUS` bench, the basis generator's rounding bench and the
 abort bench on release 1.1's, 2.0's and 2.1's sources, each with its
 damaged copies. The third runs release 2.0's bench, latency probe, flow
-through placement with its checks and gating and SLVT checks.
+through placement with its checks and gating and SLVT checks. From a fresh
+clone of `dc2fd6b` (the same build and test inputs as this commit's), with
+an empty HOME and no other environment than PATH, it passed 10 of 10,
+11 of 11 and 5 of 5 steps in 13.4 minutes here, beside the release run s10.
 
 CI leaves out everything after placement (clock tree, routing, the whole
 sign-off, the own checks of the routed layouts, the views), coverage and
