@@ -185,6 +185,10 @@ for release 2.0, so the top needs its abstract:
   leaves the top's grid 1.35% of the 2.5% budget.
 * Scan: six clk_core chains of 1,468 flops, one of 1,465 and one clk_fab
   chain of 142.
+* The set comes from run s10, ``make release`` from a fresh clone of
+  ``e8422bc``, fast-forwarded to ``c9f1f7b`` during the run (commits that
+  change no build input of release 2.1); its figures equal those of the
+  set built from run g2.
 
 Placement at the top
 --------------------
