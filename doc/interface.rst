@@ -187,6 +187,17 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   is sure to sample it only while clk_fab runs faster than about a
   sixteenth of clk_core; below that, a core reset can pass without setting
   ``CORE_RESET_SEEN``, although no access is lost or carried out twice.
+* Release 2.3: the level also stays up until the core has seen, through a
+  synchronizer into clk_core, that the fabric's copy of it
+  (``CORE_IN_RESET``) was high after the core reset began. Every core
+  reset thus sets ``CORE_RESET_SEEN``, and its interrupt where enabled, at
+  any ratio of the clocks, and ``CORE_IN_RESET`` is seen for at least 2
+  clk_fab cycles. A ``FAB_STATUS`` write of 1 leaves ``CORE_RESET_SEEN``
+  set while ``CORE_IN_RESET`` is seen. A second core reset before the
+  fabric has seen the first keeps the level up, and both may set
+  ``CORE_RESET_SEEN`` once. After a fabric reset that cut the wait, the
+  fabric sees the level and sets ``CORE_RESET_SEEN`` again. Releases 1.1 to
+  2.2 keep the behaviour in the bullet above.
 * Release 1.0 ended an access waiting for the core with ERROR as soon as the
   level was seen, and sent the stretched reset alone. A request raised just
   before a core reset that the fabric did not sample then waited for ever,
@@ -196,6 +207,13 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   leaves reset completes with ERROR while ``CORE_IN_RESET`` is still seen,
   which is up to 3 clk_fab cycles after the level falls, and normally after
   that.
+* Release 2.3: such an access is raised only if the fabric does not yet
+  see ``CORE_IN_RESET``, and otherwise completes with ERROR and has no
+  effect. Where the whole core reset fell between two clk_fab edges, the
+  fabric may raise it before it sees the level; the re-armed core then
+  carries it out and the fabric completes it with the core's answer, as a
+  raised request is never ended early, and ``CORE_RESET_SEEN`` is set all
+  the same. Either way the access is carried out at most once.
 * Treadys rise again after the core leaves reset, with the unit
   unaligned.
 

@@ -709,3 +709,175 @@ Register clones
 The operand copies of release 2.0 go with its carry-save modules. Release
 2.1 has release 1.1's registers in those units and clones none (run record
 "Register clones of release 2.1").
+
+Release 2.2: spare cells
+------------------------
+
+Release 2.2 is release 2.1 with spare cells in its base layers, so that a
+later fix can change metal and vias only. Its RTL, constraints, outline,
+pins, macro placement, power grid and flow settings are release 2.1's; the
+spares are added in the layout only, and its sign-off configuration
+``dpd_lse_1475_r22`` holds release 2.1's three goals (``power_mw`` at most
+76.0, ``cell_area_um2`` at most 9,450 with the spares in, ``die_area_um2``
+at most 22,325) and proves ports, pins, pin order and outline unchanged
+against release 2.1's final layout, so that it drops in for release 2.1.
+
+Spare plan
+~~~~~~~~~~
+
+The plan follows from the block's own cell mix and the clock period, not
+from any one fix.
+
+*Reach.* A fix most often puts a gate in series with existing logic, in
+front of a register or behind one. We require that a path with a fifth of
+the period spare (135.6 ps at SS) can take one spare gate. An x1 spare gate
+of the AO21 class takes about 33 ps at SS with a short wire, which leaves
+about 100 ps for the detour: the net from the old driver to the group and
+the net from the group back to the old load. In the SS Liberty an x1
+output's delay rises by about 6.4 ps a fF of load, and the flow's wire
+model gives 0.173 fF and 32 ohm a um, so a wire of L um behind an x1 costs
+about 1.1 L + 0.0028 L^2 ps. Two nets of up to L each within 100 ps give L
+= 40 um. Every point of the core's standard-cell area must therefore have
+a group of every spare kind within 40 um, measured as the Manhattan
+distance from the point to the group's centre.
+
+*Spacing.* Groups sit at the centres of a grid of tiles over the core, 5
+columns of 34.17 um by 4 rows of 30.78 um, so that a tile's farthest point
+is 32.5 um from its centre. A centre that falls on a macro or its halo
+moves to the nearest point of the tile with standard-cell rows; a tile with
+none drops its group. The margin between 32.5 and 40 um covers such moves.
+A check on the final layout measures the worst distance for each kind.
+
+*Count.* About 1% of the cells: release 2.1 has 57,109 placed cells, so
+about 570 spare cells, 20 groups of 28.
+
+*Kinds,* per group of 28, from what a fix to this block is made of: its
+registers (18% of its cells are flops), its clock gating (99% of clk_core
+flops sit behind leaf gates), two-input and AOI/OAI logic, and buffers for
+hold.
+
+==========================  ======  ===================================================
+kind                        count   cell and reason
+==========================  ======  ===================================================
+clk_core flops              3       ``SDFHx1`` (LVT), scanned; a register of up to three
+                                    bits or a two-flop synchronizer with a register
+clk_fab flops               1       ``SDFHx1`` (LVT), scanned; the fabric side of a crossing
+clock gates                 2       ``ICGx1`` (LVT), one per clock, each closing the
+                                    group's flops of its clock
+two-input gates             10      3 ``NAND2x1``, 3 ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+                                    ``XOR2x2``, ``XNOR2x2``
+inverters                   3       ``INVx1``
+AOI/OAI and mux             4       ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``AO22x1``
+                                    (a mux with one inverter)
+buffers and hold            3       ``BUFx4`` for a longer net, 2 ``BUFx2`` for hold; the
+                                    kit's delay cells are ``xp`` sizes, which the flow
+                                    never uses, and hold repair uses ``BUFx2``
+ties                        2       ``TIELOx1`` and ``TIEHIx1``
+==========================  ======  ===================================================
+
+Gates, buffers and ties are RVT, which leaks least; flops and clock gates
+are LVT like the block's own.
+
+*Ties.* Every input of a group's spares is tied to the group's
+``TIELOx1``, but the scan inputs and enables. The ``TIEHIx1`` output is
+left open for a fix to use. Spare outputs are left open. Spare gates and
+ties are marked dont_touch, so that repair neither sizes nor buffers them.
+
+*Clocking.* Each group's three clk_core flops hang behind the group's
+clk_core spare gate, and its clk_fab flop behind its clk_fab spare gate;
+each gate's clock pin is on its clock's tree, its enable tied low and its
+test enable on ``scan_en``. The tree builder thus builds and balances the
+spares' clock pins as it does the block's own gated branches. A fix that
+uses a spare flop opens that gate by moving its enable to the ``TIEHIx1``
+or to logic, a change of metal only, and the flop's clock arrives as a
+built and balanced leaf. While closed, the gate keeps the spare flops'
+clock pins still, so the spares cost the clock power of 40 gate clock pins
+and their wire, not of 80 flops. The tied-off alternative (clock pin tied
+low) costs no clock power, but a fix would then hang the flop on a nearby
+leaf net that was not built for it, and the flop could not be scanned.
+
+*Scan.* Spare flops are scanned and join the chains of their clock when
+the chains are stitched by place, so that a register that a fix makes
+from them is in a chain at once and the chains need no change; in shift
+mode the test enable opens the spare gates. The block's own flops keep
+full scan in eight chains, none mixing clocks, none ending on a
+synchronizer's first stage.
+
+*Placement.* The spares are created after global placement, as one
+cluster at each group's centre, before the chains are stitched; the
+detailed placer then legalizes them with the rest. The flops and clock
+gates stay free for the tree builder.
+
+*Figures.* The spares' count, area and power are reported apart from the
+function's, and the function's utilization (release 2.1's 53.60%) beside
+the total.
+
+Release 2.3: every core reset sets CORE_RESET_SEEN
+---------------------------------------------------
+
+Release 2.3 is release 2.2 with a fix on spare cells that changes only
+metal and vias (level ``dpd_lse_1475_r23``). It closes the case that
+release 1.1 left open (interface, Resets): with no access in flight, a
+core reset at clk_fab below about a sixteenth of clk_core could pass
+without the fabric sampling ``CORE_IN_RESET``, so ``CORE_RESET_SEEN`` and
+its interrupt stayed clear. The requirements make the two clocks
+asynchronous, so the fix rests on no ratio.
+
+Change
+~~~~~~
+
+The level that the bridge sends to the fabric (``core_held``) is high while
+the bridge's core side is in reset, while the stretched core reset lasts,
+until the core side has re-armed, and now also until the core has seen,
+through a new two-flop synchronizer into clk_core, that the fabric's own
+synchronized copy of the level (``CORE_IN_RESET``) was high after the core
+reset began:
+
+* ``reset_shown`` (clk_core): cleared by the bridge's core reset, set once
+  the synchronized fabric copy is seen high, and kept until the next core
+  reset. ``core_held`` is high while ``reset_shown`` is low.
+* ``u_shown_sync`` (clk_core, two flops, no reset): the fabric's
+  ``CORE_IN_RESET`` (the output of the fabric's synchronizer of
+  ``core_held``) into the core clock. It is the block's one new crossing,
+  from clk_fab to clk_core, a level held until the core has seen it.
+
+The fabric thus samples ``CORE_IN_RESET`` high at a clk_fab edge after
+each core reset begins, at any ratio of the clocks, and ``CORE_RESET_SEEN``
+is set at the next edge. Software cannot clear it while ``CORE_IN_RESET``
+is seen, so a ``FAB_STATUS`` write of 1 in those cycles leaves it set. A
+second core reset before the fabric has seen the first clears
+``reset_shown`` again and keeps the level up, so the fabric sees at least
+one high level after the second reset begins; the two may set
+``CORE_RESET_SEEN`` once. A fabric reset clears ``CORE_RESET_SEEN`` and the
+fabric's synchronizers; if the core is still waiting to be seen, the
+fabric sees the level after its reset ends and sets ``CORE_RESET_SEEN``
+again. If clk_fab stops, the level stays high; nothing on the core side
+waits for it.
+
+Seen by the fabric, ``CORE_IN_RESET`` now lasts from the internal core
+reset until the core has re-armed and has seen the fabric's copy high:
+with no access in flight, at least 2 clk_fab cycles at any ratio, and at
+the specified clocks the stretched reset plus about 3 clk_core and 4
+clk_fab cycles.
+
+Access in the first cycle after a core reset ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access to the core window accepted in the first clk_fab cycle after the
+core leaves reset is raised only if the fabric does not yet see
+``CORE_IN_RESET``; otherwise it completes with ERROR and has no effect.
+Where clk_fab is slow enough that the whole core reset falls between two
+of its edges, the fabric may not see the level before it raises the
+access. The core, re-armed, then carries the access out and answers it
+normally, and the fabric completes it with the core's answer while it
+already sees ``CORE_IN_RESET``: a raised request is never ended early
+(release 1.1). ``CORE_RESET_SEEN`` is set all the same. Either way the
+access is carried out at most once and its response says which.
+
+What changes
+~~~~~~~~~~~~
+
+Ports, registers' names and reset values, the register map, the streams,
+latency and throughput are release 2.2's. Three clk_core registers and a
+few gates are added, all mapped onto spare cells of release 2.2, and the
+fix changes no base layer (run record "Release 2.3's metal-only ECO").
