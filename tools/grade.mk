@@ -22,6 +22,10 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE) BUILD=$(GRADE) RUN=$(GR
   FLOW_SETTINGS="$(GRADE_FLOW) flow/config.mk" \
   SIGNOFF_CONFIG=$(GRADE_SIGNOFF) RTL_FILES="$(GRADE_RTL_FILES)" BENCH_FILES=$(GRADE_SRC)/tb/dpd_lse_tb.sv
 
+# A release whose placement runs hook scripts of its own names them here, so that a change
+# to one of them places the release again.
+PLACE_INPUTS += $(PLACE_EXTRA_INPUTS)
+
 GRADE_STAGES := synth place cts grt route eco ci-place place-endpoints gating slvt
 .PHONY: grade-sources grade-layout grade-bench-ci grade-signoff-run grade-own-checks $(addprefix grade-,$(GRADE_STAGES))
 
