@@ -19,7 +19,12 @@ its own. The cases marked P came from the review of release 2.1's section
 of the specification and its RTL patch, which ran sign-off's power,
 placement and clock checks and the power breakdown by unit on a copy of
 the trial layout (the layout of run t6), and small simulations of the
-delay lines against release 1.1's. Each finding
+delay lines against release 1.1's. The cases marked K came from the review
+of release 2.2's spare plan and its placement script. It read the plan, the
+script and release 2.1's sign-off timing, measured the placed, clock-tree
+and final layouts of the first release 2.2 trial, and timed single spare
+cells put into real paths of that trial at 0 to 40 um; it ran no flow step
+and no sign-off of its own. Each finding
 was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
@@ -601,3 +606,142 @@ so, and the README lists it among the open points.
      - Clone record of release 2.1 written: no register cloned, with the
        placed slack of the registers that release 2.0 had cloned.
      - Run record "Register clones of release 2.1"; ``make r21-views``.
+   * - K1
+     - The reach of 40 um rests on 33 ps for the spare gate, which is an
+       LVT ``AO21x1`` at SS (32.3 ps at 30 ps of input slew and 1.5 fF). The
+       spares are RVT (``AO21x1`` 42.2 ps, ``AO22x1`` 50.1 ps), and the wire
+       term leaves out the slew that an x1 gives on 40 um of wire and a pin
+       (117 to 124 ps at SS). Timed on the trial with placement parasitics, a
+       register input with 139.3 ps of slack and an ``INVx1`` driver
+       (``u_basis.fifth.square_g_low[11]``, west edge) takes a spare gate
+       40 um away at -7.5 ps (``AOI21x1``), -16.2 ps (``NAND2x1``) and
+       -40.8 ps (``AO22x1``), and ``AO22x1`` fails at 30 um already
+       (-4.9 ps). The trial's worst distances are 38.0 um (``OAI21x1``)
+       and 38.1 um (``TIEHIx1``), both on the west edge.
+     - high
+     - Spare gates, buffers and ties in LVT (their leakage stays in the
+       microwatts), and a grid of 6 x 4 tiles (24 groups of 28, 672 cells
+       of about 96 um2, farthest tile point 29.6 um) for a reach of 35 um. Midway between the 30 and
+       40 um points of the same path, LVT ``AOI21x1``, ``NAND2x1`` and
+       ``AO22x1`` keep about +31, +21 and +6 ps. The specification derives
+       the reach from timed insertions of each kind, with ``AO22x1`` as the
+       slowest, in place of the wire formula.
+     - Open. A timing check on the placed database that puts each spare
+       kind at the reach into a register input with a fifth of the period
+       spare and fails on negative slack, seen to fail at 1.5 times the
+       reach, and the distance check of K6 at 35 um.
+   * - K2
+     - In release 2.1's sign-off at SS, 7,438 of the 10,249 clk_core
+       register inputs (72.6%) have a fifth of the period spare. The other
+       2,811 (FFT 1,587, Gram lane 471, basis generator 449, sums 170) have
+       less, 2,174 of them under 100 ps. The worst points of the grid lie
+       over the basis generator, where only 11 of the 86 registers within
+       10 um of the west edge between y 55 and 72 um have 135.6 ps in the
+       trial's clock-tree database. A fix
+       to any of the others can take no spare gate at the group's distance,
+       and the plan does not say so.
+     - medium
+     - The specification gives this share by unit and states that a fix to
+       a register input below a fifth of the period must take its gate
+       from a group within about 10 um of both ends, or is not a metal-only
+       fix.
+     - Open. The share of clk_core register inputs with 135.6 ps of setup
+       slack in release 2.2's sign-off timing, reported with the spare
+       figures.
+   * - K3
+     - A two-flop synchronizer into clk_fab needs two clk_fab flops, and a
+       group has one. The nearest two are 30.5 um apart, and from some
+       points the second is 64.9 um away, each behind a gate of its own.
+       Twenty clk_fab gates spread over the core also stretch the clk_fab
+       tree, which served only the north-east in release 2.1. In the trial
+       the routed mean clk_fab latency at SS rose from 144.1 to 217.7 ps,
+       the clk_fab chain's distance from flop to flop from 445 to 1,125 um,
+       and that chain now ends on ``spare04_fab_flop`` at (156.2, 16.7) um
+       while its ``scan_out`` pin sits on the north edge at x 78.8 um. The
+       top sees the latency, so release 2.2 is not a timing drop-in for
+       release 2.1 although its pins are.
+     - medium
+     - clk_fab spares only in the four groups nearest the bridge and the
+       AHB slave (x 114 to 127 um), two flops behind one gate in each, and
+       a fourth clk_core flop in place of the clk_fab flop in the other
+       groups. The sign-off configuration of release 2.2 holds the clk_fab
+       clock arrival to release 2.1's.
+     - Open. Routed clock report of release 2.2 (clk_fab mean latency
+       against 144.1 ps) and the clk_fab clock arrival in its sign-off.
+   * - K4
+     - Two chains of the trial end on spare flops, chain 5 on
+       ``spare03_core_flop_3`` and chain 7 on ``spare04_fab_flop``. A fix
+       that makes either the first stage of a synchronizer or a register
+       that drives a port puts it on a ``scan_out`` port, which the
+       stitching forbids, and the chain must change, which the plan rules
+       out. The stitching also knows a first stage only by its name
+       (``.meta``), and a synchronizer built from spares has neither that
+       name nor the synchronizer wrapper.
+     - medium
+     - The stitching never ends a chain on a spare flop. The specification
+       states that a fix renames the spare instances it uses to the patched
+       RTL's names (the synchronizer's ``.meta`` stage among them), which
+       changes no mask, so that equivalence, the stitching rules and the
+       crossing list see them.
+     - Open. The scan check in CI with a must-fail case of a chain that
+       ends on a spare flop, and the equivalence run of release 2.3.
+   * - K5
+     - The plan gives no figure for the spares' power. Estimated at TT with
+       the clocks' rates on the clock-tree databases of both releases, the
+       ungated clk_core tree grew from 40 to 58 buffers (357 to 630 uW) to
+       reach the spare gates, the clk_fab tree by about 58 uW at 400 MHz,
+       and the spare gates' own clock pins take about 38 uW. That is about
+       0.37 mW of the 1.17 mW left under the 76.0 mW goal, all of it also
+       drawn in idle (about 4.0% of full load against 2.97%). The trial's
+       final layout also has 632 more hold buffers than release 2.1's
+       (3,962 against 3,330), for a reason not found.
+     - low
+     - The specification states the estimate, and the spare figures report
+       the spare clock tree apart. The fix of K3 removes most of the
+       clk_fab part.
+     - Open. ``power_mw`` in release 2.2's sign-off and the breakdown by
+       unit with the spares apart.
+   * - K6
+     - The check that the plan names for the final layout, the worst
+       distance to each kind, does not exist, and neither do the sign-off
+       configuration ``dpd_lse_1475_r22`` with its goals and port
+       comparison nor the spare figures. Measured by the review on the
+       trial's final layout, every kind lies within 38.1 um of every row
+       site, and the groups were legalized into at most 10.3 x 1.9 um. The
+       cell area is 9,233.2 um2 with 79.6 um2 of spares, under the
+       9,450 um2 goal.
+     - medium
+     - A short check script of the project reads the final DEF, measures
+       the worst Manhattan distance from every row site to each kind and
+       fails above the reach, with a must-fail case on a copy that lacks
+       one group, wired into make. The sign-off configuration of release
+       2.2 lands with the layout.
+     - Open. The new check, seen to fail first, and the sign-off run of
+       release 2.2.
+   * - K7
+     - A hold fix beside a macro: one spare ``BUFx2`` 9.8 um from
+       ``wmask_in[0]`` of ``u_store.u_spec2`` (M4 pins on its west edge)
+       adds 29.3 ps of hold at FF and costs 75.6 ps of setup at SS on the
+       trial with placement parasitics. In release 2.1's sign-off 14 inputs
+       of that macro have under 100 ps of setup slack (92.1 ps at worst,
+       its mask field), so a hold fix there can add little more than one
+       buffer's worth before setup fails.
+     - low
+     - The specification states that a spare hold buffer costs about 2.6
+       times its hold gain in setup at SS, and that a hold fix at a macro
+       input with less than about 100 ps of setup slack is not covered.
+     - Open. Hold at FF and setup at SS in the sign-off of each metal-only
+       fix.
+   * - K8
+     - The plan says flops and clock gates are LVT like the block's own,
+       but 8,652 of the block's 10,415 flops are RVT (its clock gates are
+       LVT). Spare flops and gates are not dont_touch, and in the trial 11
+       of the 80 spare flops were already swapped to RVT. A group's three
+       clk_core flops also share one gate, so a fix that needs two enables
+       in one place takes a second group or a recirculating ``AO22x1``,
+       which the plan does not state.
+     - low
+     - The specification states the kinds as placed (or marks spare flops
+       dont_touch) and that the three clk_core flops of a group share one
+       enable.
+     - Open. The spare figures of release 2.2 list the masters as placed.
