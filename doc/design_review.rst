@@ -20,11 +20,11 @@ of the specification and its RTL patch, which ran sign-off's power,
 placement and clock checks and the power breakdown by unit on a copy of
 the trial layout (the layout of run t6), and small simulations of the
 delay lines against release 1.1's. The cases marked K came from the review
-of release 2.2's spare plan and its placement script. It read the plan, the
-script and release 2.1's sign-off timing, measured the placed, clock-tree
-and final layouts of the first release 2.2 trial, and timed single spare
-cells put into real paths of that trial at 0 to 40 um; it ran no flow step
-and no sign-off of its own. Each finding
+of release 2.2's spare plan and placement script, which read release 2.1's
+sign-off timing, measured the placed, clock-tree and final layouts of the
+first release 2.2 trial and timed single spare cells put into real paths of
+that trial at 0 to 40 um, with no flow step or sign-off of its own. Their
+fixes are proposals, not yet in the specification. Each finding
 was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
