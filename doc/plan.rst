@@ -730,83 +730,109 @@ from any one fix.
 
 *Reach.* A fix most often puts a gate in series with existing logic, in
 front of a register or behind one. We require that a path with a fifth of
-the period spare (135.6 ps at SS) can take one spare gate. An x1 spare gate
-of the AO21 class takes about 33 ps at SS with a short wire, which leaves
-about 100 ps for the detour: the net from the old driver to the group and
-the net from the group back to the old load. In the SS Liberty an x1
-output's delay rises by about 6.4 ps a fF of load, and the flow's wire
+the period spare (135.6 ps at SS) can take one spare gate. In release 2.1's
+sign-off at SS, 7,438 of the 10,249 clk_core register inputs (72.6%) have
+that much. Of the others, 1,587 are in the FFT, 471 in the Gram lane and
+449 in the basis generator; a fix there needs a group within about 10 um,
+or it is not a metal-only fix. An x1 spare gate of the AO21 class takes
+about 33 ps at SS in LVT and 42 ps in RVT with a short wire, which leaves
+about 100 ps in LVT for the detour: the net from the old driver to the
+group and the net from the group back to the old load. In the SS Liberty an
+x1 output's delay rises by about 6.4 ps a fF of load, and the flow's wire
 model gives 0.173 fF and 32 ohm a um, so a wire of L um behind an x1 costs
 about 1.1 L + 0.0028 L^2 ps. Two nets of up to L each within 100 ps give L
-= 40 um. Every point of the core's standard-cell area must therefore have
-a group of every spare kind within 40 um, measured as the Manhattan
-distance from the point to the group's centre.
+= 40 um. That leaves out the slew at the end of such a wire (117 to 124 ps
+at SS), which slows the gate behind it. Timed insertions into release 2.2's
+first layout (review row K1) put an RVT ``AOI21x1`` 40 um away from a path
+with 139.3 ps of slack 7.5 ps short, a ``NAND2x1`` 16.2 ps and an
+``AO22x1`` 40.8 ps short. We therefore make the spare logic LVT and require
+a group of every spare kind within 35 um of every point of the core's rows,
+measured as the Manhattan distance from the point to the spare.
 
-*Spacing.* Groups sit at the centres of a grid of tiles over the core, 5
-columns of 34.17 um by 4 rows of 30.78 um, so that a tile's farthest point
-is 32.5 um from its centre. A centre that falls on a macro or its halo
+*Spacing.* Groups sit at the centres of a grid of tiles over the core, 6
+columns of 28.48 um by 4 rows of 30.78 um, so that a tile's farthest point
+is 29.6 um from its centre. A centre that falls on a macro or its halo
 moves to the nearest point of the tile with standard-cell rows; a tile with
-none drops its group. The margin between 32.5 and 40 um covers such moves.
-A check on the final layout measures the worst distance for each kind.
+none drops its group. The margin between 29.6 and 35 um covers such moves.
+The clk_fab spares go only to the 4 groups that are nearest to the most
+clk_fab flops, since every clk_fab flop of the block sits by the bridge and
+the AHB slave, and clk_fab spares spread over the core stretched the
+clk_fab tree (run k1: mean latency at SS 218 ps against release 2.1's 144
+ps). Their reach is measured from each clk_fab flop. A check on the final
+layout measures the worst distance for each kind.
 
-*Count.* About 1% of the cells: release 2.1 has 57,109 placed cells, so
-about 570 spare cells, 20 groups of 28.
+*Count.* About 1% of the cells: release 2.1 has 57,109 placed cells. 24
+groups of 22 and 3 more in each of the 4 groups by the fabric logic make
+540 spare cells (0.95%).
 
-*Kinds,* per group of 28, from what a fix to this block is made of: its
-registers (18% of its cells are flops), its clock gating (99% of clk_core
-flops sit behind leaf gates), two-input and AOI/OAI logic, and buffers for
-hold.
+*Kinds* follow from what a fix to this block is made of: its registers (18%
+of its cells are flops), its clock gating (99% of clk_core flops sit behind
+leaf gates), two-input and AOI/OAI logic, and buffers for hold.
 
 ==========================  ======  ===================================================
 kind                        count   cell and reason
 ==========================  ======  ===================================================
-clk_core flops              3       ``SDFHx1`` (LVT), scanned; a register of up to three
-                                    bits or a two-flop synchronizer with a register
-clk_fab flops               1       ``SDFHx1`` (LVT), scanned; the fabric side of a crossing
-clock gates                 2       ``ICGx1`` (LVT), one per clock, each closing the
-                                    group's flops of its clock
-two-input gates             10      3 ``NAND2x1``, 3 ``NOR2x1``, ``AND2x2``, ``OR2x2``,
-                                    ``XOR2x2``, ``XNOR2x2``
-inverters                   3       ``INVx1``
+clk_core flops              3       ``SDFHx1``, scanned; a register of up to three bits or
+                                    a two-flop synchronizer with a register
+clock gate                  1       ``ICGx1``, tied off
+two-input gates             7       2 ``NAND2x1``, 2 ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+                                    ``XOR2x2``
+inverters                   2       ``INVx1``
 AOI/OAI and mux             4       ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``AO22x1``
                                     (a mux with one inverter)
 buffers and hold            3       ``BUFx4`` for a longer net, 2 ``BUFx2`` for hold; the
                                     kit's delay cells are ``xp`` sizes, which the flow
                                     never uses, and hold repair uses ``BUFx2``
 ties                        2       ``TIELOx1`` and ``TIEHIx1``
+clk_fab flops               2       ``SDFHx1``, scanned, in the 4 groups by the fabric
+                                    logic; a two-flop synchronizer in one group
+clk_fab clock gate          1       ``ICGx1``, tied off, in the same 4 groups
 ==========================  ======  ===================================================
 
-Gates, buffers and ties are RVT, which leaks least; flops and clock gates
-are LVT like the block's own.
+Gates, buffers, clock gates and ties are LVT, for the reach above. Flops
+are RVT, as 8,652 of the block's 10,415 flops are.
+
+A hold fix beside a macro input is not always possible: a ``BUFx2`` 9.8 um
+from an input of the third spectra store (M4, west edge) adds 29.3 ps of
+hold at FF and costs 75.6 ps of setup at SS, and that macro has 14 inputs
+with less than 100 ps of setup slack (review row K7).
 
 *Ties.* Every input of a group's spares is tied to the group's
-``TIELOx1``, but the scan inputs and enables. The ``TIEHIx1`` output is
-left open for a fix to use. Spare outputs are left open. Spare gates and
-ties are marked dont_touch, so that repair neither sizes nor buffers them.
+``TIELOx1``, but the clock, scan input and scan enable of a flop. The
+``TIEHIx1`` output is left open for a fix to use, as are all spare
+outputs. Spare gates, clock gates and ties are marked dont_touch, so that
+repair neither sizes nor buffers them.
 
-*Clocking.* Each group's three clk_core flops hang behind the group's
-clk_core spare gate, and its clk_fab flop behind its clk_fab spare gate;
-each gate's clock pin is on its clock's tree, its enable tied low and its
-test enable on ``scan_en``. The tree builder thus builds and balances the
-spares' clock pins as it does the block's own gated branches. A fix that
-uses a spare flop opens that gate by moving its enable to the ``TIEHIx1``
-or to logic, a change of metal only, and the flop's clock arrives as a
-built and balanced leaf. While closed, the gate keeps the spare flops'
-clock pins still, so the spares cost the clock power of 40 gate clock pins
-and their wire, not of 80 flops. The tied-off alternative (clock pin tied
-low) costs no clock power, but a fix would then hang the flop on a nearby
-leaf net that was not built for it, and the flop could not be scanned.
+*Clocking.* Spare flops hang on their clock's tree with the data input
+tied low. The tree builder
+builds and balances their clock pins as it does the block's own, so a
+register that a fix makes from them gets a built leaf, and each holds 0
+from its first clock edge. They cost the clock power of 80 flop clock pins
+(72 of clk_core, 8 of clk_fab) and their share of the tree (figures
+below). The first layout of release
+2.2 (run k1) hung them behind a closed spare clock gate of their clock
+instead, to save that power. A flop that is never clocked keeps whatever
+state it powered up in, so sign-off's equivalence could not decide the
+next state of the 46 spare flops that drive a functional flop's scan
+input, and the 48 scan inputs and outputs behind them were timed in no
+mode. Tying their clocks off has the same fault, and a fix would then have
+to hang the flop on a leaf net that was not built for it. The spare clock
+gates have every input tied low. A fix that needs a
+clock gate moves its clock pin onto a nearby leaf net of its clock and its
+output onto the flops it gates.
 
 *Scan.* Spare flops are scanned and join the chains of their clock when
 the chains are stitched by place, so that a register that a fix makes
-from them is in a chain at once and the chains need no change; in shift
-mode the test enable opens the spare gates. The block's own flops keep
-full scan in eight chains, none mixing clocks, none ending on a
-synchronizer's first stage.
+from them is in a chain at once and the chains need no change. No chain
+ends on a spare flop, since a fix may make it a synchronizer's first stage
+or a register that drives a port. The block's own flops keep full scan in
+eight chains, none mixing clocks, none ending on a synchronizer's first
+stage.
 
 *Placement.* The spares are created after global placement, as one
 cluster at each group's centre, before the chains are stitched; the
-detailed placer then legalizes them with the rest. The flops and clock
-gates stay free for the tree builder.
+detailed placer then legalizes them with the rest. The flops stay free for
+the tree builder, and every other spare is marked dont_touch.
 
 *Figures.* The spares' count, area and power are reported apart from the
 function's, and the function's utilization (release 2.1's 53.60%) beside

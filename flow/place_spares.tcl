@@ -1,6 +1,6 @@
 # SPARE CELLS
-# Twenty groups on a grid of 5 x 4 tiles, created after global placement. Each group's flops
-# sit behind a closed spare clock gate of their clock, every other input is tied low, and the
+# Twenty-four groups on a grid of 6 x 4 tiles, created after global placement. Spare flops hang on
+# their clock's tree with the data input tied low, every other input is tied low, and the
 # outputs are left open. The chains are then stitched again, so that spare flops join them.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,31 +8,33 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site_width [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.27 * $dbu)}]
-set columns 5
+set columns 6
 set rows 4
 
-# flavour suffix, then each kind as {name master count}
+# each kind as {name master count}; the clk_fab kinds go only to the groups by the fabric logic
 set group_kinds {
-  {core_flop SDFHx1_ASAP7_75t_L 3}
-  {fab_flop SDFHx1_ASAP7_75t_L 1}
+  {core_flop SDFHx1_ASAP7_75t_R 3}
   {core_gate ICGx1_ASAP7_75t_L 1}
-  {fab_gate ICGx1_ASAP7_75t_L 1}
-  {nand NAND2x1_ASAP7_75t_R 3}
-  {nor NOR2x1_ASAP7_75t_R 3}
-  {and AND2x2_ASAP7_75t_R 1}
-  {or OR2x2_ASAP7_75t_R 1}
-  {xor XOR2x2_ASAP7_75t_R 1}
-  {xnor XNOR2x2_ASAP7_75t_R 1}
-  {inv INVx1_ASAP7_75t_R 3}
-  {aoi21 AOI21x1_ASAP7_75t_R 1}
-  {oai21 OAI21x1_ASAP7_75t_R 1}
-  {aoi22 AOI22x1_ASAP7_75t_R 1}
-  {ao22 AO22x1_ASAP7_75t_R 1}
-  {buf4 BUFx4_ASAP7_75t_R 1}
-  {buf2 BUFx2_ASAP7_75t_R 2}
-  {tie_low TIELOx1_ASAP7_75t_R 1}
-  {tie_high TIEHIx1_ASAP7_75t_R 1}
+  {nand NAND2x1_ASAP7_75t_L 2}
+  {nor NOR2x1_ASAP7_75t_L 2}
+  {and AND2x2_ASAP7_75t_L 1}
+  {or OR2x2_ASAP7_75t_L 1}
+  {xor XOR2x2_ASAP7_75t_L 1}
+  {inv INVx1_ASAP7_75t_L 2}
+  {aoi21 AOI21x1_ASAP7_75t_L 1}
+  {oai21 OAI21x1_ASAP7_75t_L 1}
+  {aoi22 AOI22x1_ASAP7_75t_L 1}
+  {ao22 AO22x1_ASAP7_75t_L 1}
+  {buf4 BUFx4_ASAP7_75t_L 1}
+  {buf2 BUFx2_ASAP7_75t_L 2}
+  {tie_low TIELOx1_ASAP7_75t_L 1}
+  {tie_high TIEHIx1_ASAP7_75t_L 1}
 }
+set fab_kinds {
+  {fab_flop SDFHx1_ASAP7_75t_R 2}
+  {fab_gate ICGx1_ASAP7_75t_L 1}
+}
+set fab_groups 4
 
 # MACRO KEEP-OUTS
 # A group must not land on a macro or the rowless band around it.
@@ -91,6 +93,66 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
+# GROUPS BY THE FABRIC LOGIC
+# The groups nearest the most clk_fab flops, a flop counting for its nearest group.
+proc spare_clock_port {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [spare_clock_port [[[$iterm getInst] findITerm CLK] getNet]]
+    }
+  }
+  return ""
+}
+foreach centre $centres {
+  set fab_count($centre) 0
+}
+set fab_total 0
+set fab_x 0.0
+set fab_y 0.0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [spare_clock_port $net] ne "clk_fab"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach centre $centres {
+    lassign $centre cx cy
+    set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $centre
+      set nearest_distance $distance
+    }
+  }
+  incr fab_count($nearest)
+  incr fab_total
+  set fab_x [expr {$fab_x + $fx}]
+  set fab_y [expr {$fab_y + $fy}]
+}
+if {$fab_total == 0} {
+  error "place_spares: no clk_fab flop found"
+}
+# Groups with as many flops rank by their distance to the flops' centre.
+set ranked {}
+foreach centre $centres {
+  lassign $centre cx cy
+  lappend ranked [list $fab_count($centre) [expr {abs($cx - $fab_x / $fab_total) + abs($cy - $fab_y / $fab_total)}] $centre]
+}
+set fab_centres {}
+set ranked [lsort -integer -decreasing -index 0 [lsort -real -increasing -index 1 $ranked]]
+foreach entry [lrange $ranked 0 [expr {$fab_groups - 1}]] {
+  lappend fab_centres [lindex $entry 2]
+}
+puts "place_spares: $fab_total clk_fab flops, by group [lmap entry $ranked {lindex $entry 0}]"
+
 # NETS SHARED BY ALL GROUPS
 proc spare_port_net {block name} {
   set net [[$block findBTerm $name] getNet]
@@ -122,7 +184,11 @@ foreach centre $centres {
   set tie_low [odb::dbNet_create $block "${prefix}_low"]
   set slot 0
   set cells {}
-  foreach kind $group_kinds {
+  set kinds $group_kinds
+  if {$centre in $fab_centres} {
+    set kinds [concat $kinds $fab_kinds]
+  }
+  foreach kind $kinds {
     lassign $kind name master_name count
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
@@ -156,12 +222,10 @@ foreach centre $centres {
         $inst setDoNotTouch 1
       }
       ICG* {
-        set domain [expr {[string match *_core_gate [$inst getName]] ? "core" : "fab"}]
-        spare_connect $inst CLK $clock($domain)
-        spare_connect $inst ENA $tie_low
-        spare_connect $inst SE $scan_enable
-        set gated($prefix,$domain) [odb::dbNet_create $block "${prefix}_${domain}_clock"]
-        spare_connect $inst GCLK $gated($prefix,$domain)
+        foreach pin {CLK ENA SE} {
+          spare_connect $inst $pin $tie_low
+        }
+        $inst setDoNotTouch 1
       }
       SDFH* {
         set domain [expr {[string match *_core_flop* [$inst getName]] ? "core" : "fab"}]
@@ -185,7 +249,7 @@ foreach centre $centres {
   foreach inst $cells {
     set name [$inst getName]
     if {[info exists flop_clock($name)]} {
-      spare_connect $inst CLK $gated($prefix,$flop_clock($name))
+      spare_connect $inst CLK $clock($flop_clock($name))
     }
   }
   lassign [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] ux uy

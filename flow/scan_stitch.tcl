@@ -129,10 +129,12 @@ foreach flops $chains {
   if {[llength $flops] < 2} {
     error "scan_stitch: chain $chain has [llength $flops] flops"
   }
-  # The last flop may be neither a synchronizer's first stage nor a flop that drives a port.
+  # The last flop may be neither a synchronizer's first stage nor a flop that drives a port,
+  # nor a spare, which a fix may make either.
   set last [expr {[llength $flops] - 1}]
   set swap $last
-  while {$swap >= 0 && ([is_sync_first_stage [lindex $flops $swap]] || [drives_port [lindex $flops $swap]])} {
+  while {$swap >= 0 && ([is_sync_first_stage [lindex $flops $swap]] || [drives_port [lindex $flops $swap]]
+      || [string match spare* [[lindex $flops $swap] getName]])} {
     incr swap -1
   }
   if {$swap != $last} {

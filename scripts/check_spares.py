@@ -6,7 +6,7 @@ import re
 import sys
 
 SPARE = re.compile(r'^spare(\d\d)_(.+?)(?:_(\d+))?$')
-OPEN_PINS = {'CLK', 'SI', 'SE'}
+FLOP_OPEN_PINS = {'CLK', 'SI', 'SE'}
 
 
 def fail(message):
@@ -29,7 +29,7 @@ def read_lefs(paths):
                 continue
             if words[0] == 'MACRO':
                 master = words[1]
-                masters[master] = {'size': None, 'inputs': set(), 'block': False, 'class': ''}
+                masters[master] = {'size': None, 'inputs': set(), 'outputs': set(), 'block': False, 'class': ''}
             elif master and words[0] == 'CLASS' and pin is None:
                 masters[master]['class'] = ' '.join(words[1:])
                 masters[master]['block'] = words[1] == 'BLOCK'
@@ -39,6 +39,8 @@ def read_lefs(paths):
                 pin = words[1]
             elif master and pin and words[0] == 'DIRECTION' and words[1] == 'INPUT':
                 masters[master]['inputs'].add(pin)
+            elif master and pin and words[0] == 'DIRECTION' and words[1] == 'OUTPUT':
+                masters[master]['outputs'].add(pin)
             elif master and words[0] == 'END' and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -102,15 +104,22 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--plan', required=True, help='kind=count per group, comma separated')
     parser.add_argument('--groups', type=int, required=True)
+    parser.add_argument('--fab-plan', required=True, help='kind=count per group by the fabric logic')
+    parser.add_argument('--fab-groups', type=int, required=True)
     parser.add_argument('--reach', type=float, required=True, help='um, Manhattan, to a group of each kind')
     parser.add_argument('--used', help='file of spare instances that a fix has taken, one a line')
     parser.add_argument('--power', help="sign-off's power/instances.tsv")
     args = parser.parse_args()
 
-    plan = {}
-    for item in args.plan.split(','):
-        kind, count = item.split('=')
-        plan[kind] = int(count)
+    def parse(text):
+        counts = {}
+        for item in text.split(','):
+            kind, count = item.split('=')
+            counts[kind] = int(count)
+        return counts
+
+    plan = parse(args.plan)
+    fab_plan = parse(args.fab_plan)
     used = set()
     if args.used:
         used = {line.strip() for line in open(args.used) if line.strip()}
@@ -134,12 +143,18 @@ def main():
     groups = sorted({spare[0] for spare in spares.values()})
     if len(groups) != args.groups:
         errors.append(f'{len(groups)} spare groups, the plan has {args.groups}')
+    fab_groups = sorted({spare[0] for spare in spares.values() if spare[1] in fab_plan})
+    if len(fab_groups) != args.fab_groups:
+        errors.append(f'{len(fab_groups)} groups have clk_fab spares, the plan {args.fab_groups}')
     for group in groups:
-        for kind, count in plan.items():
+        wanted = dict(plan)
+        if group in fab_groups:
+            wanted.update(fab_plan)
+        for kind, count in wanted.items():
             have = sum(1 for spare in spares.values() if spare[0] == group and spare[1] == kind)
             if have != count:
                 errors.append(f'group {group:02d} has {have} {kind}, the plan {count}')
-    unknown = {spare[1] for spare in spares.values()} - set(plan)
+    unknown = {spare[1] for spare in spares.values()} - set(plan) - set(fab_plan)
     if unknown:
         errors.append(f'spares of kinds not in the plan: {sorted(unknown)}')
 
@@ -148,12 +163,13 @@ def main():
         if name in used:
             continue
         tie = f'spare{group:02d}_low'
-        for pin in sorted(masters[master]['inputs'] - OPEN_PINS):
+        flop = kind.endswith('_flop')
+        for pin in sorted(masters[master]['inputs'] - (FLOP_OPEN_PINS if flop else set())):
             net = nets.get((name, pin))
             if net != tie:
                 errors.append(f'{name}/{pin} is on {net}, not tied to {tie}')
-        if 'SE' in masters[master]['inputs'] and nets.get((name, 'SE')) in (None, tie):
-            errors.append(f'{name}/SE is tied or open, so shift cannot reach it')
+        if flop and any(nets.get((name, pin)) in (None, tie) for pin in FLOP_OPEN_PINS):
+            errors.append(f'{name} has its clock or scan pins tied or open')
 
     # reach
     blocks = []
@@ -186,6 +202,45 @@ def main():
         if worst > args.reach:
             errors.append(f'{kind}: a point at {at[0]:.1f}, {at[1]:.1f} um is {worst:.1f} um from the nearest, '
                           f'limit {args.reach}')
+
+    # clk_fab kinds, measured from the block's own clk_fab flops
+    pins_of = {}
+    for (inst, pin), net in nets.items():
+        pins_of.setdefault(net, []).append((inst, pin))
+
+    def clock_port(net, depth=0):
+        if depth > 40:
+            return None
+        for inst, pin in pins_of.get(net, []):
+            if inst == 'PIN':
+                return pin
+        for inst, pin in pins_of.get(net, []):
+            if inst in placed and pin in masters[placed[inst][0]]['outputs']:
+                master = placed[inst][0]
+                source = 'CLK' if master.startswith('ICG') else 'A'
+                if re.match(r'(BUF|INV|CKINV|HB|ICG)', master) and (inst, source) in nets:
+                    return clock_port(nets[(inst, source)], depth + 1)
+        return None
+
+    fab_flops = []
+    for name, (master, x, y) in placed.items():
+        if master.startswith('SDFH') and name not in spares and (name, 'CLK') in nets:
+            if clock_port(nets[(name, 'CLK')]) == 'clk_fab':
+                width, height = masters[master]['size']
+                fab_flops.append((x + width / 2, y + height / 2))
+    if not fab_flops:
+        errors.append('no clk_fab flop found behind the clk_fab port')
+    for kind in fab_plan:
+        where = [(spare[3], spare[4]) for name, spare in spares.items() if spare[1] == kind and name not in used]
+        if not where or not fab_flops:
+            errors.append(f'no free spare {kind} left')
+            continue
+        worst, at = max((min(abs(px - sx) + abs(py - sy) for sx, sy in where), (px, py)) for px, py in fab_flops)
+        reach[kind] = (worst, at)
+        if worst > args.reach:
+            errors.append(f'{kind}: the clk_fab flop at {at[0]:.1f}, {at[1]:.1f} um is {worst:.1f} um from the nearest, '
+                          f'limit {args.reach}')
+    print(f'clk_fab flops: {len(fab_flops)}')
 
     # figures
     def area_of(master):
