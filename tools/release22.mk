@@ -18,13 +18,15 @@ r22-own-checks:
 	$(MAKE) --no-print-directory r22-spares r22-spares-test
 
 # SPARE CELLS
-# The spare plan of the specification: kinds and counts per group, 20 groups, and a group of
-# every kind within 40 um of each point of the rows.
-SPARE_PLAN := core_flop=3,fab_flop=1,core_gate=1,fab_gate=1,nand=3,nor=3,and=1,or=1,xor=1,xnor=1,inv=3,\
-aoi21=1,oai21=1,aoi22=1,ao22=1,buf4=1,buf2=2,tie_low=1,tie_high=1
+# The spare plan of the specification: kinds and counts per group, 24 groups of which 4 have the
+# clk_fab kinds, and a group of every kind within 35 um of each point of the rows, or of each
+# clk_fab flop for the clk_fab kinds.
+SPARE_PLAN := core_flop=3,core_gate=1,nand=2,nor=2,and=1,or=1,xor=1,inv=2,aoi21=1,oai21=1,aoi22=1,ao22=1,buf4=1,buf2=2,tie_low=1,tie_high=1
+SPARE_FAB_PLAN := fab_flop=2,fab_gate=1
 SPARE_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef \
   $(PLATFORM_DIR)/lef/fakeregfile*.lef)
-CHECK_SPARES = python3 scripts/check_spares.py --lef $(SPARE_LEFS) --plan $(SPARE_PLAN) --groups 20 --reach 40
+CHECK_SPARES = python3 scripts/check_spares.py --lef $(SPARE_LEFS) --plan $(SPARE_PLAN) --groups 24 \
+  --fab-plan $(SPARE_FAB_PLAN) --fab-groups 4 --reach 35
 
 r22-spares: r22-layout
 	$(CHECK_SPARES) --def $(R22)/dpd_lse/final.def
