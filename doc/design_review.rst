@@ -23,8 +23,9 @@ delay lines against release 1.1's. The cases marked K came from the review
 of release 2.2's spare plan and placement script, which read release 2.1's
 sign-off timing, measured the placed, clock-tree and final layouts of the
 first release 2.2 trial and timed single spare cells put into real paths of
-that trial at 0 to 40 um, with no flow step or sign-off of its own. Their
-fixes are proposals, not yet in the specification. Each finding
+that trial at 0 to 40 um, with no flow step or sign-off of its own. The
+fixes of the K rows went into the specification and the second layout
+(run k2). Each finding
 was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
@@ -619,17 +620,16 @@ so, and the README lists it among the open points.
        (-4.9 ps). The trial's worst distances are 38.0 um (``OAI21x1``)
        and 38.1 um (``TIEHIx1``), both on the west edge.
      - high
-     - Spare gates, buffers and ties in LVT (their leakage stays in the
-       microwatts), and a grid of 6 x 4 tiles (24 groups of 28, 672 cells
-       of about 96 um2, farthest tile point 29.6 um) for a reach of 35 um. Midway between the 30 and
-       40 um points of the same path, LVT ``AOI21x1``, ``NAND2x1`` and
-       ``AO22x1`` keep about +31, +21 and +6 ps. The specification derives
-       the reach from timed insertions of each kind, with ``AO22x1`` as the
-       slowest, in place of the wire formula.
-     - Open. A timing check on the placed database that puts each spare
-       kind at the reach into a register input with a fifth of the period
-       spare and fails on negative slack, seen to fail at 1.5 times the
-       reach, and the distance check of K6 at 35 um.
+     - Spare gates, buffers, clock gates and ties in LVT, a grid of 6 x 4
+       tiles (24 groups, farthest tile point 29.6 um) and a reach of
+       35 um, with the timed insertions above in the specification's
+       derivation. Release 2.2's final layout (run k2) has every kind
+       within 34.0 um.
+     - ``make r22-spares``: the worst distance to each kind on the final
+       layout against 35 um, failing on a copy without group 12
+       (39.7 um) and on a cut tie. Not covered: a timed insertion of each
+       kind at 35 um on release 2.2's layout; the insertions above are
+       from the first layout, in RVT at 30 and 40 um and in LVT between.
    * - K2
      - In release 2.1's sign-off at SS, 7,438 of the 10,249 clk_core
        register inputs (72.6%) have a fifth of the period spare. The other
@@ -641,13 +641,11 @@ so, and the README lists it among the open points.
        to any of the others can take no spare gate at the group's distance,
        and the plan does not say so.
      - medium
-     - The specification gives this share by unit and states that a fix to
-       a register input below a fifth of the period must take its gate
-       from a group within about 10 um of both ends, or is not a metal-only
-       fix.
-     - Open. The share of clk_core register inputs with 135.6 ps of setup
-       slack in release 2.2's sign-off timing, reported with the spare
-       figures.
+     - The specification gives the share by unit and states that a fix to a
+       register input below a fifth of the period needs a group within
+       about 10 um, or is not a metal-only fix.
+     - Specification, Release 2.2, Spare plan. The share was taken from
+       release 2.1's sign-off and not measured again on release 2.2.
    * - K3
      - A two-flop synchronizer into clk_fab needs two clk_fab flops, and a
        group has one. The nearest two are 30.5 um apart, and from some
@@ -661,13 +659,14 @@ so, and the README lists it among the open points.
        top sees the latency, so release 2.2 is not a timing drop-in for
        release 2.1 although its pins are.
      - medium
-     - clk_fab spares only in the four groups nearest the bridge and the
-       AHB slave (x 114 to 127 um), two flops behind one gate in each, and
-       a fourth clk_core flop in place of the clk_fab flop in the other
-       groups. The sign-off configuration of release 2.2 holds the clk_fab
-       clock arrival to release 2.1's.
-     - Open. Routed clock report of release 2.2 (clk_fab mean latency
-       against 144.1 ps) and the clk_fab clock arrival in its sign-off.
+     - clk_fab spares only in the 4 groups nearest the most clk_fab flops,
+       two flops and a tied-off clock gate each, and their reach measured
+       from the clk_fab flops.
+     - ``make r22-spares`` (clk_fab kinds within 27.8 um of every clk_fab
+       flop); run k2: clk_fab arrival at SS 133.2 ps against release
+       2.1's 132.5 ps, and chain 7 ends on a bridge register. Sign-off
+       does not hold the clk_fab arrival to release 2.1's; the
+       integration notes give both.
    * - K4
      - Two chains of the trial end on spare flops, chain 5 on
        ``spare03_core_flop_3`` and chain 7 on ``spare04_fab_flop``. A fix
@@ -678,13 +677,14 @@ so, and the README lists it among the open points.
        (``.meta``), and a synchronizer built from spares has neither that
        name nor the synchronizer wrapper.
      - medium
-     - The stitching never ends a chain on a spare flop. The specification
-       states that a fix renames the spare instances it uses to the patched
-       RTL's names (the synchronizer's ``.meta`` stage among them), which
-       changes no mask, so that equivalence, the stitching rules and the
-       crossing list see them.
-     - Open. The scan check in CI with a must-fail case of a chain that
-       ends on a spare flop, and the equivalence run of release 2.3.
+     - The stitching never ends a chain on a spare flop. The fix of release
+       2.3 keeps the spares' names, since sign-off's base-layer comparison
+       and cell counts go by instance. Its constraints name the spare flop
+       that is the new synchronizer's first stage, and its sign-off lists
+       the crossing by its source register.
+     - Run k2's stitching log (chain 5 ends on a weight-table register,
+       chain 7 on a bridge register); ``crossings`` and ``equiv`` in
+       release 2.3's sign-off.
    * - K5
      - The plan gives no figure for the spares' power. Estimated at TT with
        the clocks' rates on the clock-tree databases of both releases, the
@@ -696,11 +696,14 @@ so, and the README lists it among the open points.
        final layout also has 632 more hold buffers than release 2.1's
        (3,962 against 3,330), for a reason not found.
      - low
-     - The specification states the estimate, and the spare figures report
-       the spare clock tree apart. The fix of K3 removes most of the
-       clk_fab part.
-     - Open. ``power_mw`` in release 2.2's sign-off and the breakdown by
-       unit with the spares apart.
+     - The spare flops are now clocked, so the specification gives their
+       cost from sign-off. Run k2 has 75.41 mW against release 2.1's
+       74.83 mW (clock 6.33 against 6.08, sequential 9.76 against 9.43),
+       of which the spare cells themselves take 0.133 mW. Run k2 has
+       3,830 cells named as hold buffers.
+     - ``power_mw`` in run k2, under the 76.0 mW goal; ``make
+       r22-spare-power``. The cause of the extra hold buffers of the
+       first layout was not found; it is listed as open.
    * - K6
      - The check that the plan names for the final layout, the worst
        distance to each kind, does not exist, and neither do the sign-off
@@ -711,13 +714,13 @@ so, and the README lists it among the open points.
        cell area is 9,233.2 um2 with 79.6 um2 of spares, under the
        9,450 um2 goal.
      - medium
-     - A short check script of the project reads the final DEF, measures
-       the worst Manhattan distance from every row site to each kind and
-       fails above the reach, with a must-fail case on a copy that lacks
-       one group, wired into make. The sign-off configuration of release
-       2.2 lands with the layout.
-     - Open. The new check, seen to fail first, and the sign-off run of
-       release 2.2.
+     - ``scripts/check_spares.py``: the worst Manhattan distance from every
+       row site (every fourth row) to each kind, the counts and ties of
+       each group, and the areas, with two damaged layouts that must
+       fail. The sign-off configuration ``dpd_lse_1475_r22`` holds
+       release 2.1's goals and compares ports, pins, pin order and
+       outline with release 2.1's final layout.
+     - ``make r22-spares r22-spares-test``; run k2, SIGNOFF PASS.
    * - K7
      - A hold fix beside a macro: one spare ``BUFx2`` 9.8 um from
        ``wmask_in[0]`` of ``u_store.u_spec2`` (M4 pins on its west edge)
@@ -727,11 +730,9 @@ so, and the README lists it among the open points.
        its mask field), so a hold fix there can add little more than one
        buffer's worth before setup fails.
      - low
-     - The specification states that a spare hold buffer costs about 2.6
-       times its hold gain in setup at SS, and that a hold fix at a macro
-       input with less than about 100 ps of setup slack is not covered.
-     - Open. Hold at FF and setup at SS in the sign-off of each metal-only
-       fix.
+     - The specification states that a hold fix at a macro input with less
+       than about 100 ps of setup slack is not covered.
+     - Specification, Release 2.2, Spare plan. Not covered by a test.
    * - K8
      - The plan says flops and clock gates are LVT like the block's own,
        but 8,652 of the block's 10,415 flops are RVT (its clock gates are
@@ -741,7 +742,7 @@ so, and the README lists it among the open points.
        in one place takes a second group or a recirculating ``AO22x1``,
        which the plan does not state.
      - low
-     - The specification states the kinds as placed (or marks spare flops
-       dont_touch) and that the three clk_core flops of a group share one
-       enable.
-     - Open. The spare figures of release 2.2 list the masters as placed.
+     - Spare flops RVT as most of the block's; spare gates LVT (K1). The
+       flops are now on their clock's tree without a spare gate, so no
+       enable is shared.
+     - Run k2's spare figures list the masters as placed.

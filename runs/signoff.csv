@@ -59,6 +59,26 @@ dpd_lse_1475_r21,setup_slack_ns,0.021544
 dpd_lse_1475_r21,synth_cells,50159
 dpd_lse_1475_r21,timed_endpoints,45168
 dpd_lse_1475_r21,wire_length_um,275628
+dpd_lse_1475_r22,bench_block_cycles,4552
+dpd_lse_1475_r22,bench_cycles,36409
+dpd_lse_1475_r22,bench_done_cycles,4544
+dpd_lse_1475_r22,bench_idle_end_ns,39635
+dpd_lse_1475_r22,bench_idle_start_ns,35566
+dpd_lse_1475_r22,bench_workload_end_ns,33653
+dpd_lse_1475_r22,bench_workload_start_ns,8941
+dpd_lse_1475_r22,cell_area_um2,9269.06
+dpd_lse_1475_r22,core_area_um2,21035.8
+dpd_lse_1475_r22,die_area_um2,22324.4
+dpd_lse_1475_r22,excepted_endpoints,332
+dpd_lse_1475_r22,exceptions,10
+dpd_lse_1475_r22,hold_slack_ns,0.009615
+dpd_lse_1475_r22,max_delays_ns,0.67817
+dpd_lse_1475_r22,period_ns,0.67817
+dpd_lse_1475_r22,power_mw,75.4061
+dpd_lse_1475_r22,setup_slack_ns,0.024119
+dpd_lse_1475_r22,synth_cells,50159
+dpd_lse_1475_r22,timed_endpoints,45328
+dpd_lse_1475_r22,wire_length_um,276663
 dpd_lse_eco,bench_block_cycles,4553
 dpd_lse_eco,bench_cycles,36414
 dpd_lse_eco,bench_done_cycles,4545
