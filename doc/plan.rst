@@ -882,9 +882,10 @@ waits for it.
 
 Seen by the fabric, ``CORE_IN_RESET`` now lasts from the internal core
 reset until the core has re-armed and has seen the fabric's copy high:
-with no access in flight, at least 2 clk_fab cycles at any ratio, and at
-the specified clocks the stretched reset plus about 3 clk_core and 4
-clk_fab cycles.
+with no access in flight, at least 2 clk_fab cycles at any ratio. At the
+specified clocks the fabric's copy is high before the stretched reset ends,
+so the level ends as in release 2.2, 3 clk_core cycles after the stretched
+reset.
 
 Access in the first cycle after a core reset ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
