@@ -4,7 +4,8 @@ module bridge_proof #(
   parameter FAB_RESET_CORE_EDGES = 0,
   parameter CORE_RESETS = 1,             // 0: the core leaves reset once, after power-on
   parameter DATA_FROM_ADDRESS = 0,       // read data is the address, for readable counterexamples
-  parameter DATA_CHECK_ONLY = 0          // check the read data at the bus alone
+  parameter DATA_CHECK_ONLY = 0,         // check the read data at the bus alone
+  parameter RESET_SEEN = 0               // release 2.3: every core reset reaches the fabric
 ) (
   input wire        clk_fab,
   input wire        clk_core,
@@ -314,6 +315,16 @@ module bridge_proof #(
       if (fab_started && !owned) assert (hreadyout);
     end
   end
+
+  // EVERY CORE RESET SEEN
+  generate
+    if (RESET_SEEN) begin : seen
+      core_reset_observer u_observer (
+        .clk_core (clk_core), .clk_fab (clk_fab), .rst_fab_n (rst_fab_n), .core_in_reset (core_in_reset),
+        .fab_core_in_reset (fab_core_in_reset)
+      );
+    end
+  endgenerate
 
 `ifdef COVER
   // REACHABILITY

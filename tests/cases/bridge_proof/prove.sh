@@ -26,16 +26,19 @@ fi
 mode=${MODE:-prove}
 engine=${ENGINE:-abc pdr}
 parameters=""
+defines=""
 if [ "$mode" = cover ]; then
   engine=${ENGINE:-smtbmc yices}
-  parameters=" -D COVER"
+  defines=" -D COVER"
+  parameters=$defines
 fi
 for setting in "$@"; do
   parameters="$parameters -G $setting"
 done
 mkdir -p "$build" || exit 2
 
-# The raise is read through a hierarchical name, which needs the slang front end.
+# The raise is read through a hierarchical name, which needs the slang front end. The
+# observer of core resets runs on the solver's global clock, which that front end lacks.
 cat > "$build/bridge_proof.sby" <<SBY
 [options]
 mode $mode
@@ -47,12 +50,14 @@ multiclock on
 $engine
 
 [script]
+read_verilog -formal$defines core_reset_observer.v
 read_slang sync_2ff.v reg_bridge.v ahb_slave.v bridge_proof.sv --top bridge_proof$parameters
 prep -flatten -top bridge_proof
 setundef -init -zero
 
 [files]
 bridge_proof.sv $here/bridge_proof.sv
+core_reset_observer.v $here/core_reset_observer.v
 sync_2ff.v $rtl/sync_2ff.v
 reg_bridge.v $bridge
 ahb_slave.v $rtl/ahb_slave.v

@@ -45,6 +45,7 @@ def value(step, name):
 def main():
     steps = read_vcd(sys.argv[1])
     flush = "u_bridge.flush" in steps[0]
+    level = "u_bridge.core_held" in steps[0]
     rows = []
     for index in range(1, len(steps)):
         now = steps[index]
@@ -85,6 +86,8 @@ def main():
         else:
             row += ["", ""]
         row.insert(-2, str(now["core_in_reset"]))
+        if level:
+            row.insert(-2, str(now["u_bridge.core_held"]))
         request = ""
         if value(now, "core_req"):
             request = ("W" if value(now, "core_write") else "R") + f"{value(now, 'core_addr'):03x}"
@@ -94,8 +97,10 @@ def main():
         rows.append(row)
 
     header = ["step", "edge", "reset", "accept", "raise", "hresp hrdata",
-              "flush/seen" if flush else "holdoff", "request", "held", "ack busy cir",
-              "cir", "core rst", "done rdata", "state", "core_req", "ack", "flush_seen/flushed", "req_seen", "tracked"]
+              "flush/seen" if flush else "holdoff", "request", "held", "ack busy cir", "cir"]
+    if level:
+        header.append("level")
+    header += ["core rst", "done rdata", "state", "core_req", "ack", "flush_seen/flushed", "req_seen", "tracked"]
     widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))]
     print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
     for row in rows:

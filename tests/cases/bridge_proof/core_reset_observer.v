@@ -1,0 +1,110 @@
+// Every core reset reaches the fabric's copy of the level, watched at every solver step.
+module core_reset_observer (
+  input wire clk_core,
+  input wire clk_fab,
+  input wire rst_fab_n,
+  input wire core_in_reset,          // as the bridge takes it
+  input wire fab_core_in_reset       // the fabric's synchronized copy
+);
+
+  // EDGES
+  // The ticks change exactly at the edges that the design's registers take, also where
+  // the two clocks rise in the same step.
+  reg core_tick = 1'b0;
+  reg fab_tick = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_tick <= !core_tick;
+  end
+
+  always @(posedge clk_fab) begin
+    fab_tick <= !fab_tick;
+  end
+
+  // A register takes the values of the step before its edge.
+  reg core_tick_before = 1'b0;
+  reg fab_tick_before = 1'b0;
+  reg core_in_reset_before = 1'b1;
+  reg fab_reset_before = 1'b1;
+  reg copy_before = 1'b0;
+
+  always @($global_clock) begin
+    core_tick_before <= core_tick;
+    fab_tick_before <= fab_tick;
+    core_in_reset_before <= core_in_reset;
+    fab_reset_before <= !rst_fab_n;
+    copy_before <= fab_core_in_reset;
+  end
+
+  wire core_edge = core_tick != core_tick_before;
+  wire fab_edge = fab_tick != fab_tick_before;
+
+  // OBLIGATION
+  // A core edge that leaves core_in_reset high owes the fabric a sample of its copy high at
+  // a later fabric edge, from which the slave sets CORE_RESET_SEEN. An edge in fabric reset
+  // settles it too, as that reset clears CORE_RESET_SEEN. The power-on reset is owed from the
+  // start.
+  wire opens = core_edge && core_in_reset;
+  wire settles = fab_edge && copy_before;
+
+  reg owed = 1'b1;
+
+  always @($global_clock) begin
+    if (opens) begin
+      owed <= 1'b1;
+    end else if (settles) begin
+      owed <= 1'b0;
+    end
+  end
+
+  // Fabric edges since the core edge that ended core_in_reset, the last one to force the
+  // level high. A fabric reset restarts the count, since it clears the synchronizer.
+  wire forces = core_edge && core_in_reset_before;
+  wire fab_reset = fab_edge && fab_reset_before;
+
+  reg [1:0] fab_edges = 2'd0;
+
+  always @($global_clock) begin
+    if (core_in_reset || forces || fab_reset) begin
+      fab_edges <= 2'd0;
+    end else if (fab_edge && fab_edges != 2'd3) begin
+      fab_edges <= fab_edges + 2'd1;
+    end
+  end
+
+  // CHECK
+  // The level and the two synchronizer flops need three fabric edges out of reset.
+  always @(*) begin
+    assert (!owed || fab_edges != 2'd3);
+  end
+
+`ifdef COVER
+  // REACHABILITY
+  // A core reset that begins, with the fabric's copy low, and ends between two fabric edges.
+  // The fabric then samples it out of reset at the third edge after it ends, so the level
+  // that the core kept up went through both synchronizer flops.
+  wire begins = opens && !core_in_reset_before;
+  wire ends = forces && !core_in_reset;
+
+  reg quiet = 1'b0;
+  reg between_edges = 1'b0;
+
+  always @($global_clock) begin
+    if (begins) begin
+      quiet <= !fab_core_in_reset;
+    end else if (fab_edge) begin
+      quiet <= 1'b0;
+    end
+    if (begins) begin
+      between_edges <= 1'b0;
+    end else if (ends && quiet && !fab_edge) begin
+      between_edges <= 1'b1;
+    end
+  end
+
+  always @(*) begin
+    cover (owed && between_edges && settles && !fab_reset && fab_edges == 2'd2);
+  end
+`endif
+
+endmodule
