@@ -19,7 +19,16 @@ its own. The cases marked P came from the review of release 2.1's section
 of the specification and its RTL patch, which ran sign-off's power,
 placement and clock checks and the power breakdown by unit on a copy of
 the trial layout (the layout of run t6), and small simulations of the
-delay lines against release 1.1's. Each finding
+delay lines against release 1.1's. The cases R10 to R14 came from the
+review of release 2.3's section of the specification and its RTL patch,
+which worked the cases through the patched bridge and ran small
+simulations of our own of the core reset unit, the bridge and the AHB slave
+(random core and fabric resets, accesses, ``FAB_STATUS`` writes and clk_fab
+stops, at clk_fab equal to the specified 400 MHz, a third, a sixteenth and
+a sixty-fourth of clk_core and 2.7 times clk_core (clk_core at 678 ps,
+clk_fab half periods drawn up to a sixteenth longer), with a synchronizer
+model that resolves a changed input either way, and directed fabric-reset
+offsets with the bridge's own synchronizer). Each finding
 was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
@@ -601,3 +610,89 @@ so, and the README lists it among the open points.
      - Clone record of release 2.1 written: no register cloned, with the
        placed slack of the registers that release 2.0 had cloned.
      - Run record "Register clones of release 2.1"; ``make r21-views``.
+   * - R10
+     - A fabric reset whose first clk_fab edge comes 17.3 to 18.8 clk_core
+       cycles after E0 of a one-edge core reset (specified clocks). At that
+       edge the bridge's core side is still in reset and ``reset_shown`` is
+       low, yet ``CORE_RESET_SEEN`` reads 0 after the fabric reset. The
+       unreset ``u_shown_sync`` still holds the fabric's copy from before
+       the fabric reset, ``reset_shown`` takes it when the bridge's reset
+       ends, and the level falls at E0 + 20, before the fabric's first
+       sample after its reset. The specification's "if the core is still
+       waiting to be seen, the fabric sees the level after its reset ends"
+       is wrong, and it rests on an internal state that no port shows.
+     - medium
+     - Proposed for the specification, in place of that sentence: a core
+       reset whose E0 comes less than 16 clk_core cycles before the first
+       clk_fab edge that samples ``rst_fab_n`` low, or later, sets
+       ``CORE_RESET_SEEN`` after the fabric reset ends. One that began
+       earlier may have set it before the fabric reset, which clears it,
+       and need not set it again. No design change.
+     - Open. Proposed: the planned bench run at clk_fab of at most a
+       sixty-fourth of clk_core, and one at the specified clocks, put
+       fabric resets 0 to 40 clk_core cycles after a one-edge core reset
+       and check this rule. The review's directed sweep gives 1 at 15.8 to
+       16.9 cycles and 0 at 17.3 cycles and beyond.
+   * - R11
+     - The specification gives no bound on when ``CORE_RESET_SEEN`` is set
+       after a core reset, so a check can only ask that it be set at some
+       later clk_fab edge, and a reset that the fabric missed is hidden by
+       the next one that it sees. On release 2.1's bridge at clk_fab a
+       sixty-fourth of clk_core, one-edge core resets 400 to 3,400 cycles
+       apart: 244 of 310 are seen only at a later reset's level, but only
+       2 fail the plain check, at the end of the run.
+     - medium
+     - Proposed for the specification: while clk_fab runs and
+       ``rst_fab_n`` stays high, the fabric samples ``CORE_IN_RESET`` high
+       and sets ``CORE_RESET_SEEN`` no later than 2 clk_core plus 4 clk_fab
+       cycles after E0 (``core_held`` rises at E0 + 2 and stays up until
+       the core has seen the copy; one edge to sample, one for a
+       metastable first stage, one to the copy, one to the register).
+     - Open. Proposed: the planned bench run at clk_fab of at most a
+       sixty-fourth of clk_core checks the bound for each core reset, and
+       must fail on release 2.2's RTL. In the review's runs it fails
+       release 2.1's bridge (244 of 310 late) and passes release 2.3's
+       (304 resets, latest 189 ns after E0).
+   * - R12
+     - The plan gives ``CORE_IN_RESET`` at the specified clocks as the
+       stretched reset plus about 3 clk_core and 4 clk_fab cycles (about
+       23 ns). There the fabric's copy is high at most about 9 ns after E0, before
+       the bridge's reset ends at E0 + 18, so ``core_held`` still falls at
+       E0 + 20 as in release 2.2. Measured with one-edge core resets:
+       seen for 7.7 to 16.3 ns and down 16.2 to 21.7 ns after E0, the same
+       as release 2.1's bridge (7.8 to 16.1 ns, 16.1 to 21.6 ns).
+     - low
+     - Proposed for the specification: at the specified clocks the level
+       is release 2.2's. It lasts until the later of E0 + 20 clk_core
+       cycles and about E0 + 6 clk_core plus 3 clk_fab cycles, so it grows
+       only where clk_fab is slower than about a seventh of clk_core.
+     - Review's runs: isolated one-edge core resets on both bridges at
+       2.5, 2.034, 10.851 and 43.402 ns clk_fab (at 43.402 ns the level
+       falls 138 to 280 ns after E0). Proposed: the bench run reports the
+       figures.
+   * - R13
+     - The stated minimum of 2 clk_fab cycles for ``CORE_IN_RESET`` does not
+       hold after a fabric reset. A one-cycle fabric reset cuts the copy,
+       the core takes the copy from before it, and the fabric samples the
+       level high once before it falls, so ``CORE_IN_RESET`` is seen for one
+       clk_fab cycle (random run at the specified clocks, seed 2).
+     - low
+     - Proposed for the specification: at least 2 clk_fab cycles when no
+       fabric reset falls within the level. ``CORE_RESET_SEEN`` is still
+       set in that case.
+     - Proposed: the bench run measures the shortest ``CORE_IN_RESET``
+       outside the 4 clk_fab cycles after a fabric reset.
+   * - R14
+     - The constraints find the first stages of synchronizers by the query
+       ``*.meta*/D``. The fix maps ``u_shown_sync`` onto spare flops, which
+       are named after their group (``spareNN_...``), so the new clk_fab to
+       clk_core crossing gets no bound or hold exception and is timed as a
+       path between the two clocks' nearest edges. Sign-off's crossing check
+       may also not see a two-flop synchronizer there.
+     - medium
+     - Proposed for the specification: the fix names the two spare flops
+       as ``u_shown_sync``'s stages or adds them by name to the crossing
+       constraints in the fix's own constraint patch. Both flops come from
+       one group, and the first stage must not end a scan chain.
+     - Open. Proposed: sign-off's crossing check and timing of the fix's
+       level, and a look at the constraint report for the two pins.
