@@ -294,8 +294,14 @@ so, and the README lists it among the open points.
        answer to an access with its own fields launched after it was
        accepted, each raised access is taken up once, none after its
        response, and held fields never change under the core). Bench runs ``core_reset`` and ``bridge_sweep`` pass on 1.1.
-       Not covered: ``CORE_RESET_SEEN`` at clk_fab below a sixteenth of
-       clk_core (open).
+       Release 2.3 closes the case with no access in flight: every core
+       reset sets ``CORE_RESET_SEEN`` at any ratio (specification, Release
+       2.3). Covered by the bench run ``core_reset_slow`` at clk_fab of 64.5
+       clk_core periods, which fails on release 2.2's RTL (a fault of
+       release 2.3's sign-off) and passes on 2.3's, and by the bridge
+       proof's check 5 (``make r23-bridge-proof``), which release 2.2's
+       bridge fails (``make r22-bridge-fails``). Releases 1.1 to 2.2 keep
+       the case open.
    * - E3
      - With the bridge's reset shorter than the stretched core reset, the
        core re-arms while the fabric still sees the core out of reset, takes
@@ -766,17 +772,15 @@ so, and the README lists it among the open points.
        waiting to be seen, the fabric sees the level after its reset ends"
        is wrong, and it rests on an internal state that no port shows.
      - medium
-     - Proposed for the specification, in place of that sentence: a core
-       reset whose E0 comes less than 16 clk_core cycles before the first
-       clk_fab edge that samples ``rst_fab_n`` low, or later, sets
-       ``CORE_RESET_SEEN`` after the fabric reset ends. One that began
-       earlier may have set it before the fabric reset, which clears it,
-       and need not set it again. No design change.
-     - Open. Proposed: the planned bench run at clk_fab of at most a
-       sixty-fourth of clk_core, and one at the specified clocks, put
-       fabric resets 0 to 40 clk_core cycles after a one-edge core reset
-       and check this rule. The review's directed sweep gives 1 at 15.8 to
-       16.9 cycles and 0 at 17.3 cycles and beyond.
+     - Specification, Release 2.3, Change, and interface, Resets: a
+       fabric reset clears ``CORE_RESET_SEEN``, and a core reset that the
+       fabric had sampled before it may leave no trace after it (at the
+       specified clocks, one whose E0 lies more than about 16 clk_core
+       cycles before the fabric reset's first edge); one that the fabric
+       had not sampled yet sets it after the fabric reset ends. No design
+       change.
+     - Run ``core_reset_slow`` of release 2.3's bench: fabric resets at
+       offsets after a one-edge core reset, checked against this rule.
    * - R11
      - The specification gives no bound on when ``CORE_RESET_SEEN`` is set
        after a core reset, so a check can only ask that it be set at some
@@ -786,17 +790,12 @@ so, and the README lists it among the open points.
        apart: 244 of 310 are seen only at a later reset's level, but only
        2 fail the plain check, at the end of the run.
      - medium
-     - Proposed for the specification: while clk_fab runs and
-       ``rst_fab_n`` stays high, the fabric samples ``CORE_IN_RESET`` high
-       and sets ``CORE_RESET_SEEN`` no later than 2 clk_core plus 4 clk_fab
-       cycles after E0 (``core_held`` rises at E0 + 2 and stays up until
-       the core has seen the copy; one edge to sample, one for a
-       metastable first stage, one to the copy, one to the register).
-     - Open. Proposed: the planned bench run at clk_fab of at most a
-       sixty-fourth of clk_core checks the bound for each core reset, and
-       must fail on release 2.2's RTL. In the review's runs it fails
-       release 2.1's bridge (244 of 310 late) and passes release 2.3's
-       (304 resets, latest 189 ns after E0).
+     - Specification and interface: while clk_fab runs and no fabric reset
+       falls in between, ``CORE_RESET_SEEN`` is set no later than 2
+       clk_core and 4 clk_fab cycles after E0.
+     - Run ``core_reset_slow`` checks the bound after each core reset and
+       fails on release 2.2's RTL; the bridge proof's check 5 (every core
+       reset sampled high within three clk_fab edges out of reset).
    * - R12
      - The plan gives ``CORE_IN_RESET`` at the specified clocks as the
        stretched reset plus about 3 clk_core and 4 clk_fab cycles (about
@@ -806,14 +805,11 @@ so, and the README lists it among the open points.
        seen for 7.7 to 16.3 ns and down 16.2 to 21.7 ns after E0, the same
        as release 2.1's bridge (7.8 to 16.1 ns, 16.1 to 21.6 ns).
      - low
-     - Proposed for the specification: at the specified clocks the level
-       is release 2.2's. It lasts until the later of E0 + 20 clk_core
-       cycles and about E0 + 6 clk_core plus 3 clk_fab cycles, so it grows
-       only where clk_fab is slower than about a seventh of clk_core.
-     - Review's runs: isolated one-edge core resets on both bridges at
-       2.5, 2.034, 10.851 and 43.402 ns clk_fab (at 43.402 ns the level
-       falls 138 to 280 ns after E0). Proposed: the bench run reports the
-       figures.
+     - Specification: the level ends at the later of E0 + 20 clk_core
+       cycles and about E0 + 6 clk_core + 3 clk_fab cycles, and at the
+       specified clocks as in release 2.2.
+     - Review's runs as above; run ``core_reset_slow`` reports the level's
+       length at clk_fab of 64.5 clk_core periods.
    * - R13
      - The stated minimum of 2 clk_fab cycles for ``CORE_IN_RESET`` does not
        hold after a fabric reset. A one-cycle fabric reset cuts the copy,
@@ -821,11 +817,10 @@ so, and the README lists it among the open points.
        level high once before it falls, so ``CORE_IN_RESET`` is seen for one
        clk_fab cycle (random run at the specified clocks, seed 2).
      - low
-     - Proposed for the specification: at least 2 clk_fab cycles when no
-       fabric reset falls within the level. ``CORE_RESET_SEEN`` is still
-       set in that case.
-     - Proposed: the bench run measures the shortest ``CORE_IN_RESET``
-       outside the 4 clk_fab cycles after a fabric reset.
+     - Specification and interface: at least 2 clk_fab cycles when no
+       fabric reset falls within the level.
+     - Run ``core_reset_slow`` measures the shortest ``CORE_IN_RESET``
+       outside fabric resets.
    * - R14
      - The constraints find the first stages of synchronizers by the query
        ``*.meta*/D``. The fix maps ``u_shown_sync`` onto spare flops, which
@@ -834,9 +829,11 @@ so, and the README lists it among the open points.
        path between the two clocks' nearest edges. Sign-off's crossing check
        may also not see a two-flop synchronizer there.
      - medium
-     - Proposed for the specification: the fix names the two spare flops
-       as ``u_shown_sync``'s stages or adds them by name to the crossing
-       constraints in the fix's own constraint patch. Both flops come from
-       one group, and the first stage must not end a scan chain.
-     - Open. Proposed: sign-off's crossing check and timing of the fix's
-       level, and a look at the constraint report for the two pins.
+     - The fix's constraints patch adds ``spare16_core_flop_1/D``, the first
+       stage, to the clk_core synchronizer inputs with its bound and hold
+       exception, and release 2.3's sign-off lists the crossing from
+       ``u_bridge.u_reset_sync.stable``. Both flops come from group 16, and
+       no chain ends on a spare flop. The spare names stay, since the
+       base-layer comparison goes by instance.
+     - ``crossings``, ``constrained`` and ``slack`` in release 2.3's
+       sign-off.

@@ -191,13 +191,18 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   synchronizer into clk_core, that the fabric's copy of it
   (``CORE_IN_RESET``) was high after the core reset began. Every core
   reset thus sets ``CORE_RESET_SEEN``, and its interrupt where enabled, at
-  any ratio of the clocks, and ``CORE_IN_RESET`` is seen for at least 2
-  clk_fab cycles. A ``FAB_STATUS`` write of 1 leaves ``CORE_RESET_SEEN``
-  set while ``CORE_IN_RESET`` is seen. A second core reset before the
-  fabric has seen the first keeps the level up, and both may set
-  ``CORE_RESET_SEEN`` once. After a fabric reset that cut the wait, the
-  fabric sees the level and sets ``CORE_RESET_SEEN`` again. Releases 1.1 to
-  2.2 keep the behaviour in the bullet above.
+  any ratio of the clocks, no later than 2 clk_core and 4 clk_fab cycles
+  after E0 while clk_fab runs. Without a fabric reset within the level,
+  ``CORE_IN_RESET`` is seen for at least 2 clk_fab cycles. A
+  ``FAB_STATUS`` write of 1 leaves ``CORE_RESET_SEEN`` set while
+  ``CORE_IN_RESET`` is seen. A second core reset before the fabric has seen
+  the first keeps the level up, and both may set ``CORE_RESET_SEEN`` once.
+  After power-up ``CORE_RESET_SEEN`` reads 1 once the fabric has left
+  reset, whichever reset ends first. A fabric reset clears
+  ``CORE_RESET_SEEN``; a core reset that the fabric had sampled before it
+  may leave no trace after it, and one that it had not sampled yet sets
+  ``CORE_RESET_SEEN`` after the fabric reset ends. Releases 1.1 to 2.2 keep
+  the behaviour in the bullet above.
 * Release 1.0 ended an access waiting for the core with ERROR as soon as the
   level was seen, and sent the stretched reset alone. A request raised just
   before a core reset that the fabric did not sample then waited for ever,

@@ -869,23 +869,34 @@ reset began:
 
 The fabric thus samples ``CORE_IN_RESET`` high at a clk_fab edge after
 each core reset begins, at any ratio of the clocks, and ``CORE_RESET_SEEN``
-is set at the next edge. Software cannot clear it while ``CORE_IN_RESET``
+is set at the next edge. Let E0 be the first clk_core edge that samples
+``rst_core_n`` low. While clk_fab runs and no fabric reset falls in
+between, ``CORE_RESET_SEEN`` is set no later than 2 clk_core cycles and 4
+clk_fab cycles after E0. Software cannot clear it while ``CORE_IN_RESET``
 is seen, so a ``FAB_STATUS`` write of 1 in those cycles leaves it set. A
 second core reset before the fabric has seen the first clears
 ``reset_shown`` again and keeps the level up, so the fabric sees at least
 one high level after the second reset begins; the two may set
-``CORE_RESET_SEEN`` once. A fabric reset clears ``CORE_RESET_SEEN`` and the
-fabric's synchronizers; if the core is still waiting to be seen, the
-fabric sees the level after its reset ends and sets ``CORE_RESET_SEEN``
-again. If clk_fab stops, the level stays high; nothing on the core side
-waits for it.
+``CORE_RESET_SEEN`` once. After power-up ``CORE_RESET_SEEN`` reads 1 once
+the fabric has left reset, whichever reset ends first.
+
+A fabric reset clears ``CORE_RESET_SEEN`` and the fabric's synchronizers,
+but not ``u_shown_sync``. A core reset that the fabric had already sampled
+before its own reset may therefore leave no trace after it: at the
+specified clocks, one whose E0 lies more than about 16 clk_core cycles
+before the fabric reset's first edge. One that the fabric had not sampled
+yet sets ``CORE_RESET_SEEN`` after the fabric reset ends. If clk_fab stops,
+the level stays high; nothing on the core side waits for it.
 
 Seen by the fabric, ``CORE_IN_RESET`` now lasts from the internal core
-reset until the core has re-armed and has seen the fabric's copy high:
-with no access in flight, at least 2 clk_fab cycles at any ratio. At the
-specified clocks the fabric's copy is high before the stretched reset ends,
-so the level ends as in release 2.2, 3 clk_core cycles after the stretched
-reset.
+reset until the core has re-armed and has seen the fabric's copy high. With
+no access in flight and no fabric reset within the level, it is seen for
+at least 2 clk_fab cycles at any ratio; a fabric reset can cut that to one.
+The level ends at the later of E0 + 20 clk_core cycles and about E0 + 6
+clk_core + 3 clk_fab cycles, so it grows only where clk_fab is slower than
+about a seventh of clk_core. At the specified clocks the fabric's copy is
+high before the stretched reset ends, and the level ends as in release
+2.2, 3 clk_core cycles after the stretched reset.
 
 Access in the first cycle after a core reset ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
