@@ -75,7 +75,8 @@
       "+test=bridge_sweep +seed=9",
       "+test=stream_errors +seed=10",
       "+test=fb_slice +seed=11",
-      "+test=ahb_collisions +seed=12"
+      "+test=ahb_collisions +seed=12",
+      "+test=core_reset_slow +seed=13"
     ]
   },
   "spec": "doc/plan.rst",
