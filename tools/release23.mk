@@ -3,13 +3,25 @@
 # grade.mk take release 2.1's sources with grade23's patch on top, and sign-off configuration
 # dpd_lse_1475_r23. Its build folder is build/grade23.
 R23_MAKE = $(MAKE) --no-print-directory GRADE=$(BUILD)/grade23 GRADE_DIR=grade23 GRADE_LEVEL=dpd_lse_1475_r23 \
-  GRADE_PATCHES="grade21/rtl.patch grade23/rtl.patch" GRADE_CLONES=runs/clones_2.2.rst \
+  GRADE_PATCHES="grade21/rtl.patch grade23/rtl.patch grade23/tb.patch" GRADE_CLONES=runs/clones_2.3.rst \
+  GRADE_PICTURE=doc/layout_2.3 \
   PLACE_EXTRA_INPUTS=flow/place_spares.tcl
 
-.PHONY: r23-sources r23-bridge-proof r22-bridge-fails
+.PHONY: r23-sources r23-synth r23-bench-ci r23-signoff-run r23-bridge-proof r22-bridge-fails
 
 r23-sources:
 	$(R23_MAKE) grade-sources
+
+# The patched RTL synthesized again, for the equivalence of the fixed layout.
+r23-synth:
+	$(R23_MAKE) grade-synth
+
+r23-bench-ci: r23-sources
+	signoff run signoff/dpd_lse_1475_r23.toml --only design,bench --out $(BUILD)/grade23/signoff_ci
+
+# The fixed layout comes from the ECO's stages on release 2.2's final database, not the flow.
+r23-signoff-run: r23-layout r23-synth r23-sources
+	signoff run signoff/dpd_lse_1475_r23.toml $(if $(RELEASE),--release)
 
 # The bridge proof on release 2.3's sources, with the check that every core reset reaches
 # the fabric and that check's own wrong changes.
