@@ -7,6 +7,7 @@ include tools/release21.mk
 include tools/release22.mk
 include tools/release23.mk
 include tools/bench23.mk
+include tools/eco23.mk
 
 # Every release's layout: 1.0 from the RTL, 1.1 as the ECO on it, and the 1474.56 MHz grade's
 # releases 2.0 and 2.1.
