@@ -9,6 +9,9 @@ R23_FROM := $(BUILD)/grade21/src
 R23_PERIOD_NS := 0.67817
 R23_SLOW_RUN := +test=core_reset_slow +seed=13 +period_ns=$(R23_PERIOD_NS)
 R23_SLOW_MISS := CORE_RESET_SEEN not set
+R23_SLOW_LATE := CORE_RESET_SEEN late
+R23_SLOW_CUT := no CORE_RESET_SEEN after the fabric reset
+R23_SLOW_SHORT := expected one stretch of at least 2 cycles
 
 .PHONY: r23-bench-sources r22-bench-sources r23-slow-reset r22-slow-reset-fails r23-slow-reset-test
 
@@ -35,14 +38,18 @@ define slow_reset_sim
 	  grep -q "^BENCH PASS" $(2)/run.log && ! grep -q "^BENCH FAIL" $(2)/run.log && [ $$status -eq 0 ]
 endef
 
-# The run must fail on its own check of CORE_RESET_SEEN, not on a build error or another check alone.
+# The run must fail on each of its own checks of release 2.3's rule (CORE_RESET_SEEN at all, within its
+# bound, after a fabric reset, and the level's 2-cycle minimum), not on a build error or another check alone.
 # slow_reset_must_fail SOURCES,FOLDER
 define slow_reset_must_fail
 	if ( $(call slow_reset_sim,$(1),$(2)) ) > $(2).txt 2>&1; then \
 	  echo "core_reset_slow passed on $(1)"; exit 1; fi ; \
-	if ! grep -q "^BENCH FAIL" $(2)/run.log || ! grep -q "$(R23_SLOW_MISS)" $(2)/run.log; then \
-	  echo "core_reset_slow failed on $(1) without '$(R23_SLOW_MISS)'"; head -6 $(2).txt; exit 1; fi ; \
-	grep -m 3 "$(R23_SLOW_MISS)" $(2)/run.log ; grep "^core_reset_slow:\|^[0-9]* checks" $(2)/run.log
+	if ! grep -q "^BENCH FAIL" $(2)/run.log; then echo "core_reset_slow did not reach its checks on $(1)"; head -6 $(2).txt; exit 1; fi ; \
+	for miss in "$(R23_SLOW_MISS)" "$(R23_SLOW_LATE)" "$(R23_SLOW_CUT)" "$(R23_SLOW_SHORT)"; do \
+	  if ! grep -q "$$miss" $(2)/run.log; then echo "core_reset_slow failed on $(1) without '$$miss'"; head -6 $(2).txt; exit 1; fi ; \
+	  grep -m 1 "$$miss" $(2)/run.log ; \
+	done ; \
+	grep "^core_reset_slow:\|^[0-9]* checks" $(2)/run.log
 endef
 
 r23-slow-reset: r23-bench-sources
