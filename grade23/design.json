@@ -70,13 +70,12 @@
       "+test=wrap +seed=4",
       "+test=saturate +seed=5",
       "+test=short +seed=6",
-      "+test=core_reset +seed=7",
+      "+test=core_reset +seed=7 +slow_resets",
       "+test=fab_reset +seed=8",
       "+test=bridge_sweep +seed=9",
       "+test=stream_errors +seed=10",
       "+test=fb_slice +seed=11",
-      "+test=ahb_collisions +seed=12",
-      "+test=core_reset_slow +seed=13"
+      "+test=ahb_collisions +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
