@@ -58,6 +58,23 @@ foreach net [$block getNets] {
 }
 puts "eco route: $held nets held, [array size owner] to route"
 
+# PLACES TO KEEP CLEAR
+# Each new violation of an earlier round, a track wider on every side.
+set clear 0
+set track [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+foreach line [split [string trim [read [open $::env(ECO_AVOID)]]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line layer x0 y0 x1 y1
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+    [expr {round($x0 * $dbu) - $track}] [expr {round($y0 * $dbu) - $track}] \
+    [expr {round($x1 * $dbu) + $track}] [expr {round($y1 * $dbu) + $track}]
+  incr clear
+}
+puts "eco route: $clear places kept clear"
+
 # ROUTE
 set bottom $::env(ECO_BOTTOM_LAYER)
 set top $::env(ECO_TOP_LAYER)

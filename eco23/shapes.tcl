@@ -148,12 +148,26 @@ proc shape_boxes {shape} {
 }
 
 proc touches {shape pins} {
-  foreach box [shape_boxes $shape] {
-    foreach pin $pins {
-      if {[lindex $box 0] eq [lindex $pin 0] && [overlaps [lrange $box 1 4] [lrange $pin 1 4]]} {
+  boxes_touch [shape_boxes $shape] $pins
+}
+
+proc boxes_touch {a b} {
+  foreach x $a {
+    foreach y $b {
+      if {[lindex $x 0] eq [lindex $y 0] && [overlaps [lrange $x 1 4] [lrange $y 1 4]]} {
         return 1
       }
     }
   }
   return 0
+}
+
+# A shape on the layers that the fix may change, which ECO_LAYERS lists.
+proc changeable {shape} {
+  foreach box [shape_boxes $shape] {
+    if {[lindex $box 0] ni $::env(ECO_LAYERS)} {
+      return 0
+    }
+  }
+  return 1
 }
