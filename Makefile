@@ -10,7 +10,7 @@ include tools/bench23.mk
 include tools/eco23.mk
 
 # Every release's layout: 1.0 from the RTL, 1.1 as the ECO on it, and the 1474.56 MHz grade's
-# releases 2.0 and 2.1.
+# releases 2.0, 2.1, 2.2 (2.1 with spare cells) and 2.3 (the metal-only ECO on 2.2).
 .DEFAULT_GOAL := all
 .PHONY: all
 all:
@@ -18,6 +18,8 @@ all:
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory grade-layout
 	$(MAKE) --no-print-directory r21-layout
+	$(MAKE) --no-print-directory r22-layout
+	$(MAKE) --no-print-directory r23-layout
 
 .PHONY: picture
 # The README's picture: the routed layout drawn by the layout flow, halved and cut to 16 colours.
@@ -133,7 +135,8 @@ OWN_CHECKS := equivalence-final equivalence-final-test reset-x reset-x-test late
   scan-flush scan-flush-test power-ratio power-ratio-test
 .PHONY: signoff own-checks
 # Release 1.0 first, then the ECO of release 1.1 on its routed database, then the grade's
-# releases 2.0 and 2.1.
+# releases 2.0, 2.1, 2.2 and 2.3; release 2.2's run compares it with release 2.1's layout, and
+# release 2.3's with release 2.2's.
 # Once a release's layout is built, its sign-off run and its own checks share no file, so
 # they run side by side; the own checks' log follows the run's. The sign-off command is called
 # directly there, so that only one make at a time looks at the stage stamps.
@@ -151,6 +154,12 @@ signoff:
 	  $(MAKE) --no-print-directory r21-layout || status=1; \
 	  $(MAKE) --no-print-directory r21-own-checks > $(BUILD)/r21_own_checks.log 2>&1 & own=$$!; \
 	  $(call SIGNOFF_RUN,signoff/dpd_lse_1475_r21.toml) || status=1; wait $$own || status=1; cat $(BUILD)/r21_own_checks.log; \
+	  $(MAKE) --no-print-directory r22-layout || status=1; \
+	  $(MAKE) --no-print-directory r22-own-checks > $(BUILD)/r22_own_checks.log 2>&1 & own=$$!; \
+	  $(call SIGNOFF_RUN,signoff/dpd_lse_1475_r22.toml) || status=1; wait $$own || status=1; cat $(BUILD)/r22_own_checks.log; \
+	  $(MAKE) --no-print-directory r23-layout r23-synth r23-sources || status=1; \
+	  $(MAKE) --no-print-directory r23-own-checks > $(BUILD)/r23_own_checks.log 2>&1 & own=$$!; \
+	  $(call SIGNOFF_RUN,signoff/dpd_lse_1475_r23.toml) || status=1; wait $$own || status=1; cat $(BUILD)/r23_own_checks.log; \
 	  exit $$status
 
 # A check that fails while tb/pending lists it under its own name is a listed miss: it is
@@ -167,9 +176,10 @@ own-checks:
 	echo "own checks: $$passed passed, $$listed failed as listed, $$failed failed"; [ $$failed -eq 0 ]
 
 # RELEASE
-# Sign-off of the four releases with the release bars and every own check, then the hand-over
-# sets of releases 1.1, 2.0 and 2.1 built from their runs, their checks, and the checks' failing
-# cases (make views builds release 1.0's). Each step runs only if the one before passed.
+# Sign-off of the six releases with the release bars and every own check, then the hand-over
+# sets of releases 1.1, 2.0, 2.1, 2.2 and 2.3 built from their runs, their checks, and the
+# checks' failing cases (make views builds release 1.0's). Each step runs only if the one before
+# passed.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
@@ -179,10 +189,15 @@ release:
 	$(MAKE) --no-print-directory grade-check-views-test
 	$(MAKE) --no-print-directory r21-views RELEASE=1
 	$(MAKE) --no-print-directory r21-check-views-test
+	$(MAKE) --no-print-directory r22-views RELEASE=1
+	$(MAKE) --no-print-directory r22-check-views-test
+	$(MAKE) --no-print-directory r23-views RELEASE=1
+	$(MAKE) --no-print-directory r23-check-views-test
 
 # CONTINUOUS INTEGRATION
-# Releases 1.0 and 1.1 in one lane, release 2.1 of the grade in a second and release 2.0 in a
-# third; the other lanes' logs follow the first lane's. The bridge bench, the basis generator
+# Releases 1.0 and 1.1 in one lane, release 2.1 of the grade in a second, release 2.0 in a
+# third, and releases 2.2 and 2.3 in a fourth, whose sources are built in folders of their own;
+# the other lanes' logs follow the first lane's. The bridge bench, the basis generator
 # bench and the abort bench read release 1.1's and release 2.0's sources too, and write into
 # shared folders, so all of them and their damaged copies run in release 2.1's lane, last, when
 # the other lanes have long built those sources.
@@ -190,6 +205,7 @@ CI_STEPS := test-model test-checks bench-ci eco-bench-ci reset-x reset-x-test la
 CI_GRADE_STEPS := r21-bench-ci r21-latency r21-ci-place r21-gating r21-slvt r21-fab-status fab-status-test \
   r21-basis-round basis-round-test r21-abort-flush abort-flush-test
 CI_GRADE20_STEPS := grade-bench-ci grade-latency grade-ci-place grade-gating grade-slvt
+CI_SPARE_STEPS := r22-ci-place r23-bench-ci r23-slow-reset-test
 
 # ci_lane STEPS
 define ci_lane
@@ -205,9 +221,12 @@ ci:
 	@mkdir -p $(BUILD)
 	@( $(call ci_lane,$(CI_GRADE20_STEPS)) ) > $(BUILD)/ci_grade20.log 2>&1 & grade20=$$!; \
 	  ( $(call ci_lane,$(CI_GRADE_STEPS)) ) > $(BUILD)/ci_grade.log 2>&1 & grade=$$!; \
+	  ( $(call ci_lane,$(CI_SPARE_STEPS)) ) > $(BUILD)/ci_spare.log 2>&1 & spare=$$!; \
 	  ( $(call ci_lane,$(CI_STEPS)) ); status=$$?; wait $$grade || status=1; wait $$grade20 || status=1; \
+	  wait $$spare || status=1; \
 	  echo "=== release 2.1 lane"; cat $(BUILD)/ci_grade.log; \
-	  echo "=== release 2.0 lane"; cat $(BUILD)/ci_grade20.log; exit $$status
+	  echo "=== release 2.0 lane"; cat $(BUILD)/ci_grade20.log; \
+	  echo "=== release 2.2 and 2.3 lane"; cat $(BUILD)/ci_spare.log; exit $$status
 
 .PHONY: grade-bridge-proof
 # The bridge proof on the grade's sources.
