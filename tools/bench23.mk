@@ -1,11 +1,11 @@
 # RELEASE 2.3 BENCH: CORE RESETS AT A SLOW CLK_FAB
-# Run core_reset_slow of release 2.3's bench patch. Release 2.3's sources are release 2.1's with
-# grade23/rtl.patch and grade23/tb.patch, in build/grade23_bench/src. Release 2.2's RTL is release
-# 2.1's, so the must-fail case runs the patched bench on release 2.1's RTL.
+# Run core_reset_slow of release 2.3's bench patch. Release 2.3's sources are release 2.2's with
+# grade23/rtl.patch and grade23/tb.patch, in build/grade23_bench/src, and the must-fail case runs
+# the patched bench on release 2.2's RTL.
 R23_BENCH := $(BUILD)/grade23_bench
 R23_RTL_PATCH ?= grade23/rtl.patch
 R23_TB_PATCH := grade23/tb.patch
-R23_FROM := $(BUILD)/grade21/src
+R23_FROM := $(BUILD)/grade22/src
 R23_PERIOD_NS := 0.67817
 R23_SLOW_RUN := +test=core_reset_slow +seed=13 +period_ns=$(R23_PERIOD_NS)
 R23_SLOW_MISS := CORE_RESET_SEEN not set
@@ -22,11 +22,11 @@ define copy_patched
 	for patch in $(2); do patch -s -d $(1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 endef
 
-r23-bench-sources: r21-sources
+r23-bench-sources: r22-sources
 	@test -f $(R23_RTL_PATCH) || { echo "release 2.3's RTL patch $(R23_RTL_PATCH) is missing"; exit 1; }
 	$(call copy_patched,$(R23_BENCH)/src,$(R23_RTL_PATCH) $(R23_TB_PATCH))
 
-r22-bench-sources: r21-sources
+r22-bench-sources: r22-sources
 	$(call copy_patched,$(R23_BENCH)/r22_src,$(R23_TB_PATCH))
 
 # RUNS

@@ -26,6 +26,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE) BUILD=$(GRADE) RUN=$(GR
 # to one of them places the release again.
 PLACE_INPUTS += $(PLACE_EXTRA_INPUTS)
 
+# The target that builds the release's final layout: the flow, or for a metal-only fix its ECO.
+GRADE_BUILT ?= grade-layout
+
 GRADE_STAGES := synth place cts grt route eco ci-place place-endpoints gating slvt
 .PHONY: grade-sources grade-layout grade-bench-ci grade-signoff-run grade-own-checks $(addprefix grade-,$(GRADE_STAGES))
 
@@ -56,7 +59,7 @@ grade-bench-ci: $(GRADE_SRC)/done
 	signoff run $(GRADE_SIGNOFF) --only design,bench --out $(GRADE)/signoff_ci
 
 # SIGN-OFF
-grade-signoff-run: grade-layout
+grade-signoff-run: $(GRADE_BUILT)
 	signoff run $(GRADE_SIGNOFF) $(if $(RELEASE),--release)
 
 # OWN CHECKS ON THE GRADE'S LAYOUT
@@ -82,7 +85,7 @@ GRADE_VIEWS = RTL_DIR=$(abspath $(GRADE_SRC))/rtl TB_FILE=$(abspath $(GRADE_SRC)
   VIEW_DIE="$(GRADE_DIE)" VIEW_PERIODS="func=678.17,2034.51 shift=4000,4000"
 
 .PHONY: grade-views grade-check-views-test
-grade-views: grade-layout
+grade-views: $(GRADE_BUILT)
 	$(GRADE_VIEWS) views $(if $(RELEASE),RELEASE=1)
 
 grade-check-views-test: grade-views
@@ -90,7 +93,7 @@ grade-check-views-test: grade-views
 
 # PICTURE OF THE GRADE'S RELEASE
 .PHONY: grade-picture
-grade-picture: grade-layout
+grade-picture: $(GRADE_BUILT)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(GRADE)/dpd_lse/final.def \
 	  IMAGE_FILE=$(GRADE_PICTURE).png IMAGE_ROUTING=1 $(IMAGE_TOOL) -exit -no_init -gui scripts/layout_image.tcl \
 	  > $(GRADE)/picture.log 2>&1 || { tail $(GRADE)/picture.log; exit 1; }
