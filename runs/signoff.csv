@@ -79,6 +79,26 @@ dpd_lse_1475_r22,setup_slack_ns,0.024119
 dpd_lse_1475_r22,synth_cells,50159
 dpd_lse_1475_r22,timed_endpoints,45328
 dpd_lse_1475_r22,wire_length_um,276663
+dpd_lse_1475_r23,bench_block_cycles,4552
+dpd_lse_1475_r23,bench_cycles,36409
+dpd_lse_1475_r23,bench_done_cycles,4544
+dpd_lse_1475_r23,bench_idle_end_ns,39635
+dpd_lse_1475_r23,bench_idle_start_ns,35566
+dpd_lse_1475_r23,bench_workload_end_ns,33653
+dpd_lse_1475_r23,bench_workload_start_ns,8941
+dpd_lse_1475_r23,cell_area_um2,9269.06
+dpd_lse_1475_r23,core_area_um2,21035.8
+dpd_lse_1475_r23,die_area_um2,22324.4
+dpd_lse_1475_r23,excepted_endpoints,336
+dpd_lse_1475_r23,exceptions,10
+dpd_lse_1475_r23,hold_slack_ns,0.009615
+dpd_lse_1475_r23,max_delays_ns,0.67817
+dpd_lse_1475_r23,period_ns,0.67817
+dpd_lse_1475_r23,power_mw,75.4063
+dpd_lse_1475_r23,setup_slack_ns,0.024119
+dpd_lse_1475_r23,synth_cells,50111
+dpd_lse_1475_r23,timed_endpoints,45334
+dpd_lse_1475_r23,wire_length_um,276775
 dpd_lse_eco,bench_block_cycles,4553
 dpd_lse_eco,bench_cycles,36414
 dpd_lse_eco,bench_done_cycles,4545

@@ -192,3 +192,14 @@ Not run
   the design's bench list.
 * Only seed 13 and the factor 64.5 were run. The power-up rule of release
   2.3 is not part of this run.
+
+In sign-off
+-----------
+
+A bench may have twelve runs, so sign-off runs these resets at the end of
+run 7 (``+test=core_reset +seed=7 +slow_resets`` in ``grade23/design.json``),
+after the run's own core-reset test: 5,598 checks and no error on release
+2.3's RTL (``make r23-bench-ci``). Release 2.3's sign-off (run m3) plants
+release 2.2's ``reg_bridge.v`` in a copy of its sources as a fault, and its
+bench fails (``faults`` 1 of 1). ``+test=core_reset_slow`` alone is what
+``make r23-slow-reset`` and ``make r22-slow-reset-fails`` run.
