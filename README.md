@@ -7,59 +7,99 @@ reference with one 512-point FFT, keeps 128 in-band bins of each spectrum and
 folds weighted Gram and cross products into exact 48-bit sums over up to eight
 blocks. Software loads the weight table, starts a run and reads the sums over
 AHB-Lite. The block is hardened flat in ASAP7 with eight SRAM macros, at
-1228.8 MHz (releases 1.0 and 1.1) and at 1474.56 MHz (releases 2.0 and 2.1,
+1228.8 MHz (releases 1.0 and 1.1) and at 1474.56 MHz (releases 2.0 to 2.3,
 level `dpd_lse_1475`).
 
-![routed dpd_lse, release 2.1](doc/layout_2.1_small.png)
+![routed dpd_lse, release 2.3](doc/layout_2.3_small.png)
 
-Release 2.1, run g2: a 170.9 x 123.1 um core in a 175.2 x 127.4 um die,
-capture buffer in the south-west corner, FFT delay lines and the weight
-table along the south edge, the spectra stack on the east edge, stream pins
-on the west edge and AHB-Lite, interrupt and scan pins on the north edge, as
-in every release.
+Release 2.3, run m3: a 170.9 x 123.1 um core (1.388:1) in a 175.2 x
+127.4 um die (1.375:1), capture buffer in the south-west corner, FFT delay
+lines and the weight table along the south edge, the spectra stack on the
+east edge, stream pins on the west edge and AHB-Lite, interrupt and scan
+pins on the north edge, as in every release. The outline was met at 1.4:1
+for the core, not the die, in release 2.1, and releases 2.2 and 2.3 keep it
+so that they drop in for release 2.1.
 
-## Status: release 2.1
+## Status: releases 2.2 and 2.3
 
-Release 2.1 is the area and power recovery of the 1474.56 MHz grade: the
-function, ports, registers, macros, clocks and targets of release 2.0, with
-less area and power (specification, Release 2.1; release note
-`doc/release.rst`). Its sources are release 1.1's with one patch of its own
-on the FFT (`grade21/rtl.patch`): the flop delay lines of 8 to 32 samples
-are rings of words written in turn, and the memory delay lines load each
-half word only when it is needed. Its multipliers, lane and sums are
-release 1.1's again, without release 2.0's carry-save stages. The clock
-tree's leaves aim at a wider slew and each gated branch starts with a small
-buffer. Its sign-off configuration is `signoff/dpd_lse_1475_r21.toml`, with
-the grade's locked limits and three goals of its own: power at most
-76.0 mW (standard cells at most 26.0 mW beside the SRAMs' 49.95 mW),
-standard-cell area at most 9,450 um2 and the die of its freeze.
+Release 2.2 is release 2.1 with spare cells in its base layers, and release
+2.3 is a metal-only fix on those spares that lets every core reset set
+`CORE_RESET_SEEN` at any ratio of the clocks (specification, Release 2.2
+and Release 2.3; release note `doc/release.rst`).
 
-`make release` from a fresh clone of commit `e8422bc`, with an empty
-`build` folder (run s10), rebuilt and signed off all four releases with
-the release bars: release 1.0 (**SIGNOFF PASS**, 29 checks), release 1.1
-(**SIGNOFF PASS**, 30), release 2.0 (**SIGNOFF PASS**, 29) and release 2.1
-(**SIGNOFF PASS**, 29 checks, its three goals and the record of its first
-whole run g2 compared), the final DEFs of 1.0, 1.1 and 2.0 byte for byte
-run s9's and that of 2.1 byte for byte g2's. Every own check of release
-2.1 passed (11 of 11, the final-netlist proof EQUIVALENT among them).
-Release 2.1's hand-over set was built and checked (Release runs, below).
-The top-level owner has not yet taken release 2.1's abstract, so its
-hand-over is not complete. Release 2.1 is
-not a drop-in for release 2.0: its outline is 8% smaller in area.
+* Spare plan: 540 spare cells (0.95% of the cells, 75.3 um2) in 24 groups
+  on a grid of 6 x 4 tiles, every spare kind within 35 um of every point of
+  the rows (worst 34.0 um), a reach derived from a fifth of the period and
+  timed insertions. Each group has three clk_core flops (scanned, on the
+  tree, data tied low), a tied-off clock gate, seven two-input gates, two
+  inverters, AOI21, OAI21, AOI22, AO22, three buffers and two ties; the four
+  groups by the fabric logic add two clk_fab flops and a clock gate. Gates
+  are LVT, flops RVT; inputs are tied low, outputs open, and no chain ends
+  on a spare (`runs/spares_2.2.rst`).
+* The fix: the core keeps `CORE_IN_RESET` up until it has seen, through a
+  new synchronizer into clk_core, that the fabric's copy was high after the
+  reset began. It takes 3 spare flops and 5 spare gates of group 16 and
+  changes 12 nets, on M1 to M3 only; no cell is added, removed, moved or
+  resized, and five masks change (M1, V1, M2, V2, M3) (`runs/eco_2.3.rst`).
+* The failing case: release 2.3's bench runs 85 one-edge core resets at
+  clk_fab of 64.5 clk_core periods, checking `CORE_RESET_SEEN` and `irq`
+  within 2 clk_core and 4 clk_fab cycles of each and an access in the first
+  cycle after each. Release 2.2's RTL fails it with 106 errors; release
+  2.3's passes, and sign-off plants release 2.2's bridge as a fault that
+  its bench must catch (`runs/slow_core_reset.rst`). The bridge proof's
+  check 5 (every core reset is sampled by the fabric) passes on release
+  2.3's bridge and fails on release 2.2's.
 
-Releases 1.0, 1.1 and 2.0 are unchanged. Release 2.0 is commit `3a549a5`
-with the hand-over set of run s9, release 1.1 commit `bafa1ac` (run s8) and
-release 1.0 commit `da36725` (run s7).
+Both were signed off on this machine from the working tree: release 2.2 in
+run k2 (commit `2e514c8`), **SIGNOFF PASS** with 29 checks, its ports,
+pins, pin order and outline proved equal to release 2.1's final layout by
+`[frozen]`, and release 2.3 in run m3 (commit `ef12a32`), **SIGNOFF PASS**
+with 30 checks, base layers and V3 to V9 and M4 to M9 proved unchanged
+against release 2.2's final layout, the fault caught. Every own check of
+both passed. The release run from a fresh clone is recorded below (Release
+runs).
+
+| figure | limit or goal | release 2.3 (m3) | release 2.2 (k2) | release 2.1 (s10) |
+|---|---|---|---|---|
+| power, full load (TT) | at most 76.0 mW | 75.41 mW | 75.41 mW | 74.83 mW |
+| standard-cell power | | 25.44 mW (clock 6.33, sequential 9.76, combinational 9.34) | the same | 24.86 mW |
+| standard-cell area | at most 9,450 um2, spares in | 9,269.1 um2 | 9,269.1 um2 (spares 75.3) | 9,123.2 um2 |
+| die area | at most 22,325 um2 | 22,324.4 um2 | 22,324.4 um2 | 22,324.4 um2 |
+| setup, SS, functional | no negative slack | +24.1 ps | +24.1 ps | +21.5 ps |
+| hold, FF | no negative slack | +9.6 ps | +9.6 ps | +9.7 ps |
+| clk_core latency, skew (SS) | | 291.9 ps, 21.5 ps | 291.9 ps, 21.5 ps | 296.0 ps, 21.6 ps |
+| clk_fab arrival (SS) | | 133.2 ps | 133.2 ps | 132.5 ps |
+| static IR drop | 2.5% | 1.15% | 1.15% | 1.15% |
+| placed cells | | 58,209 | 58,209 | 57,109 |
+| registers | | 10,418 | 10,415 (and 80 spare flops) | 10,415 |
+| throughput | 4,600 cycles a block | 4,552 | 4,552 | 4,552 |
+| latency L | 554 cycles | 551 | 551 | 551 |
+| mutants caught | 26 of 30 | 28 of 30 | 28 of 30 | 27 of 30 |
+| cells added, removed, moved, resized | 2.3: 0 | 0, 0, 0, 0 | | |
+| nets rerouted | 2.3: at most 12 | 12 | | |
+
+Release 2.1 stays as it was: commit `e8422bc` with the hand-over set of run
+s10. Its standard cells and SRAMs, clock tree, scan chains and figures are
+in the table above and in its release note.
+
+Releases 1.0, 1.1, 2.0 and 2.1 are unchanged. Release 2.1 is commit
+`e8422bc` with the hand-over set of run s10, release 2.0 commit `3a549a5`
+(run s9), release 1.1 commit `bafa1ac` (run s8) and release 1.0 commit
+`da36725` (run s7).
 
 To build each release: `make final` builds release 1.0 from the RTL under
 `build/dpd_lse/`, `make eco-layout` builds release 1.1 from that database
 under `build/eco/`, `make grade-layout` builds release 2.0 under
-`build/grade/` and `make r21-layout` release 2.1 under `build/grade21/`,
-each grade from copies of release 1.1's sources with its own modules or
-patch laid over them; `make` builds all four. `make signoff` rebuilds and
-signs off 1.0, 1.1, 2.0 and 2.1 in that order, each beside its own checks,
-and `make release` adds the hand-over sets of 1.1, 2.0 and 2.1
+`build/grade/`, `make r21-layout` release 2.1 under `build/grade21/`,
+`make r22-layout` release 2.2 under `build/grade22/` and `make r23-layout`
+release 2.3 under `build/grade23/` from release 2.2's final database, each
+grade from copies of release 1.1's sources with its own modules or patches
+laid over them; `make` builds all six. `make signoff` rebuilds and signs
+off 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3 in that order, each beside its own
+checks, and `make release` adds the hand-over sets of 1.1 to 2.3
 (`make views` builds 1.0's).
+
+### Release 2.1
 
 Release 2.1's figures come from run s10 (commit `e8422bc`), whose every
 figure equals that of run g2 (commit `58aaf7a`) but the mutant share,
@@ -102,6 +142,8 @@ macro while it is enabled, which is 16 mW of each 1474.56 MHz figure.
 | 1.1 | 22.80 mW | 45.21 mW | 68.01 mW | s9 |
 | 2.0 | 30.68 mW | 49.95 mW | 80.64 mW | s9 |
 | 2.1 | 24.86 mW | 49.97 mW | 74.83 mW | g2 and s10 |
+| 2.2 | 25.44 mW | 49.97 mW | 75.41 mW | k2 |
+| 2.3 | 25.44 mW | 49.97 mW | 75.41 mW | m3 |
 
 What rests on estimates: every path through a macro is timed with the
 typical-only macro views derated by 10%, and so are the timing views' arcs
@@ -124,12 +166,14 @@ t6). Setup slack stayed at +21.5 ps against release 2.0's +22.1 ps, so the
 recovery gave up 0.6 ps of margin; SLVT rose from 5.2% to 19.7% of cells,
 within its 32% cap. No timing exception was added.
 
-Open points:
+## Open points
 
-* Top-level acceptance of the abstracts of releases 2.1, 2.0 and 1.1 is
-  outstanding. Release 2.1 is not a drop-in for release 2.0: its outline,
-  pin positions and clock insertion delay differ (integration notes,
-  Release 2.1).
+* Top-level acceptance of the abstracts of releases 2.3, 2.2, 2.1, 2.0 and
+  1.1 is outstanding. Releases 2.2 and 2.3 drop in for release 2.1 by
+  outline and pins (proved by sign-off's `[frozen]`); their timing views
+  differ (integration notes, Releases 2.2 and 2.3). Release 2.1 is not a
+  drop-in for release 2.0: its outline, pin positions and clock insertion
+  delay differ.
 * Our own proof of release 1.1's final netlist against the patched RTL ends
   INCONCLUSIVE (no relation between the registers found in 1,800 s), with the
   patched synthesis's hints, with release 1.0's, and with both resets named.
@@ -137,10 +181,26 @@ Open points:
   to the resynthesized patched RTL, and its rtl check compares it with the
   patched RTL, 1,380 of 32,487 points by 20,000 random cycles.
 * After a core reset with no access in flight, at clk_fab below about a
-  sixteenth of clk_core, the fabric may not see the core's reset level, and
-  `CORE_RESET_SEEN` then stays clear (interface, Resets). No access is lost
-  or carried out twice. Both grades keep this, with the rest of release
-  1.1's bridge.
+  sixteenth of clk_core, releases 1.1 to 2.2 may let the fabric miss the
+  core's reset level, and `CORE_RESET_SEEN` then stays clear (interface,
+  Resets). Release 2.3 closes it; the others keep it.
+* Release 2.3's own proof of its final netlist runs in three links (RTL to
+  synthesis, synthesis to the final netlist with the fix's three flops
+  renamed, and that rename alone), since the proof in one step ends
+  INCONCLUSIVE after 1,800 s, as release 1.1's does.
+* The spare plan's 35 um reach rests on the formula and on timed insertions
+  into release 2.2's first layout (design review, K1); no insertion was
+  timed at 35 um on the signed-off layout. A fix to a register input with
+  less than a fifth of the period spare (27% of them) needs a group within
+  about 10 um. The spares' share of the clock tree is not split out of the
+  clock power.
+* Release 2.2 has 610 more hold buffers than release 2.1, 531 of them on
+  scan paths, because its chains are stitched after the last global
+  placement (`runs/spares_2.2.rst`).
+* After a fabric reset, release 2.3 sets `CORE_RESET_SEEN` again only for a
+  core reset that the fabric had not sampled before it (specification,
+  Release 2.3); the bench checks this up to the second clk_fab edge after
+  E0 and counts the rest.
 * The `FAB_STATUS` bench checks only what the interface states: it does not
   time when the core's level is seen again after a fabric reset (it reads
   it from cycle 8 on its own bound), and it does not test a `FAB_STATUS`
@@ -197,13 +257,15 @@ sign-off's parasitics for each corner, the figures file (latency, power at
 full load and idle, IR drop, slacks), the register clone record and a
 manifest with the commit and SHA-256 sums. `make check-views` checks them;
 `make check-views-test` shows each of its checks failing on a damaged copy.
-`make eco-views`, `make grade-views` and `make r21-views` build the sets of
-releases 1.1, 2.0 and 2.1 in the same way into `build/eco/views/`,
-`build/grade/views/` and `build/grade21/views/`, with each grade's own
-constraints, clone record (`runs/clones_1475.rst`, `runs/clones_2.1.rst`),
-die and periods. The integration notes list every file with the run and
-commit it comes from, what differs in releases 2.0 and 2.1, and what a top
-integrator needs beyond them.
+`make eco-views`, `make grade-views`, `make r21-views`, `make r22-views` and
+`make r23-views` build the sets of releases 1.1 to 2.3 in the same way into
+`build/eco/views/`, `build/grade/views/`, `build/grade21/views/`,
+`build/grade22/views/` and `build/grade23/views/`, with each grade's own
+constraints (release 2.3's with its new crossing), clone record
+(`runs/clones_1475.rst`, `runs/clones_2.1.rst`, `runs/clones_2.2.rst`,
+`runs/clones_2.3.rst`), die and periods. The integration notes list every
+file with the run and commit it comes from, what differs between the
+releases, and what a top integrator needs beyond them.
 
 The ten worst setup and hold endpoints of each grade, with what limits them
 and what to try first for a faster clock, are in `runs/signoff.rst` (Worst
@@ -217,14 +279,17 @@ paths, and Worst paths of release 2.0).
 | `rtl/` | Verilog of releases 1.0 and 1.1 (with `eco/rtl.patch`), one module per file; macros, clock gates and synchronizers behind wrappers |
 | `grade/` | release 2.0: its own modules (`grade/rtl/`), constraints, flow settings and design file, over release 1.1's sources; the constraints serve release 2.1 too |
 | `grade21/` | release 2.1: its RTL patch on release 1.1's sources, flow settings and design file |
+| `grade22/` | release 2.2: its flow settings (the spare cells' hook) and design file |
+| `grade23/` | release 2.3: its RTL, testbench and constraints patches, design file and flow settings |
+| `eco23/` | release 2.3: the metal-only ECO's stages on release 2.2's final database |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | top-level testbench and our macro simulation models |
 | `tests/` | unit benches, generated cases (`tests/cases/`), bad inputs of our own checks, power, reset and `FAB_STATUS` benches |
 | `constraints/` | the SDC of release 1.x for both modes |
-| `flow/` | floorplan, macro, pin, power-grid, scan, placement, clock-tree, routing, hold-repair ECO and final scripts, shared by all releases |
+| `flow/` | floorplan, macro, pin, power-grid, scan, spare-cell, placement, clock-tree, routing, hold-repair ECO and final scripts, shared by all releases |
 | `eco/` | release 1.1: the patches of the RTL, testbench and constraints, and the scripts of the functional ECO on release 1.0's routed database |
-| `scripts/` | own checks (gating, SLVT, latency, floorplan, scan flush, power ratio, views), power breakdown by unit and kind, endpoint classes, DRC window and worst-path listings, view manifest |
-| `signoff/` | sign-off configurations of the four releases and the locked limits |
+| `scripts/` | own checks (gating, SLVT, latency, floorplan, scan flush, power ratio, views, spare cells, the ECO's new rule violations), power breakdown by unit and kind, endpoint classes, DRC window and worst-path listings, view manifest |
+| `signoff/` | sign-off configurations of the six releases and the locked limits |
 | `runs/` | run table (`runs.csv`), run records, clone records and the sign-off excerpts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
