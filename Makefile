@@ -141,26 +141,32 @@ OWN_CHECKS := equivalence-final equivalence-final-test reset-x reset-x-test late
 # they run side by side; the own checks' log follows the run's. The sign-off command is called
 # directly there, so that only one make at a time looks at the stage stamps.
 SIGNOFF_RUN = signoff run $(1) $(if $(RELEASE),--release)
+
+# signoff_step LAYOUT,OWN_CHECKS,CONFIG,LOG
+define signoff_step
+	@status=0; $(MAKE) --no-print-directory $(1) || status=1; \
+	  $(MAKE) --no-print-directory $(2) > $(BUILD)/$(4).log 2>&1 & own=$$!; \
+	  $(call SIGNOFF_RUN,$(3)) || status=1; wait $$own || status=1; cat $(BUILD)/$(4).log; exit $$status
+endef
+
+SIGNOFF_STEPS := signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3
+.PHONY: $(SIGNOFF_STEPS)
+signoff-1.0:
+	$(call signoff_step,final,own-checks,signoff/dpd_lse.toml,own_checks)
+signoff-1.1:
+	$(call signoff_step,eco-layout,eco-own-checks,$(ECO_SIGNOFF),eco_own_checks)
+signoff-2.0:
+	$(call signoff_step,grade-layout,grade-own-checks,$(GRADE_SIGNOFF),grade_own_checks)
+signoff-2.1:
+	$(call signoff_step,r21-layout,r21-own-checks,signoff/dpd_lse_1475_r21.toml,r21_own_checks)
+signoff-2.2:
+	$(call signoff_step,r22-layout,r22-own-checks,signoff/dpd_lse_1475_r22.toml,r22_own_checks)
+signoff-2.3:
+	$(call signoff_step,r23-layout r23-synth r23-sources,r23-own-checks,signoff/dpd_lse_1475_r23.toml,r23_own_checks)
+
+# Every step runs, and any failure fails the target.
 signoff:
-	@status=0; $(MAKE) --no-print-directory final || status=1; \
-	  $(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	  $(call SIGNOFF_RUN,signoff/dpd_lse.toml) || status=1; wait $$own || status=1; cat $(BUILD)/own_checks.log; \
-	  $(MAKE) --no-print-directory eco-layout || status=1; \
-	  $(MAKE) --no-print-directory eco-own-checks > $(BUILD)/eco_own_checks.log 2>&1 & own=$$!; \
-	  $(call SIGNOFF_RUN,$(ECO_SIGNOFF)) || status=1; wait $$own || status=1; cat $(BUILD)/eco_own_checks.log; \
-	  $(MAKE) --no-print-directory grade-layout || status=1; \
-	  $(MAKE) --no-print-directory grade-own-checks > $(BUILD)/grade_own_checks.log 2>&1 & own=$$!; \
-	  $(call SIGNOFF_RUN,$(GRADE_SIGNOFF)) || status=1; wait $$own || status=1; cat $(BUILD)/grade_own_checks.log; \
-	  $(MAKE) --no-print-directory r21-layout || status=1; \
-	  $(MAKE) --no-print-directory r21-own-checks > $(BUILD)/r21_own_checks.log 2>&1 & own=$$!; \
-	  $(call SIGNOFF_RUN,signoff/dpd_lse_1475_r21.toml) || status=1; wait $$own || status=1; cat $(BUILD)/r21_own_checks.log; \
-	  $(MAKE) --no-print-directory r22-layout || status=1; \
-	  $(MAKE) --no-print-directory r22-own-checks > $(BUILD)/r22_own_checks.log 2>&1 & own=$$!; \
-	  $(call SIGNOFF_RUN,signoff/dpd_lse_1475_r22.toml) || status=1; wait $$own || status=1; cat $(BUILD)/r22_own_checks.log; \
-	  $(MAKE) --no-print-directory r23-layout r23-synth r23-sources || status=1; \
-	  $(MAKE) --no-print-directory r23-own-checks > $(BUILD)/r23_own_checks.log 2>&1 & own=$$!; \
-	  $(call SIGNOFF_RUN,signoff/dpd_lse_1475_r23.toml) || status=1; wait $$own || status=1; cat $(BUILD)/r23_own_checks.log; \
-	  exit $$status
+	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 
 # A check that fails while tb/pending lists it under its own name is a listed miss: it is
 # printed with the row's reason and does not fail the target. Sign-off takes one list of open
@@ -177,16 +183,27 @@ own-checks:
 
 # RELEASE
 # Sign-off of the six releases with the release bars and every own check, then the hand-over
-# sets of releases 1.1, 2.0, 2.1, 2.2 and 2.3 built from their runs, their checks, and the
-# checks' failing cases (make views builds release 1.0's). Each step runs only if the one before
-# passed.
-.PHONY: release
+# sets of releases 1.1 to 2.3 built from their runs, their checks, and the checks' failing cases
+# (make views builds release 1.0's). In a lane, each step runs only if the one before passed.
+.PHONY: release release-1x release-2x
 release:
-	$(MAKE) --no-print-directory signoff RELEASE=1
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory release-2x > $(BUILD)/release_2x.log 2>&1 & lane=$$!; \
+	  $(MAKE) --no-print-directory release-1x; status=$$?; wait $$lane || status=1; \
+	  echo "=== releases 2.1, 2.2 and 2.3"; cat $(BUILD)/release_2x.log; exit $$status
+
+# Six releases one after another take over three hours, so make release runs two lanes side by
+# side at four threads each: releases 1.0, 1.1 and 2.0, and releases 2.1, 2.2 and 2.3. The
+# lanes share no build folder, and each lane's sign-off runs one at a time.
+release-1x:
+	$(MAKE) --no-print-directory signoff-1.0 signoff-1.1 signoff-2.0 RELEASE=1
 	$(MAKE) --no-print-directory eco-views RELEASE=1
 	$(MAKE) --no-print-directory eco-check-views-test
 	$(MAKE) --no-print-directory grade-views RELEASE=1
 	$(MAKE) --no-print-directory grade-check-views-test
+
+release-2x:
+	$(MAKE) --no-print-directory signoff-2.1 signoff-2.2 signoff-2.3 RELEASE=1
 	$(MAKE) --no-print-directory r21-views RELEASE=1
 	$(MAKE) --no-print-directory r21-check-views-test
 	$(MAKE) --no-print-directory r22-views RELEASE=1
