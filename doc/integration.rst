@@ -190,6 +190,43 @@ for release 2.0, so the top needs its abstract:
   change no build input of release 2.1); its figures equal those of the
   set built from run g2.
 
+Releases 2.2 and 2.3
+--------------------
+
+Release 2.2 is release 2.1 with spare cells, and release 2.3 a metal-only
+fix on them. Both drop in for release 2.1: sign-off's ``[frozen]``
+comparison proves their ports, pin shapes, pin order and outline equal to
+release 2.1's final layout (release 2.2, run k2) and to release 2.2's
+(release 2.3, run m3), so the top keeps release 2.1's placement, pin
+access and power connection. ``make r22-views`` and ``make r23-views``
+build their hand-over sets into ``build/grade22/views/`` and
+``build/grade23/views/`` under the same file names. What changes:
+
+* The die stays 175.176 x 127.440 um (1.375:1) with the core 170.856 x
+  123.120 um (1.388:1); the grade's 1.4:1 was met at the core.
+* clk_core's mean insertion delay is 291.9 ps at SS with 21.5 ps of skew
+  (release 2.1: 296.0 ps and 21.6 ps), and clk_fab's mean arrival 133.2 ps
+  (132.5 ps). A top that balances its clk_core registers against the block
+  takes the new figure.
+* The timing views give clk_core a minimum period of 654.1 ps at SS
+  (678.17 ps less the worst slack of +24.1 ps; release 2.1: 652.8 ps).
+  Port arcs and the standalone constraints are written and checked as
+  release 2.1's. Release 2.3's constraints add its new synchronizer's first
+  stage (``spare16_core_flop_1/D``) to the crossing bounds.
+* Power at full load is 75.4 mW at TT (release 2.1: 74.8 mW), the 80 spare
+  flops' clocks and their share of the tree. Simulated on the routed
+  netlist, the standard cells draw 35.1 mW under full load and 1.33 mW
+  idle (3.78%, against 2.97%), since the spare flops are clocked when the
+  unit gates are closed.
+* IR drop and the grid are release 2.1's (8.03 mV, 1.15%).
+* Scan: the 80 spare flops are in the chains of their clock. Release 2.3's
+  three new registers are three of them and stay where they are in their
+  chains, so the chains' lengths and order are release 2.2's.
+* Release 2.3 changes the masks of M1, V1, M2, V2 and M3 only.
+* Release 2.3's register behaviour differs from release 2.1's only in how
+  long ``CORE_IN_RESET`` is seen after a core reset at a slow clk_fab
+  (interface, Resets). At the specified clocks the level ends as before.
+
 Placement at the top
 --------------------
 
@@ -251,6 +288,8 @@ release  clk_core      run         standard cells, mW   SRAMs, mW     total, mW
 1.1      1228.8 MHz    s9          22.80                45.21         68.01
 2.0      1474.56 MHz   s9          30.68                49.95         80.64
 2.1      1474.56 MHz   g2          24.86                49.97         74.83
+2.2      1474.56 MHz   k2          25.44                49.97         75.41
+2.3      1474.56 MHz   m3          25.44                49.97         75.41
 =======  ============  ==========  ===================  ============  ==========
 
 For release 1.0, figures of run s7 (``dpd_lse_figures.txt``). The workload of the testbench

@@ -1,3 +1,71 @@
+Releases 2.2 and 2.3
+====================
+
+Release 2.2 of ``dpd_lse`` is release 2.1 of the 1474.56 MHz grade with
+spare cells in its base layers; release 2.3 is a fix on those spares that
+changes metal and vias only (specification, Release 2.2 and Release 2.3).
+Their sign-off configurations are ``signoff/dpd_lse_1475_r22.toml`` and
+``signoff/dpd_lse_1475_r23.toml``, with the grade's limits and release
+2.1's three goals; both prove by ``[frozen]`` that they drop in for the
+release before. The figures here come from runs k2 (release 2.2, commit
+``2e514c8``) and m3 (release 2.3, commit ``ef12a32``).
+
+What changed
+------------
+
+* Release 2.2: 540 spare cells in 24 groups, created after global placement
+  and stitched into the scan chains: per group three clk_core flops, a
+  clock gate, seven two-input gates, two inverters, AOI21, OAI21, AOI22,
+  AO22, three buffers and two ties, and in the four groups by the fabric
+  logic two clk_fab flops and a clock gate more. Every kind lies within
+  35 um of every point of the rows. Its RTL, constraints, outline, pins,
+  macros, grid and flow settings are release 2.1's.
+* Release 2.3: the bridge keeps ``CORE_IN_RESET`` up until the core has
+  seen, through a new synchronizer into clk_core, that the fabric's copy
+  was high after the core reset began, so that every core reset sets
+  ``CORE_RESET_SEEN`` and its interrupt at any ratio of the clocks, no
+  later than 2 clk_core and 4 clk_fab cycles after it begins. Three spare
+  flops and five spare gates of group 16 carry it; 12 nets change on M1 to
+  M3, and no cell is added, removed, moved or resized. The masks of M1, V1,
+  M2, V2 and M3 change.
+
+Figures
+-------
+
+=============================  ===========  ===========  ===========
+figure                         2.3 (m3)     2.2 (k2)     2.1 (s10)
+=============================  ===========  ===========  ===========
+power, full load, TT           75.41 mW     75.41 mW     74.83 mW
+standard-cell area             9,269.1 um2  9,269.1 um2  9,123.2 um2
+die area                       22,324.4 um2 22,324.4 um2 22,324.4 um2
+setup, SS                      +24.1 ps     +24.1 ps     +21.5 ps
+hold, FF                       +9.6 ps      +9.6 ps      +9.7 ps
+IR drop                        1.15%        1.15%        1.15%
+idle share of cell power       3.78%        3.78%        2.97%
+=============================  ===========  ===========  ===========
+
+Verification
+------------
+
+* Sign-off: release 2.2 **SIGNOFF PASS** (29 checks), release 2.3
+  **SIGNOFF PASS** (30 checks, the fault of release 2.2's bridge caught by
+  its bench). Own checks of both pass, among them the spare check, the
+  final-netlist proof in three links for release 2.3, the scan flush with
+  the chains as they are, the slow core reset runs and the bridge proof
+  with its new check.
+* The failing case: run 7 of release 2.3's bench ends with 85 one-edge core
+  resets at clk_fab of 64.5 clk_core periods; release 2.2's RTL fails it.
+* Design review rows K1 to K8 (the spare plan) and R10 to R14 (the change);
+  row E2 now names what covers it.
+
+Known limits
+------------
+
+* The 35 um reach was not timed again on release 2.2's signed-off layout.
+* Release 2.2 has 610 more hold buffers than release 2.1, mostly on scan
+  paths.
+* Releases 1.1 to 2.2 keep the case that release 2.3 closes.
+
 Release 2.1
 ===========
 

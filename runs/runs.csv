@@ -93,3 +93,8 @@ s10,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,10.7,"release 2.1 run, release 
 s10,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,10.7,"release 1.1 rebuilt byte for byte; signoff run --release SIGNOFF PASS (30 checks); own checks 8 passed, 1 listed"
 s10,dpd_lse_1475,signoff,22.1,0.0,9.7,,0,10278.0,62015,5.2,"release 2.0 rebuilt byte for byte (final DEF s9's); signoff run --release SIGNOFF PASS (29 checks); own checks 11 of 11"
 s10,dpd_lse_1475_r21,signoff,21.5,0.0,9.7,,0,9123.2,57109,19.7,"release 2.1: final DEF byte for byte g2's; signoff run --release SIGNOFF PASS (29 checks, goals and record compared); standard cells 24.86 mW, 74.83 mW in all; own checks 11 of 11; 87 minutes to its sign-off"
+k1,dpd_lse_1475_r22,signoff,21.6,0.0,9.8,,0,9233.2,58164,,"release 2.2 first layout: 20 groups of 28 spares behind closed spare clock gates; SIGNOFF FAIL (equiv: 46 spare flops undecided; constrained: 48 scan endpoints untimed); 75.10 mW"
+k2,dpd_lse_1475_r22,signoff,24.1,0.0,9.6,,0,9269.1,58209,19.4,"release 2.2 with the reviewed spare plan (24 groups, 540 cells, 75.3 um2, every kind within 34.0 um); SIGNOFF PASS (29 checks, --record); 75.41 mW; own checks pass"
+m1,dpd_lse_1475_r23,signoff,24.1,0.0,9.6,,,9269.1,58209,,"release 2.3 first ECO: SIGNOFF FAIL (design: 13 bench runs, at most 12; routing 12 and DRC 3 violations on the changed nets)"
+m2,dpd_lse_1475_r23,signoff,24.1,0.0,9.6,,0,9269.1,58209,,"release 2.3 with patches kept: SIGNOFF FAIL (routing: 3 violations on changed nets); fault of release 2.2's bridge caught"
+m3,dpd_lse_1475_r23,signoff,24.1,0.0,9.6,,0,9269.1,58209,19.4,"release 2.3 ECO clean after the rule-check rounds: SIGNOFF PASS (30 checks, --record); 0 cells added, removed, moved or resized, 12 nets, M1 to M3 changed; 75.41 mW"
