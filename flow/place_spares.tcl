@@ -258,6 +258,9 @@ foreach centre $centres {
 }
 puts "place_spares: $group groups, $created cells"
 
+# The spares' supply pins, by the platform's rules.
+global_connect
+
 # CHAINS
 # Stitched again by place, now with the spare flops.
 source [file join [file dirname [info script]] scan_stitch.tcl]
