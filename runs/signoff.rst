@@ -392,6 +392,84 @@ multipliers and the basis generator that release 2.0's carry-save stages
 had taken off the list (+25.4 to +27.1 ps). Hold is set by scan hops and
 ends at the repair's 10 ps margin, as in every release.
 
+Release 2.2
+-----------
+
+Run k1, the first layout with spares (20 groups behind closed spare clock
+gates), failed two checks: ``equiv`` (46 spare flops' next states
+undecided) and ``constrained`` (48 scan endpoints timed in no mode). Run k2
+is the first whole run of ``signoff/dpd_lse_1475_r22.toml`` on the layout
+with the reviewed spare plan, with ``--record``, in the work tree at commit
+``2e514c8`` (run record "Spare cells of release 2.2").
+
+::
+
+  PASS  frozen       4 of 4 items passed, 221 s
+  PASS  equiv        6 of 6 items passed, 264 s
+  PASS  constrained  19 of 19 items passed, 708 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS dpd_lse_1475_r22: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==============================  ====================  ====================
+figure                          k2 (mode, corner)     limit
+==============================  ====================  ====================
+setup, func                     +24.1 / +127.5 /      no negative slack
+                                +172.4 ps (SS/TT/FF)
+hold, both modes                +20.8 / +14.4 /       no negative slack
+                                +9.6 ps (SS/TT/FF)
+setup, shift                    +374 / +480 / +537 ps no negative slack
+clock_core skew, insertion      21.5 ps, 291.9 ps
+power, full load (TT)           75.41 mW              goal: at most 76.0
+cell area                       9,269.1 um2           goal: at most 9,450
+die area                        22,324.4 um2          goal: at most 22,325
+static IR drop                  1.15% (8.03 mV)       2.5% per rail
+frozen                          ports, pins, pin      release 2.1's final
+                                order, outline equal  DEF
+mutants                         28 of 30              26 of 30, 14 of 20
+==============================  ====================  ====================
+
+Our own checks ran beside it (``make r22-own-checks``): release 2.1's eleven
+(final-netlist proof EQUIVALENT, four-state reset, L = 551, SLVT 19.43%,
+98.43% of clk_core flops gated, floorplan, scan flush through eight chains
+with the spare flops in them, idle power) with their damaged copies, and
+the spare check with its two damaged layouts. The hand-over set built from
+k2 (``make r22-views``) passed its check, with every damaged copy failing.
+
+Release 2.3
+-----------
+
+Runs m1 and m2 failed on the way (run record "Release 2.3's metal-only
+ECO"): m1 on the bench's thirteenth run and 12 routing and 3 DRC
+violations of the changed nets, m2 on 3 routing violations. Run m3 is the
+first passing whole run of ``signoff/dpd_lse_1475_r23.toml``, with
+``--record``, in the work tree at commit ``ef12a32``.
+
+::
+
+  PASS  frozen       19 of 19 items passed, 242 s
+  PASS  equiv        6 of 6 items passed, 279 s
+  PASS  routing      6 of 6 items passed, 377 s
+  PASS  crossings    11 of 11 items passed, 188 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 111 s
+  SIGNOFF PASS dpd_lse_1475_r23: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen comparison against release 2.2's final DEF held ports, pins,
+pin order, outline, base layers and the wires and vias of V3 to V9 and M4
+to M9; its figures are 0 cells added, removed, moved and resized and 12
+nets rerouted, against goals of 0 and at most 12 from the change. Every
+slack, power and IR figure equals k2's to 0.1 ps and 0.01 mW but setup at
+TT (+128.4 ps) and in shift mode (+373.9 ps at SS). ``equiv`` compares the
+final netlist with the resynthesized patched RTL, ``crossings`` finds 84
+crossings with the new one, and ``faults`` saw release 2.2's bridge fail
+the bench. Our own checks (``make r23-own-checks``) passed 17 of 17: the
+final-netlist proof in three links and its damaged copy, the four-state
+reset check and its damaged copy, L = 551, SLVT 19.43%, the floorplan, the
+scan flush with the chains as they are and its damaged copies, idle power,
+the spare check with the 8 spares the fix took, the slow reset runs with
+their damaged copies, and the bridge proof with check 5 and its failure on
+release 2.2's bridge.
+
 Worst paths
 -----------
 

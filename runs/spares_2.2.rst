@@ -99,6 +99,19 @@ hold delay. The other 79 are on data inputs (+59), macro inputs (+12) and
 gates (+8). The table's hold-buffer counts are instances named ``hold*``
 in the final DEF.
 
+After run k2
+------------
+
+CI's check of the placed design then found 1,080 supply pins of the spare
+cells on no supply net (``make r22-ci-place``, ``check_place: 1 failures``):
+the spares are made after the floorplan's connection rules ran, and only
+the final step connected them again, so k2's final layout was whole but
+its placed database was not. The spares now get their supply pins at once.
+The layout changes with that (234 more components in the final DEF, and
+setup +21.8 ps in the flow's own timing against k2's +18.6 ps), so
+release 2.2 and the ECO of release 2.3 on it are signed off again in the
+release run (Release runs in the README).
+
 Not checked
 -----------
 

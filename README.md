@@ -70,6 +70,9 @@ runs).
 | clk_core latency, skew (SS) | | 291.9 ps, 21.5 ps | 291.9 ps, 21.5 ps | 296.0 ps, 21.6 ps |
 | clk_fab arrival (SS) | | 133.2 ps | 133.2 ps | 132.5 ps |
 | static IR drop | 2.5% | 1.15% | 1.15% | 1.15% |
+| idle standard-cell power | 12% of full load | 3.78% | 3.78% (k2's views) | 2.97% |
+| clock-gated clk_core flops | 95% | 98.4% | 98.4% (the spare flops run) | 99.1% |
+| SLVT share | 32% of cells | 19.4% | 19.4% | 19.7% |
 | placed cells | | 58,209 | 58,209 | 57,109 |
 | registers | | 10,418 | 10,415 (and 80 spare flops) | 10,415 |
 | throughput | 4,600 cycles a block | 4,552 | 4,552 | 4,552 |
@@ -295,7 +298,7 @@ paths, and Worst paths of release 2.0).
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs three lanes side
+The test command is `make ci` (run by `.ci/run`). It runs four lanes side
 by side. The first runs the model's self-test, our own checks on their bad
 inputs, `signoff run --only lock,design,bench,coverage,mutants` for release
 1.0 (which also runs the bench's second build with the gate watch) and
@@ -309,14 +312,20 @@ placement with the checks of `ci-place`, and the gating and SLVT checks),
 then the `FAB_STATUS` bench, the basis generator's rounding bench and the
 abort bench on release 1.1's, 2.0's and 2.1's sources, each with its
 damaged copies. The third runs release 2.0's bench, latency probe, flow
-through placement with its checks and gating and SLVT checks. From a fresh
-clone of `dc2fd6b` (the same build and test inputs as this commit's), with
-an empty HOME and no other environment than PATH, it passed 10 of 10,
-11 of 11 and 5 of 5 steps in 13.4 minutes here, beside the release run s10.
+through placement with its checks and gating and SLVT checks. The fourth
+runs release 2.2's flow through placement with the spares in and the
+checks of `ci-place` (`--early` among them), release 2.3's bench
+(`--only design,bench`, the slow core resets in run 7), and the slow core
+reset run on release 2.3's RTL, its failure on release 2.2's and its
+damaged copies (`make r23-slow-reset-test`). From a fresh clone of
+`3a4d91a`, with an empty HOME and no other environment than PATH, it passed
+10 of 10, 11 of 11, 5 of 5 and 3 of 3 steps in 16.7 minutes here, beside
+the release run s11.
 
-CI leaves out everything after placement (clock tree, routing, the whole
-sign-off, the own checks of the routed layouts, the views), coverage and
-mutants of releases 1.1, 2.0 and 2.1, and the bridge and mutant proofs;
+CI leaves out everything after placement (clock tree, routing, release
+2.3's ECO, the whole sign-off, the own checks of the routed layouts, the
+views), coverage and mutants of releases 1.1 to 2.3, and the bridge and
+mutant proofs;
 `make signoff` and `make release` run those outside CI.
 
 `make final` builds release 1.0 from RTL to GDS under `build/dpd_lse/`
