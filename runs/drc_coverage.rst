@@ -114,3 +114,45 @@ drawn::
     2 ..########.#.####.
     1 ..#..######...####
     0 ...#..#..###...#..
+
+Release 2.3
+-----------
+
+Release 2.3's fix changes M1 to M3 over x 115 to 134 um and y 77 to 81 um,
+the windows of columns 11 to 13 in rows 7 and 8 of the grid below. The
+whole run draws 47 windows, so six more draws ran with ``--only drc`` and
+``--seed`` 1 to 6 on the final layout that the release run rebuilds, each
+into its own ``--out`` folder (runs d21 to d26, ``make r23-layout`` at
+commit ``3a4d91a``):
+
+=====  ========  ===========================  =======  ============================
+run    seed      windows drawn / new          result   markers not judged
+=====  ========  ===========================  =======  ============================
+d21    1         47 / 47                      pass     20,508 in 12 stock rules
+d22    2         47 / 31                      pass     21,292 in 13 stock rules
+d23    3         47 / 28                      pass     21,057 in 13 stock rules
+d24    4         47 / 16                      pass     21,782 in 13 stock rules
+d25    5         47 / 20                      pass     20,460 in 13 stock rules
+d26    6         47 / 9                       pass     21,244 in 13 stock rules
+=====  ========  ===========================  =======  ============================
+
+Every draw passed, and together they reached 151 of the 234 windows, all
+six windows of the fix among them::
+
+   12 ..#..#.#######....
+   11 ..####.##########.
+   10 .################.
+    9 ...######.###..#..
+    8 .##.###.##.######.
+    7 ..#############.#.
+    6 #######.########..
+    5 .###.#######.####.
+    4 ###.##.####....##.
+    3 ...###.#.####.###.
+    2 ..###.####.#.####.
+    1 ......#####....##.
+    0 ...#..#..###......
+
+The router's own rule check covers the fix's region in full: the ECO's
+check stage compares the changed nets' region and 5 um around it with
+release 2.2's, and sign-off's routing check passed on it.
