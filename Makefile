@@ -185,27 +185,43 @@ own-checks:
 # Sign-off of the six releases with the release bars and every own check, then the hand-over
 # sets of releases 1.1 to 2.3 built from their runs, their checks, and the checks' failing cases
 # (make views builds release 1.0's). In a lane, each step runs only if the one before passed.
-.PHONY: release release-1x release-2x
+.PHONY: release release-1x release-20 release-2x release-21 release-23
 release:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory release-2x > $(BUILD)/release_2x.log 2>&1 & lane=$$!; \
-	  $(MAKE) --no-print-directory release-1x; status=$$?; wait $$lane || status=1; \
-	  echo "=== releases 2.1, 2.2 and 2.3"; cat $(BUILD)/release_2x.log; exit $$status
+	@nice $(MAKE) --no-print-directory release-1x > $(BUILD)/release_1x.log 2>&1 & first=$$!; \
+	  nice $(MAKE) --no-print-directory release-20 > $(BUILD)/release_20.log 2>&1 & second=$$!; \
+	  $(MAKE) --no-print-directory release-2x; status=$$?; wait $$first || status=1; wait $$second || status=1; \
+	  echo "=== releases 1.0 and 1.1"; cat $(BUILD)/release_1x.log; \
+	  echo "=== release 2.0"; cat $(BUILD)/release_20.log; exit $$status
 
-# Six releases one after another take over three hours, so make release runs two lanes side by
-# side at four threads each: releases 1.0, 1.1 and 2.0, and releases 2.1, 2.2 and 2.3. The
-# lanes share no build folder, and each lane's sign-off runs one at a time.
+# Six releases one after another take over three hours, so make release runs them in lanes
+# side by side at four threads each: releases 1.0 and 1.1, release 2.0, and release 2.1 beside
+# releases 2.2 and 2.3 once release 2.1's layout stands, which is the longest lane and runs at
+# the normal priority. The lanes share no build folder, and each lane's sign-off runs one at a
+# time.
 release-1x:
-	$(MAKE) --no-print-directory signoff-1.0 signoff-1.1 signoff-2.0 RELEASE=1
+	$(MAKE) --no-print-directory signoff-1.0 signoff-1.1 RELEASE=1
 	$(MAKE) --no-print-directory eco-views RELEASE=1
 	$(MAKE) --no-print-directory eco-check-views-test
+
+release-20:
+	$(MAKE) --no-print-directory signoff-2.0 RELEASE=1
 	$(MAKE) --no-print-directory grade-views RELEASE=1
 	$(MAKE) --no-print-directory grade-check-views-test
 
 release-2x:
-	$(MAKE) --no-print-directory signoff-2.1 signoff-2.2 signoff-2.3 RELEASE=1
+	$(MAKE) --no-print-directory r21-layout
+	@$(MAKE) --no-print-directory release-21 > $(BUILD)/release_21.log 2>&1 & lane=$$!; \
+	  $(MAKE) --no-print-directory release-23; status=$$?; wait $$lane || status=1; \
+	  echo "=== release 2.1"; cat $(BUILD)/release_21.log; exit $$status
+
+release-21:
+	$(MAKE) --no-print-directory signoff-2.1 RELEASE=1
 	$(MAKE) --no-print-directory r21-views RELEASE=1
 	$(MAKE) --no-print-directory r21-check-views-test
+
+release-23:
+	$(MAKE) --no-print-directory signoff-2.2 signoff-2.3 RELEASE=1
 	$(MAKE) --no-print-directory r22-views RELEASE=1
 	$(MAKE) --no-print-directory r22-check-views-test
 	$(MAKE) --no-print-directory r23-views RELEASE=1
