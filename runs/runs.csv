@@ -98,3 +98,5 @@ k2,dpd_lse_1475_r22,signoff,24.1,0.0,9.6,,0,9269.1,58209,19.4,"release 2.2 with 
 m1,dpd_lse_1475_r23,signoff,24.1,0.0,9.6,,,9269.1,58209,,"release 2.3 first ECO: SIGNOFF FAIL (design: 13 bench runs, at most 12; routing 12 and DRC 3 violations on the changed nets)"
 m2,dpd_lse_1475_r23,signoff,24.1,0.0,9.6,,0,9269.1,58209,,"release 2.3 with patches kept: SIGNOFF FAIL (routing: 3 violations on changed nets); fault of release 2.2's bridge caught"
 m3,dpd_lse_1475_r23,signoff,24.1,0.0,9.6,,0,9269.1,58209,19.4,"release 2.3 ECO clean after the rule-check rounds: SIGNOFF PASS (30 checks, --record); 0 cells added, removed, moved or resized, 12 nets, M1 to M3 changed; 75.41 mW"
+s13,dpd_lse_1475_r22,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"make release-2x from a fresh clone of 556fa52, spares with supply pins connected at once; signoff run --release SIGNOFF PASS (30 checks); 75.26 mW; own checks pass; views built and checked"
+s13,dpd_lse_1475_r23,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"ECO on s13's release 2.2: signoff run --release SIGNOFF PASS (31 checks, frozen, 0 cells changed, 12 nets, fault caught); own checks 17 of 17; views built and checked"
