@@ -140,7 +140,9 @@ OWN_CHECKS := equivalence-final equivalence-final-test reset-x reset-x-test late
 # Once a release's layout is built, its sign-off run and its own checks share no file, so
 # they run side by side; the own checks' log follows the run's. The sign-off command is called
 # directly there, so that only one make at a time looks at the stage stamps.
-SIGNOFF_RUN = signoff run $(1) $(if $(RELEASE),--release)
+# SIGNOFF_LOCK, where set, names a lock file that the sign-off run holds, so that lanes which
+# share it sign off one at a time while their builds and own checks go on.
+SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff run $(1) $(if $(RELEASE),--release)
 
 # signoff_step LAYOUT,OWN_CHECKS,CONFIG,LOG
 define signoff_step
@@ -188,17 +190,17 @@ own-checks:
 .PHONY: release release-1x release-20 release-2x release-21 release-23
 release:
 	@mkdir -p $(BUILD)
-	@nice $(MAKE) --no-print-directory release-1x > $(BUILD)/release_1x.log 2>&1 & first=$$!; \
-	  nice $(MAKE) --no-print-directory release-20 > $(BUILD)/release_20.log 2>&1 & second=$$!; \
-	  $(MAKE) --no-print-directory release-2x; status=$$?; wait $$first || status=1; wait $$second || status=1; \
-	  echo "=== releases 1.0 and 1.1"; cat $(BUILD)/release_1x.log; \
-	  echo "=== release 2.0"; cat $(BUILD)/release_20.log; exit $$status
+	@(nice $(MAKE) --no-print-directory release-1x; first=$$?; nice $(MAKE) --no-print-directory release-20 \
+	  && exit $$first) > $(BUILD)/release_1x.log 2>&1 & first=$$!; \
+	  $(MAKE) --no-print-directory release-2x; status=$$?; wait $$first || status=1; \
+	  echo "=== releases 1.0, 1.1 and 2.0"; cat $(BUILD)/release_1x.log; exit $$status
 
-# Six releases one after another take over three hours, so make release runs them in lanes
-# side by side at four threads each: releases 1.0 and 1.1, release 2.0, and release 2.1 beside
-# releases 2.2 and 2.3 once release 2.1's layout stands, which is the longest lane and runs at
-# the normal priority. The lanes share no build folder, and each lane's sign-off runs one at a
-# time.
+# Six releases one after another take over three hours, and four whole sign-offs side by side
+# ran out of memory (run s12). So make release runs two lanes at four threads a step, with one
+# sign-off at a time in each: releases 1.0, 1.1 and 2.0 in one, and releases 2.1, 2.2 and 2.3
+# in the other, the longer, at the normal priority. In the second lane release 2.1's steps go
+# beside release 2.2's and 2.3's, whose layouts are built while release 2.1 signs off, and the
+# three sign-off runs take turns on one lock. The lanes share no build folder.
 release-1x:
 	$(MAKE) --no-print-directory signoff-1.0 signoff-1.1 RELEASE=1
 	$(MAKE) --no-print-directory eco-views RELEASE=1
@@ -209,11 +211,13 @@ release-20:
 	$(MAKE) --no-print-directory grade-views RELEASE=1
 	$(MAKE) --no-print-directory grade-check-views-test
 
+SIGNOFF_LOCK_2X = $(BUILD)/signoff_2x.lock
 release-2x:
 	$(MAKE) --no-print-directory r21-layout
-	@$(MAKE) --no-print-directory release-21 > $(BUILD)/release_21.log 2>&1 & lane=$$!; \
-	  $(MAKE) --no-print-directory release-23; status=$$?; wait $$lane || status=1; \
-	  echo "=== release 2.1"; cat $(BUILD)/release_21.log; exit $$status
+	@mkdir -p $(BUILD); $(MAKE) --no-print-directory release-21 SIGNOFF_LOCK=$(SIGNOFF_LOCK_2X) \
+	  > $(BUILD)/release_21.log 2>&1 & lane=$$!; \
+	  $(MAKE) --no-print-directory release-23 SIGNOFF_LOCK=$(SIGNOFF_LOCK_2X); status=$$?; \
+	  wait $$lane || status=1; echo "=== release 2.1"; cat $(BUILD)/release_21.log; exit $$status
 
 release-21:
 	$(MAKE) --no-print-directory signoff-2.1 RELEASE=1
@@ -221,6 +225,8 @@ release-21:
 	$(MAKE) --no-print-directory r21-check-views-test
 
 release-23:
+	$(MAKE) --no-print-directory r22-layout
+	$(MAKE) --no-print-directory r23-layout r23-synth r23-sources
 	$(MAKE) --no-print-directory signoff-2.2 signoff-2.3 RELEASE=1
 	$(MAKE) --no-print-directory r22-views RELEASE=1
 	$(MAKE) --no-print-directory r22-check-views-test
