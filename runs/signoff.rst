@@ -470,6 +470,50 @@ the spare check with the 8 spares the fix took, the slow reset runs with
 their damaged copies, and the bridge proof with check 5 and its failure on
 release 2.2's bridge.
 
+All six releases
+----------------
+
+Run s14 is ``make release`` from a fresh clone of ``07ee13a`` in a folder
+beside the project's, with ``build`` a link to an empty folder, started at
+14:24 on 2026-12-22. Nothing was committed to the clone while it ran. It
+ran two lanes at four threads a step, one sign-off at a time in each:
+releases 1.0, 1.1 and 2.0 in one, and releases 2.1, 2.2 and 2.3 in the
+other, whose three sign-off runs took turns on one lock while release 2.2's
+and 2.3's layouts were built beside release 2.1's run. A sampler of
+``free`` every 30 s read at most 40.7 GB in use (7.6 GB available, at
+14:37, while release 2.1 signed off beside release 1.0); the build folder
+took 29 GB. It ended at 16:49, after 145 minutes, with exit status 0.
+
+=======  ==========================  =====================================  ==========================================
+release  sign-off (``--release``)    final DEF                              own checks
+=======  ==========================  =====================================  ==========================================
+1.0      SIGNOFF PASS, 29 checks     SHA-256 of s7's manifest               11 of 11
+1.1      SIGNOFF PASS, 30 checks     see below                              8 passed, final-netlist proof listed
+2.0      SIGNOFF PASS, 29 checks     SHA-256 of s9's manifest               11 of 11
+2.1      SIGNOFF PASS, 29 checks     SHA-256 of s10's manifest              11 of 11
+2.2      SIGNOFF PASS, 30 checks     (first release run of 2.2 was s13)     11 of 11 and the spare checks
+2.3      SIGNOFF PASS, 31 checks     (first release run of 2.3 was s13)     17 of 17
+=======  ==========================  =====================================  ==========================================
+
+Release 1.1's final DEF (SHA-256 ``8bc28fc2...``) is not the one in s8's
+manifest, the only one committed for release 1.1; the ECO's edit stage has
+connected its endpoints in name order since commit ``b6d9a7c``, after s8,
+and s10 found its release 1.1 DEF equal to s9's; neither DEF's sum was
+committed, so s14's was compared with neither. Its figures are those the
+README gives for release 1.1: setup +28.0 ps, hold +9.7 ps, 55,004 cells,
+8,898.9 um2, 68.006 mW.
+
+Every figure that the README gives equals the earlier release runs': 1.0
+setup +28.0 ps, hold +9.9 ps, 54,941 cells, 67.995 mW; 2.0 +22.1 ps,
++9.7 ps, 62,015 cells, 80.64 mW, mutants 26 of 30; 2.1 +21.5 ps, +9.7 ps,
+57,109 cells, 74.83 mW; 2.2 and 2.3 +26.8 ps, +9.6 ps, 58,175 cells,
+75.26 mW, IR 1.15%, release 2.3 with 0 cells added, removed, moved or
+resized and 12 nets rerouted. The hand-over sets of releases 1.1 to 2.3
+were built from the run and checked, and every damaged copy failed the
+check. The lines of the log that name a check, a verdict or an own check
+are in ``runs/release_s14.txt``, and the manifests of releases 2.2 and
+2.3 in ``runs/release_2.2_manifest.txt`` and ``runs/release_2.3_manifest.txt``.
+
 Worst paths
 -----------
 

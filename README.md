@@ -50,25 +50,25 @@ and Release 2.3; release note `doc/release.rst`).
   check 5 (every core reset is sampled by the fabric) passes on release
   2.3's bridge and fails on release 2.2's.
 
-Release run s13 is `make release-2x` from a fresh clone of commit `556fa52`
-with an empty `build`: release 2.1 **SIGNOFF PASS** (29 checks, final DEF
-byte for byte g2's), release 2.2 **SIGNOFF PASS** (30 checks, `[frozen]`
-ports, pins, pin order and outline equal to release 2.1's) and release 2.3
-**SIGNOFF PASS** (31 checks, base layers and V3 to V9, M4 to M9 unchanged
-against release 2.2, 0 cells added, removed, moved or resized, 12 nets,
-release 2.2's bridge caught as a fault), all with the release bars; own
-checks 11 of 11, 11 and the spare checks, and 17 of 17; the hand-over sets
-of 2.1, 2.2 and 2.3 built and checked, every damaged copy failing; 86
-minutes. Releases 1.0, 1.1 and 2.0 were rebuilt from the same inputs in
-the work tree and their final DEFs are byte for byte those that run s10
-signed off; they were not signed off again in s13. Two earlier release
-runs of all six stopped: s11 when the disk filled, s12 when four sign-offs
-side by side ran out of memory. Figures of s13 (the final layout after the
-spares' supply fix) are below; the table's k2 and m3 columns are the
-first passing layout, before that fix.
+Release run s14 is `make release` from a fresh clone of commit `07ee13a`
+with an empty `build`, in two lanes with one sign-off at a time in each:
+all six releases **SIGNOFF PASS** with the release bars, 1.0 (29 checks),
+1.1 (30), 2.0 (29), 2.1 (29), 2.2 (30, `[frozen]` ports, pins, pin order
+and outline equal to release 2.1's) and 2.3 (31, base layers and V3 to V9,
+M4 to M9 unchanged against release 2.2, 0 cells added, removed, moved or
+resized, 12 nets, release 2.2's bridge caught as a fault); own checks
+11 of 11 for 1.0, 2.0, 2.1 and 2.2 (with the spare checks), 8 and the
+listed proof for 1.1, and 17 of 17 for 2.3; the hand-over sets of 1.1 to
+2.3 built and checked, every damaged copy failing; final DEFs of 1.0, 2.0
+and 2.1 equal to the SHA-256 sums in s7's, s9's and s10's manifests; at
+most 40.7 GB of memory in use (`runs/signoff.rst`, All six releases).
+Run s13 (`make release-2x` from a fresh clone of `556fa52`) had given the
+same verdicts and figures for 2.1, 2.2 and 2.3. Figures of s13 and s14
+(the final layout after the spares' supply fix) are below; the table's k2
+and m3 columns are the first passing layout, before that fix.
 
-Release 2.2 and 2.3 in s13: 75.26 mW, cell area 9,253.5 um2, 58,175 placed
-cells, setup +26.8 ps, hold +9.6 ps, IR 1.15%, clk_core latency 292.3 ps,
+Release 2.2 and 2.3 in s13 and s14: 75.26 mW, cell area 9,253.5 um2,
+58,175 placed cells, setup +26.8 ps, hold +9.6 ps, IR 1.15%, clk_core latency 292.3 ps,
 mutants 27 of 30.
 
 | figure | limit or goal | release 2.3 (m3) | release 2.2 (k2) | release 2.1 (s10) |
@@ -89,7 +89,7 @@ mutants 27 of 30.
 | registers | | 10,418 | 10,415 (and 80 spare flops) | 10,415 |
 | throughput | 4,600 cycles a block | 4,552 | 4,552 | 4,552 |
 | latency L | 554 cycles | 551 | 551 | 551 |
-| mutants caught | 26 of 30 | 28 of 30 (s13: 27) | 28 of 30 (s13: 27) | 27 of 30 |
+| mutants caught | 26 of 30 | 28 of 30 (s13, s14: 27) | 28 of 30 (s13, s14: 27) | 27 of 30 |
 | cells added, removed, moved, resized | 2.3: 0 | 0, 0, 0, 0 | | |
 | nets rerouted | 2.3: at most 12 | 12 | | |
 
@@ -183,10 +183,6 @@ within its 32% cap. No timing exception was added.
 
 ## Open points
 
-* `make release` of all six releases has not run to its end: s11 filled
-  the disk and s12, in four lanes, ran out of memory. Two lanes need about
-  two and a quarter hours. s13 signed off 2.1 to 2.3 from a fresh clone;
-  1.0 to 2.0 rest on s10 and on their byte-identical rebuild.
 * Top-level acceptance of the abstracts of releases 2.3, 2.2, 2.1, 2.0 and
   1.1 is outstanding. Releases 2.2 and 2.3 drop in for release 2.1 by
   outline and pins (proved by sign-off's `[frozen]`); their timing views
@@ -265,6 +261,7 @@ within its 32% cap. No timing exception was added.
 | s9 | `make release` from a fresh clone, releases 1.0, 1.1 and 2.0 | `c40773e` (views checked at `4e1bf1b`) | 1.0 **SIGNOFF PASS** (29 checks, final DEF byte for byte s7's), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29); own checks pass but for release 1.1's listed final-netlist proof; hand-over sets built and checked |
 | s11 | `make release`, six releases, fresh clone of `3a4d91a` | stopped: the disk filled during release 2.3's sign-off |
 | s12 | `make release`, four lanes, fresh clone of `556fa52` | stopped: four sign-offs side by side ran out of memory |
+| s14 | `make release`, six releases in two lanes, fresh clone of `07ee13a` | 1.0 **SIGNOFF PASS** (29), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29), 2.1 **SIGNOFF PASS** (29), 2.2 **SIGNOFF PASS** (30), 2.3 **SIGNOFF PASS** (31); own checks pass but for release 1.1's listed final-netlist proof; hand-over sets of 1.1 to 2.3 built and checked; DEFs of 1.0, 2.0 and 2.1 equal to their manifests' sums; 145 minutes |
 | s13 | `make release-2x`, fresh clone of `556fa52` | 2.1 **SIGNOFF PASS** (29, DEF byte for byte g2's), 2.2 **SIGNOFF PASS** (30), 2.3 **SIGNOFF PASS** (31); own checks pass; hand-over sets of 2.1 to 2.3 built and checked; 86 minutes; 1.0, 1.1 and 2.0 rebuilt byte for byte s10's in the work tree, not signed off again |
 | s10 | `make release` from a fresh clone, releases 1.0, 1.1, 2.0 and 2.1 | `e8422bc`, fast-forwarded to `c9f1f7b` during release 1.1's checks (records, documents and the view check's damaged-layout case) | 1.0 **SIGNOFF PASS** (29), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29), 2.1 **SIGNOFF PASS** (29); final DEFs of 1.0, 1.1 and 2.0 byte for byte s9's, of 2.1 byte for byte g2's; own checks 11 of 11 for 1.0, 2.0 and 2.1, 8 and 1 listed for 1.1; hand-over sets of 1.1, 2.0 and 2.1 built and checked, every damaged copy failing (`runs/release_2.1.txt`); 140 minutes in all |
 
