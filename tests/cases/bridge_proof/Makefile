@@ -4,10 +4,12 @@ BRIDGE ?= $(RTL)/reg_bridge.v
 BUILD ?= $(ROOT)/build/bridge_proof
 PROVE = RTL_DIR=$(RTL) ./prove.sh
 
-# RESET_SEEN=1 adds release 2.3's check that every core reset reaches the fabric, and its wrong changes.
+# RESET_SEEN=1 adds the check that every core reset reaches the fabric, and the wrong changes of
+# that check for the bridge under proof (release 2.3's by default, release 2.4's as proof24.mk sets).
 RESET_SEEN ?= 0
+RESET_WRONG_CHANGES ?= wrong_shown wrong_kept
 SETTINGS = RESET_SEEN=$(RESET_SEEN)
-WRONG_CHANGES = wrong wrong_abort $(if $(filter 1,$(RESET_SEEN)),wrong_shown wrong_kept)
+WRONG_CHANGES = wrong wrong_abort $(if $(filter 1,$(RESET_SEEN)),$(RESET_WRONG_CHANGES))
 
 .PHONY: all prove wrong release cover reset-unseen
 all: prove wrong release cover
@@ -39,8 +41,8 @@ cover:
 	MODE=cover DEPTH=90 $(PROVE) $(BRIDGE) $(BUILD)/cover $(SETTINGS)
 	@echo "bridge proof: every cover reached"
 
-# A bridge without release 2.3's fix (BRIDGE, release 2.2's) lets a core reset pass that the
-# fabric never samples. Only the failure of that check counts.
+# A bridge without release 2.4's fix (BRIDGE, release 2.2's or 2.3's) lets a core reset pass
+# that the fabric never samples after it. Only the failure of that check counts.
 reset-unseen:
 	@$(PROVE) $(BRIDGE) $(BUILD)/reset_unseen RESET_SEEN=1; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "no counterexample for a core reset unseen (exit $$status)"; exit 1; fi

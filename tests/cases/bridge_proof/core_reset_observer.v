@@ -40,12 +40,34 @@ module core_reset_observer (
   wire fab_edge = fab_tick != fab_tick_before;
 
   // OBLIGATION
-  // A core edge that leaves core_in_reset high owes the fabric a sample of its copy high at
-  // a later fabric edge, from which the slave sets CORE_RESET_SEEN. An edge in fabric reset
-  // settles it too, as that reset clears CORE_RESET_SEEN. The power-on reset is owed from the
-  // start.
+  // A core edge that leaves core_in_reset high owes the fabric a fresh copy of the level. It
+  // is settled at a clk_fab edge out of fabric reset that takes the copy high (the slave sets
+  // CORE_RESET_SEEN there), where that copy left u_reset_sync from a sample of the level
+  // taken at a clk_fab edge after the owing core edge, and no fabric reset edge came between
+  // that sample and the settling edge. The power-on reset is owed from the start.
+  //
+  // A stale copy settles nothing. It can be left high in u_reset_sync by an earlier core
+  // reset, or from power-up. A fabric reset that clears the copy before CORE_RESET_SEEN is
+  // set leaves the obligation open.
   wire opens = core_edge && core_in_reset;
-  wire settles = fab_edge && copy_before;
+  wire fab_sample = fab_edge && !fab_reset_before;
+
+  // The two synchronizer flops hold samples taken since the last owing core edge. A fabric
+  // edge in the same step as that core edge took the values from before it.
+  reg first_fresh = 1'b0;
+  reg copy_fresh = 1'b0;
+
+  always @($global_clock) begin
+    if (opens) begin
+      first_fresh <= 1'b0;
+      copy_fresh <= 1'b0;
+    end else if (fab_edge) begin
+      first_fresh <= fab_sample;
+      copy_fresh <= fab_sample && first_fresh;
+    end
+  end
+
+  wire settles = fab_sample && copy_before && copy_fresh;
 
   reg owed = 1'b1;
 
@@ -102,8 +124,24 @@ module core_reset_observer (
     end
   end
 
+  // A core reset that begins while the copy is still high from the reset before. The fabric
+  // takes that stale copy high out of reset, which settles nothing, and a fresh copy settles
+  // the reset later.
+  reg stale = 1'b0;
+  reg stale_taken = 1'b0;
+
+  always @($global_clock) begin
+    if (begins) begin
+      stale <= fab_core_in_reset;
+      stale_taken <= 1'b0;
+    end else if (owed && fab_sample && copy_before && !copy_fresh) begin
+      stale_taken <= 1'b1;
+    end
+  end
+
   always @(*) begin
-    cover (owed && between_edges && settles && !fab_reset && fab_edges == 2'd2);
+    cover (owed && between_edges && settles && fab_edges == 2'd2);
+    cover (owed && stale && stale_taken && settles);
   end
 `endif
 

@@ -46,6 +46,8 @@ def main():
     steps = read_vcd(sys.argv[1])
     flush = "u_bridge.flush" in steps[0]
     level = "u_bridge.core_held" in steps[0]
+    answers = "u_bridge.ask" in steps[0]
+    observer = "seen.u_observer.owed" in steps[0]
     rows = []
     for index in range(1, len(steps)):
         now = steps[index]
@@ -94,6 +96,11 @@ def main():
         row += [STATES[now["u_bridge.state"]], request, str(now["u_bridge.acknowledge"]),
                 (f"{now['u_bridge.flush_seen']}/{now['u_bridge.flushed']}" if flush else ""),
                 str(now["u_bridge.request_seen"]), TRACK[now["track"]]]
+        if answers:
+            row += [f"{now['u_bridge.ask']}/{now['u_bridge.answer_seen']}", str(now["u_bridge.answer"])]
+        if observer:
+            fresh = f"{now.get('seen.u_observer.first_fresh', 0)}{now.get('seen.u_observer.copy_fresh', 0)}"
+            row += [str(now["seen.u_observer.owed"]), fresh, str(now["seen.u_observer.fab_edges"])]
         rows.append(row)
 
     header = ["step", "edge", "reset", "accept", "raise", "hresp hrdata",
@@ -101,6 +108,10 @@ def main():
     if level:
         header.append("level")
     header += ["core rst", "done rdata", "state", "core_req", "ack", "flush_seen/flushed", "req_seen", "tracked"]
+    if answers:
+        header += ["ask/seen", "answer"]
+    if observer:
+        header += ["owed", "fresh", "edges"]
     widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))]
     print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
     for row in rows:

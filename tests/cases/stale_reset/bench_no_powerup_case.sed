@@ -1,0 +1,1 @@
+s/else stale_powerup_case();/else power_up();/
