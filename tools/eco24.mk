@@ -12,10 +12,10 @@ R24_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(abspath $(R24)/orfs) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
   FLOORPLAN_SIZE=$(abspath $(R24_START)/floorplan.mk) DONT_USE_CELLS='$$(LAYOUT_DONT_USE)'
 
-# The spare groups that the fix takes, the clk_fab groups nearest the core's reset level and
-# the fabric's copy of the bridge's level; the constraints name their first stages. The
-# prune, route, merge and check stages are release 2.3's.
-R24_GROUPS := spare15 spare16
+# The spare groups that the fix takes: the clk_fab groups nearest the core's reset level and
+# the fabric's copy of the bridge's level, whose flops the constraints name, and the group
+# nearest the second.
+R24_GROUPS := spare15 spare16 spare17
 
 # The router may use these layers and their vias for the changed nets, which changes the masks
 # of R24_LAYERS (the vias' enclosures reach M1); all others stay.
