@@ -61,8 +61,24 @@ proc nearest_group {anchor} {
 }
 set core_group [nearest_group $level_register]
 set fab_group [nearest_group $copy_register]
-if {"$core_group $fab_group" ne $::env(ECO_GROUPS)} {
-  error "eco edit: the constraints name $::env(ECO_GROUPS), but $core_group $fab_group are nearest"
+
+# A third group, the one nearest the fabric group, gives the compare and one inverter, so that
+# the core and fabric groups keep an inverter, a NOR2 and an XOR2 between them for a later fix
+# by the bridge (specification, Release 2.2, Spare plan: every kind within reach).
+set third_group ""
+foreach candidate [$block getInsts] {
+  if {![regexp {^(spare\d\d)_xor$} [$candidate getName] -> prefix] || $prefix in [list $core_group $fab_group]} {
+    continue
+  }
+  set length [distance [$candidate getName] ${fab_group}_xor]
+  if {$third_group eq "" || $length < $third_best} {
+    set third_group $prefix
+    set third_best $length
+  }
+}
+puts [format "eco edit: group %s, %.1f um from %s" $third_group [expr {$third_best / double($dbu)}] ${fab_group}_xor]
+if {"$core_group $fab_group $third_group" ne $::env(ECO_GROUPS)} {
+  error "eco edit: the constraints name $::env(ECO_GROUPS), but $core_group $fab_group $third_group are nearest"
 }
 
 # Core group: ask, asked_once and reset_shown, the fabric's synchronizer of ask, and their logic.
@@ -82,17 +98,20 @@ set next_once ${core_group}_aoi21
 set kept ${core_group}_oai21
 set next_shown ${core_group}_and
 
-# Fabric group: answer, the core's synchronizer of it, the compare and the level's new term.
+# Fabric group: answer, the core's synchronizer of it and the level's new term. A NAND2 with an
+# input tied high is the second stage's inverter.
 set answer ${fab_group}_fab_flop_1
 set answer_meta ${fab_group}_core_flop_1
 set answer_stable ${fab_group}_core_flop_2
 set into_answer_meta ${fab_group}_inv_1
-set into_answer_stable ${fab_group}_inv_2
-set differ ${fab_group}_xor
+set into_answer_stable ${fab_group}_nand_1
 set take ${fab_group}_nor_1
-set keep ${fab_group}_nor_2
 set next_answer ${fab_group}_aoi22
 set level ${fab_group}_or
+
+# Third group: the compare of ask with the answer seen, and take inverted.
+set differ ${third_group}_xor
+set keep ${third_group}_inv_1
 
 # EXISTING NETS
 # The core's reset level inverted, the bridge's reset in both polarities, the fabric reset
@@ -157,6 +176,7 @@ move $answer D [output_net $next_answer Y]
 move $into_answer_meta A [output_net $answer QN]
 move $answer_meta D [output_net $into_answer_meta Y]
 move $into_answer_stable A [output_net $answer_meta QN]
+move $into_answer_stable B [pin_net ${fab_group}_tie_high H]
 move $answer_stable D [output_net $into_answer_stable Y]
 
 # STEP

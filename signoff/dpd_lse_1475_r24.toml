@@ -193,7 +193,7 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad", "V3"]
 reason = "release 2.4 maps the bridge that lets every core reset set CORE_RESET_SEEN, also from a stale copy of the level, onto spare cells of release 2.2 and changes only the wires and vias of M1 to M3, so that it drops in for releases 2.1 to 2.3 and needs new masks for M1 to M3 and V1 and V2 alone"
 
-# The change in the record: eight spare flops and seventeen spare gates of two groups are
+# The change in the record: eight spare flops and seventeen spare gates of three groups are
 # reconnected, and no cell is added, removed, moved or resized.
 [[goal]]
 figure = "cells_added"
@@ -213,7 +213,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 33                       # 17 new gate outputs, 8 spare flop outputs, the two groups' tie nets, 5 taps on reset and level nets, and the level register's old input
+max = 35                       # 17 new gate outputs, 8 spare flop outputs, 4 tie nets of the three groups, 5 taps on reset and level nets, and the level register's old input
 
 # THE FAILING CASE
 # Release 2.3's bridge in release 2.4's sources: the run core_reset_stale (clk_fab at 64.5
