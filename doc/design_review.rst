@@ -33,8 +33,9 @@ stops, at clk_fab equal to the specified 400 MHz, a third, a sixteenth and
 a sixty-fourth of clk_core and 2.7 times clk_core (clk_core at 678 ps,
 clk_fab half periods drawn up to a sixteenth longer), with a synchronizer
 model that resolves a changed input either way, and directed fabric-reset
-offsets with the bridge's own synchronizer). Each finding
-was worked as a concrete case. The table keeps the failing case, its
+offsets with the bridge's own synchronizer). Case R15 is a failure of
+release 2.3's bridge at a slow clk_fab, worked through its RTL and
+reproduced in simulation. Each finding was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
 so, and the README lists it among the open points.
@@ -301,7 +302,8 @@ so, and the README lists it among the open points.
        release 2.3's sign-off) and passes on 2.3's, and by the bridge
        proof's check 5 (``make r23-bridge-proof``), which release 2.2's
        bridge fails (``make r22-bridge-fails``). Releases 1.1 to 2.2 keep
-       the case open.
+       the case open. Release 2.3 leaves two cases at a slow clk_fab, which
+       release 2.4 closes (R15).
    * - E3
      - With the bridge's reset shorter than the stretched core reset, the
        core re-arms while the fabric still sees the core out of reset, takes
@@ -805,9 +807,11 @@ so, and the README lists it among the open points.
        seen for 7.7 to 16.3 ns and down 16.2 to 21.7 ns after E0, the same
        as release 2.1's bridge (7.8 to 16.1 ns, 16.1 to 21.6 ns).
      - low
-     - Specification: the level ends at the later of E0 + 20 clk_core
-       cycles and about E0 + 6 clk_core + 3 clk_fab cycles, and at the
-       specified clocks as in release 2.2.
+     - Specification: in release 2.3 the level ends at the later of R1 +
+       19 clk_core cycles (R1 the first clk_core edge that samples
+       ``rst_core_n`` high, E0 + 1 for a one-edge pulse) and about E0 + 6
+       clk_core + 3 clk_fab cycles, and at the specified clocks as in
+       release 2.2. Release 2.4's level is longer (R15).
      - Review's runs as above; run ``core_reset_slow`` reports the level's
        length at clk_fab of 64.5 clk_core periods.
    * - R13
@@ -837,3 +841,38 @@ so, and the README lists it among the open points.
        base-layer comparison goes by instance.
      - ``crossings``, ``constrained`` and ``slack`` in release 2.3's
        sign-off.
+   * - R15
+     - Release 2.3's core counts the level as shown from ``u_shown_sync``,
+       which may hold a copy that the fabric took before the core reset. At
+       clk_fab of 64.5 clk_core periods a core reset is lost in two cases,
+       with ``FAB_STATUS`` reading 0x0 for ever. At power-up, with the
+       fabric's synchronizer of the level at 1 and clk_fab's first edge after
+       the stretched reset, ``reset_shown`` is set before any clk_fab edge,
+       the level falls, and the fabric's reset then clears the copy (about
+       half of all power-up states). A core reset B that comes while the
+       fabric's copy still shows reset A, followed by a fabric reset whose
+       first edge is the first or second clk_fab edge after B's E0, ends the
+       same way: the core takes A's copy as B's. The bridge proof's check 5
+       did not see it, as its observer let a copy taken before the
+       obligation settle it.
+     - high
+     - Release 2.4 (specification, Release 2.4): the core counts the level
+       as taken only from answers that the fabric gives at an edge that sets
+       ``CORE_RESET_SEEN``, from the level and ``ask`` sampled at one edge
+       out of fabric reset, and waits for four answers (0, 1, 0, 1), of
+       which samples taken before the core reset can give at most two. The
+       level falls once they are counted, so a copy that stays high from
+       one core reset into the next does not hold it up. Interface, Resets,
+       gives the bound after a fabric reset and the level's end.
+     - Run ``core_reset_stale`` (``make r24-stale-reset``) at clk_fab of
+       64.5 clk_core periods: power-up with the copy at 1 before clk_fab's
+       first edge, and 40 placements of A, B and fabric resets of 1 to 8
+       edges from the first or second clk_fab edge after B's E0, each
+       checking ``CORE_RESET_SEEN``, ``irq``, the level's end and one
+       core-window access. It fails on release 2.3's RTL (``make
+       r23-stale-reset-fails``, a fault of release 2.4's sign-off) and
+       passes on 2.4's. The bridge proof's check 5 with the corrected
+       observer (only a copy sampled after the obligation opened, with no
+       fabric reset before ``CORE_RESET_SEEN`` is set, settles it) fails on
+       release 2.3's bridge (``make r23-bridge-fails``) and passes on 2.4's
+       (``make r24-bridge-proof``).

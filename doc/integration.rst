@@ -190,17 +190,18 @@ for release 2.0, so the top needs its abstract:
   change no build input of release 2.1); its figures equal those of the
   set built from run g2.
 
-Releases 2.2 and 2.3
---------------------
+Releases 2.2, 2.3 and 2.4
+-------------------------
 
-Release 2.2 is release 2.1 with spare cells, and release 2.3 a metal-only
-fix on them. Both drop in for release 2.1: sign-off's ``[frozen]``
-comparison proves their ports, pin shapes, pin order and outline equal to
-release 2.1's final layout (release 2.2, run k2) and to release 2.2's
-(release 2.3, run m3), so the top keeps release 2.1's placement, pin
-access and power connection. ``make r22-views`` and ``make r23-views``
-build their hand-over sets into ``build/grade22/views/`` and
-``build/grade23/views/`` under the same file names. What changes:
+Release 2.2 is release 2.1 with spare cells, and releases 2.3 and 2.4
+metal-only fixes on them; release 2.4 supersedes release 2.3. All drop in
+for release 2.1: sign-off's ``[frozen]`` comparison proves their ports, pin
+shapes, pin order and outline equal to release 2.1's final layout (release
+2.2, run k2) and to release 2.2's (releases 2.3 and 2.4), so the top keeps
+release 2.1's placement, pin access and power connection. ``make
+r22-views``, ``make r23-views`` and ``make r24-views`` build their
+hand-over sets into ``build/grade22/views/``, ``build/grade23/views/`` and
+``build/grade24/views/`` under the same file names. What changes:
 
 * The die stays 175.176 x 127.440 um (1.375:1) with the core 170.856 x
   123.120 um (1.388:1); the grade's 1.4:1 was met at the core.
@@ -212,7 +213,9 @@ build their hand-over sets into ``build/grade22/views/`` and
   (678.17 ps less the worst slack of +24.1 ps; release 2.1: 652.8 ps).
   Port arcs and the standalone constraints are written and checked as
   release 2.1's. Release 2.3's constraints add its new synchronizer's first
-  stage (``spare16_core_flop_1/D``) to the crossing bounds.
+  stage (``spare16_core_flop_1/D``) to the crossing bounds, and release
+  2.4's its two (``spare15_fab_flop_1/D`` into clk_fab and
+  ``spare16_core_flop_1/D`` into clk_core).
 * Power at full load is 75.4 mW at TT (release 2.1: 74.8 mW), the 80 spare
   flops' clocks and their share of the tree. Simulated on the routed
   netlist, the standard cells draw 35.1 mW under full load and 1.33 mW
@@ -220,12 +223,19 @@ build their hand-over sets into ``build/grade22/views/`` and
   unit gates are closed.
 * IR drop and the grid are release 2.1's (8.03 mV, 1.15%).
 * Scan: the 80 spare flops are in the chains of their clock. Release 2.3's
-  three new registers are three of them and stay where they are in their
-  chains, so the chains' lengths and order are release 2.2's.
-* Release 2.3 changes the masks of M1, V1, M2, V2 and M3 only.
+  three new registers and release 2.4's eight are among them and stay where
+  they are in their chains, so the chains' lengths and order are release
+  2.2's.
+* Releases 2.3 and 2.4 change the masks of M1, V1, M2, V2 and M3 only.
 * Release 2.3's register behaviour differs from release 2.1's only in how
   long ``CORE_IN_RESET`` is seen after a core reset at a slow clk_fab
   (interface, Resets). At the specified clocks the level ends as before.
+* Release 2.4 keeps ``CORE_IN_RESET`` up after every core reset until the
+  fabric has answered the core four times, so at the specified clocks the
+  fabric sees it fall R1 + 55 to 62 clk_core cycles after the reset
+  (about 40 ns), where earlier releases took R1 + 19. Software that waits
+  for ``CORE_IN_RESET`` to read 0 before it accesses the core window waits
+  that much longer; an access before then completes with ERROR.
 
 Placement at the top
 --------------------

@@ -72,6 +72,11 @@ read-only location complete with ERROR and have no effect.
 
 Addresses 0x000 to 0xBFF are the core window: they are carried to the core
 clock through the register bridge. 0xF00 to 0xF04 are fabric registers.
+Accesses to ``FAB_STATUS`` and ``FAB_IRQ_ENABLE`` complete with no wait
+state. An access is passed to the core at the first clk_fab edge after its
+address phase at which the bridge is idle and does not see
+``CORE_IN_RESET``. A core-window access that meets no reset completes
+within 8 clk_fab plus 16 clk_core cycles after its address phase.
 
 =========  ==================  =====  ========  ========================================
 address    name                type   reset     fields
@@ -83,8 +88,9 @@ address    name                type   reset     fields
 0x008      ``IRQ_STATUS``      R/W1C  0         bit 0 ``DONE``, bit 1 ``STREAM_ERROR``,
                                                 bit 2 ``CONFIG_IGNORED``
 0x00C      ``IRQ_ENABLE``      RW     0         bits 2:0, one for each status bit
-0x010      ``BLOCKS``          RW     1         bits 3:0, blocks in a run; a write
-                                                of 0 stores 1, above 8 stores 8
+0x010      ``BLOCKS``          RW     1         bits 3:0, blocks in a run; bits 3:0
+                                                of the data are stored, 0 as 1 and
+                                                9 to 15 as 8; bits 31:4 are ignored
 0x014      ``BIN_OFFSET``      RW     0         bits 8:0, first in-band bin
 0x018      ``SHIFT_SCHED``     RW     0x1FF     bits 8:0, bit s-1 halves stage s
 0x01C      ``ERROR_COUNT``     R/W    0         bits 15:0, aborted blocks,
@@ -112,10 +118,15 @@ and zeros in bits 63:48. A read returns the addressed half of the word as
 the macro holds it. The table is not reset: it holds what was last written,
 and its content after power-up is undefined.
 
+``ALIGNED`` is set at the edge of the first pair, the block count steps at
+the fold, and ``STREAM_ERROR`` and ``ERROR_COUNT`` take an abort 2 clk_core
+cycles after the edge at which the missing beat was due.
+
 ``irq`` is high while any ``IRQ_STATUS`` bit is set with its enable, or
 ``CORE_RESET_SEEN`` is set with ``FAB_IRQ_ENABLE``. The core status
-reaches the pin through a synchronizer, at most 6 clk_fab cycles after the
-event. ``CORE_RESET_SEEN`` is set after power-up, since the core is reset
+reaches the pin through a synchronizer at most 2 clk_core plus 4 clk_fab
+cycles after the event, which is within 6 clk_fab cycles at the specified
+clocks. ``CORE_RESET_SEEN`` is set after power-up, since the core is reset
 then too.
 
 Runs
@@ -124,8 +135,10 @@ Runs
 A write of 1 to ``START`` while not ``BUSY`` clears the sums and the
 block count, sets ``BUSY``, and arms the capture. ``BLOCKS``,
 ``BIN_OFFSET`` and ``SHIFT_SCHED`` are read once at that point for the
-whole run. After the last block is folded ``BUSY`` falls and ``DONE`` is
-set. A run is cancelled only by a core reset.
+whole run. The capture is armed no later than 2 clk_core cycles after the
+``START`` write completes; pair 0 is the first pair with D = 0 after that.
+``BUSY`` falls and ``DONE`` is set one clk_core cycle after the block
+count shows the last block. A run is cancelled only by a core reset.
 
 Requests that meet
 ------------------
@@ -187,22 +200,44 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   is sure to sample it only while clk_fab runs faster than about a
   sixteenth of clk_core; below that, a core reset can pass without setting
   ``CORE_RESET_SEEN``, although no access is lost or carried out twice.
+* Release 2.4: the level also stays up until the fabric has taken it high
+  from samples that follow the core reset. Out of reset the core asks the
+  fabric, through a synchronizer into clk_fab, for the answers 0, 1, 0 and
+  1 in turn, and the fabric answers, through a synchronizer into clk_core,
+  only at a clk_fab edge at which it takes ``CORE_IN_RESET`` high and so
+  sets ``CORE_RESET_SEEN``. Every core reset thus sets
+  ``CORE_RESET_SEEN``, and its interrupt where enabled, at any ratio of
+  the clocks, also after power-up from any state of the synchronizers and
+  where the fabric's copy of the level still shows an earlier core reset.
+  While clk_fab runs and no fabric reset falls in between, it is set no
+  later than 2 clk_core and 4 clk_fab cycles after E0. Without a fabric
+  reset within the level, ``CORE_IN_RESET`` is seen for at least 2
+  clk_fab cycles. A ``FAB_STATUS`` write of 1 leaves ``CORE_RESET_SEEN``
+  set when ``CORE_IN_RESET`` is 1 in the write's data phase. A second core
+  reset before the fabric has answered the first keeps the level up, and
+  both may set ``CORE_RESET_SEEN`` once. After power-up
+  ``CORE_RESET_SEEN`` reads 1 once the fabric has left reset, whichever
+  reset ends first. A fabric reset clears ``CORE_RESET_SEEN``; a core reset
+  that the fabric had answered before it may leave no trace after it, and
+  any other sets ``CORE_RESET_SEEN`` no later than 4 clk_fab cycles after
+  the fabric reset ends, or 2 clk_core and 4 clk_fab cycles after E0,
+  whichever is later. Let R1 be the first clk_core edge that samples
+  ``rst_core_n`` high. The fabric sees ``CORE_IN_RESET`` fall no later
+  than R1 + 35 clk_core + 19 clk_fab cycles, at the specified clocks
+  between R1 + 55 and R1 + 62 clk_core cycles. If clk_fab stops or the
+  fabric stays in reset, the level stays high.
 * Release 2.3: the level also stays up until the core has seen, through a
-  synchronizer into clk_core, that the fabric's copy of it
-  (``CORE_IN_RESET``) was high after the core reset began. Every core
-  reset thus sets ``CORE_RESET_SEEN``, and its interrupt where enabled, at
-  any ratio of the clocks, no later than 2 clk_core and 4 clk_fab cycles
-  after E0 while clk_fab runs. Without a fabric reset within the level,
-  ``CORE_IN_RESET`` is seen for at least 2 clk_fab cycles. A
-  ``FAB_STATUS`` write of 1 leaves ``CORE_RESET_SEEN`` set while
-  ``CORE_IN_RESET`` is seen. A second core reset before the fabric has seen
-  the first keeps the level up, and both may set ``CORE_RESET_SEEN`` once.
-  After power-up ``CORE_RESET_SEEN`` reads 1 once the fabric has left
-  reset, whichever reset ends first. A fabric reset clears
-  ``CORE_RESET_SEEN``; a core reset that the fabric had sampled before it
-  may leave no trace after it, and one that it had not sampled yet sets
-  ``CORE_RESET_SEEN`` after the fabric reset ends. Releases 1.1 to 2.2 keep
-  the behaviour in the bullet above.
+  synchronizer into clk_core, that the fabric's copy of it was high. That
+  copy may have been taken before the core reset, so where clk_fab is
+  slower than about a nineteenth of clk_core a core reset can pass without
+  setting ``CORE_RESET_SEEN`` in two cases: after power-up with the
+  fabric's synchronizer of the level at 1, and where a core reset comes
+  while the fabric's copy still shows the one before and a fabric reset
+  follows before the fabric samples the level again. Otherwise release 2.3
+  behaves as release 2.4, except that its level ends at the later of R1 + 19
+  clk_core cycles (E0 + 20 for a one-edge pulse) and about E0 + 6 clk_core
+  + 3 clk_fab cycles. Releases 1.1 to 2.2 keep the behaviour of the
+  release 1.1 bullet.
 * Release 1.0 ended an access waiting for the core with ERROR as soon as the
   level was seen, and sent the stretched reset alone. A request raised just
   before a core reset that the fabric did not sample then waited for ever,
@@ -212,26 +247,26 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   leaves reset completes with ERROR while ``CORE_IN_RESET`` is still seen,
   which is up to 3 clk_fab cycles after the level falls, and normally after
   that.
-* Release 2.3: such an access is raised only if the fabric does not yet
-  see ``CORE_IN_RESET``, and otherwise completes with ERROR and has no
+* Releases 2.3 and 2.4: such an access is raised only if the fabric does
+  not yet see ``CORE_IN_RESET``, and otherwise completes with ERROR and has no
   effect. Where the whole core reset fell between two clk_fab edges, the
   fabric may raise it before it sees the level; the re-armed core then
   carries it out and the fabric completes it with the core's answer, as a
   raised request is never ended early, and ``CORE_RESET_SEEN`` is set all
   the same. Either way the access is carried out at most once.
-* Treadys rise again after the core leaves reset, with the unit
-  unaligned.
+* Both treadys are high again after edge R1 + 18, with the unit
+  unaligned, R1 being the first clk_core edge that samples ``rst_core_n``
+  high.
 
 Fabric reset (``rst_fab_n`` low):
 
 * The AHB slave leaves reset on the same edge as the AHB master, because
   ``rst_fab_n`` is used directly. While it is low ``hreadyout`` is high,
   ``hresp`` is OKAY and no transfer is accepted.
-* An access in the first cycle after the reset ends is accepted. One to
-  ``FAB_STATUS`` or ``FAB_IRQ_ENABLE`` completes at once. A ``FAB_STATUS``
-  read in the first two clk_fab cycles after the reset ends returns
-  ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` as 0, because the fabric has
-  not yet sampled the core's level.
+* An access whose address phase ends at the first clk_fab edge that
+  samples ``rst_fab_n`` high is accepted. A ``FAB_STATUS`` read whose
+  address phase ends at the first or second such edge returns
+  ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` as 0.
 * Release 1.1: an access to the core window in that cycle waits
   (``hreadyout`` low) until the bridge's flush handshake has ended, and
   then completes normally. The handshake ends at most 14 clk_fab cycles

@@ -867,36 +867,49 @@ reset began:
   ``core_held``) into the core clock. It is the block's one new crossing,
   from clk_fab to clk_core, a level held until the core has seen it.
 
-The fabric thus samples ``CORE_IN_RESET`` high at a clk_fab edge after
-each core reset begins, at any ratio of the clocks, and ``CORE_RESET_SEEN``
-is set at the next edge. Let E0 be the first clk_core edge that samples
+The fabric samples ``CORE_IN_RESET`` high at a clk_fab edge after each
+core reset begins and ``CORE_RESET_SEEN`` is set at the next edge, except
+in two cases that release 2.4 closes (below). Let E0 be the first clk_core edge that samples
 ``rst_core_n`` low. While clk_fab runs and no fabric reset falls in
 between, ``CORE_RESET_SEEN`` is set no later than 2 clk_core cycles and 4
-clk_fab cycles after E0. Software cannot clear it while ``CORE_IN_RESET``
-is seen, so a ``FAB_STATUS`` write of 1 in those cycles leaves it set. A
-second core reset before the fabric has seen the first clears
-``reset_shown`` again and keeps the level up, so the fabric sees at least
-one high level after the second reset begins; the two may set
-``CORE_RESET_SEEN`` once. After power-up ``CORE_RESET_SEEN`` reads 1 once
-the fabric has left reset, whichever reset ends first.
+clk_fab cycles after E0. A ``FAB_STATUS`` write of 1 leaves it set when
+``CORE_IN_RESET`` is 1 in the write's data phase. A second core reset
+before the fabric has seen the first clears ``reset_shown`` again and
+keeps the level up, so the fabric sees at least one high level after the
+second reset begins; the two may set ``CORE_RESET_SEEN`` once. After
+power-up ``CORE_RESET_SEEN`` reads 1 once the fabric has left reset,
+whichever reset ends first.
 
 A fabric reset clears ``CORE_RESET_SEEN`` and the fabric's synchronizers,
 but not ``u_shown_sync``. A core reset that the fabric had already sampled
 before its own reset may therefore leave no trace after it: at the
 specified clocks, one whose E0 lies more than about 16 clk_core cycles
-before the fabric reset's first edge. One that the fabric had not sampled
-yet sets ``CORE_RESET_SEEN`` after the fabric reset ends. If clk_fab stops,
-the level stays high; nothing on the core side waits for it.
+before the fabric reset's first edge. If clk_fab stops, the level stays
+high; nothing on the core side waits for it.
 
-Seen by the fabric, ``CORE_IN_RESET`` now lasts from the internal core
-reset until the core has re-armed and has seen the fabric's copy high. With
-no access in flight and no fabric reset within the level, it is seen for
-at least 2 clk_fab cycles at any ratio; a fabric reset can cut that to one.
-The level ends at the later of E0 + 20 clk_core cycles and about E0 + 6
-clk_core + 3 clk_fab cycles, so it grows only where clk_fab is slower than
-about a seventh of clk_core. At the specified clocks the fabric's copy is
-high before the stretched reset ends, and the level ends as in release
-2.2, 3 clk_core cycles after the stretched reset.
+``u_shown_sync`` may hold a copy that the fabric took before the core
+reset, so the core can count the level as shown before the fabric has
+sampled it. Where clk_fab is slower than about a nineteenth of clk_core,
+release 2.3 loses a core reset in two cases, and ``CORE_RESET_SEEN`` and
+its interrupt stay clear:
+
+* At power-up, with the fabric's synchronizer of the level at 1 (as a
+  flop may power up, or scan leave it) and clk_fab's first edge after the
+  stretched reset.
+* A core reset that comes while the fabric's copy still shows the one
+  before, followed by a fabric reset whose first edge comes before the
+  fabric has sampled the level again.
+
+Seen by the fabric, ``CORE_IN_RESET`` lasts from the internal core reset
+until the core has re-armed and has seen the fabric's copy high. With no
+access in flight and no fabric reset within the level, it is seen for at
+least 2 clk_fab cycles at any ratio; a fabric reset can cut that to one.
+Let R1 be the first clk_core edge that samples ``rst_core_n`` high (E0 + 1
+for a one-edge pulse). The level ends at the later of R1 + 19 clk_core
+cycles and about E0 + 6 clk_core + 3 clk_fab cycles. At the specified
+clocks the fabric's copy is high before the stretched reset ends, and the
+level ends as in release 2.2, 3 clk_core cycles after the stretched
+reset.
 
 Access in the first cycle after a core reset ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -919,3 +932,87 @@ Ports, registers' names and reset values, the register map, the streams,
 latency and throughput are release 2.2's. Three clk_core registers and a
 few gates are added, all mapped onto spare cells of release 2.2, and the
 fix changes no base layer (run record "Release 2.3's metal-only ECO").
+
+
+Release 2.4: a core reset is counted only from fresh samples
+------------------------------------------------------------
+
+Release 2.4 is release 2.2 with a fix on spare cells that changes only
+metal and vias (level ``dpd_lse_1475_r24``), and it supersedes release 2.3.
+It keeps release 2.3's rule that the level stays up until the fabric has
+taken it, but counts the level as taken only from samples that the fabric
+took after the core reset, so that the two cases of release 2.3 are closed
+at any ratio of the clocks.
+
+Change
+~~~~~~
+
+The core can no longer learn from a copy of the level whether the fabric
+has sampled it since the reset, since the copy may stand from before. The
+bridge therefore runs a handshake with the fabric instead of
+``u_shown_sync``:
+
+* ``ask`` (clk_core, reset to 0): out of reset, with the stretched reset
+  over, the core asks for the answers 0, 1, 0 and 1 in turn, each once the
+  answer before is seen. ``asked_once`` and ``reset_shown`` (clk_core,
+  reset to 0) count the answers of 1, and ``reset_shown`` is set by the
+  second. ``core_held`` is high while ``reset_shown`` is low.
+* ``u_ask_sync`` (clk_fab, two flops, no reset): ``ask`` into clk_fab.
+* ``answer`` (clk_fab, no reset): takes the synchronized ``ask`` only at a
+  clk_fab edge out of fabric reset at which the fabric's copy of the level
+  (``CORE_IN_RESET``) is high, which is the edge at which
+  ``CORE_RESET_SEEN`` is set.
+* ``u_answer_sync`` (clk_core, two flops, no reset): ``answer`` into
+  clk_core.
+
+The copy of the level is high only two clk_fab edges out of fabric reset
+after the edge that sampled the level, and ``u_ask_sync`` sampled ``ask`` at
+that same edge. Samples taken before the core reset can change ``answer``
+at most twice, so the fourth answer comes from ``ask`` high after the
+reset, with the level high and taken through two edges without a fabric
+reset, at an edge that set ``CORE_RESET_SEEN``. This holds at any ratio of
+the clocks, from any power-up state of the synchronizers, where the
+fabric's copy stays high from one core reset into the next, and across
+fabric resets, which hold the answer where it is. The two new crossings
+are ``ask`` into clk_fab and ``answer`` into clk_core, each a level held
+until the other side has answered it.
+
+The fabric samples ``CORE_IN_RESET`` high at a clk_fab edge after each
+core reset, with a copy sampled after the core reset, and
+``CORE_RESET_SEEN`` is set at that edge. While clk_fab runs and no fabric
+reset falls in between, it is set no later than 2 clk_core cycles and 4
+clk_fab cycles after E0. A ``FAB_STATUS`` write of 1 leaves it set when
+``CORE_IN_RESET`` is 1 in the write's data phase. A second core reset
+before the fabric has answered the first clears the count and keeps the
+level up, and the two may set ``CORE_RESET_SEEN`` once. After power-up
+``CORE_RESET_SEEN`` reads 1 once the fabric has left reset, whichever reset
+ends first.
+
+A fabric reset clears ``CORE_RESET_SEEN`` and the fabric's copy of the
+level. A core reset whose fourth answer the fabric gave before its own
+reset may leave no trace after it. Any other sets ``CORE_RESET_SEEN`` no
+later than 4 clk_fab cycles after the fabric reset ends, or 2 clk_core and
+4 clk_fab cycles after E0, whichever is later. If clk_fab stops or the
+fabric stays in reset, the level stays high.
+
+Seen by the fabric, ``CORE_IN_RESET`` lasts from the internal core reset
+until the core has re-armed and counted the answers, and at least 2
+clk_fab cycles where no fabric reset falls within the level. Each answer
+takes a round trip of up to 4 clk_core and 4 clk_fab cycles, and the first
+is needed only where the answer before the reset was 1. The fabric sees
+the level fall no later than R1 + 35 clk_core + 19 clk_fab cycles: in the
+testbench's runs after R1 + 55 to 62 clk_core cycles at the specified
+clocks, R1 + 35 at equal clocks, R1 + 28 with clk_fab eight times faster,
+and 13 to 14 clk_fab cycles after R1 with clk_fab 64.5 times slower. For
+that longer time a core-window access completes with ERROR, as during the
+reset.
+
+What changes
+~~~~~~~~~~~~
+
+Ports, registers' names and reset values, the register map, the streams,
+latency and throughput are release 2.2's. Five clk_core and three clk_fab
+registers and seventeen gates are added, all mapped onto spare cells of
+three groups of release 2.2, and the fix changes no base layer (run record
+"Release 2.4's metal-only ECO"). The spares left keep every kind within
+35 um of every point of the rows.

@@ -1,3 +1,54 @@
+Release 2.4
+===========
+
+Release 2.4 of ``dpd_lse`` is release 2.2 with a fix of the register
+bridge on its spare cells that changes metal and vias only, and it
+supersedes release 2.3 (specification, Release 2.4). Its sign-off
+configuration is ``signoff/dpd_lse_1475_r24.toml``, with the grade's
+limits and release 2.1's three goals, and it proves by ``[frozen]`` that
+it drops in for release 2.2, and so for releases 2.1 and 2.3. The figures
+here come from release run s15.
+
+What changed
+------------
+
+* The core counts a core reset as seen by the fabric only from answers
+  that the fabric gives at an edge that sets ``CORE_RESET_SEEN``, from the
+  level and the core's request sampled after the reset: four answers of a
+  handshake, of which samples taken before the reset can give at most two.
+  Every core reset thus sets ``CORE_RESET_SEEN`` at any ratio of the
+  clocks, also from any power-up state and where the fabric's copy of the
+  level stays high from one core reset into the next.
+* ``CORE_IN_RESET`` lasts longer: at the specified clocks the fabric sees
+  it fall R1 + 55 to 62 clk_core cycles after a core reset (R1 + 19 in
+  earlier releases), and a core-window access completes with ERROR until
+  then.
+* Eight spare flops and seventeen spare gates of groups 15, 16 and 17 carry
+  it; 35 nets change on M1 to M3, and no cell is added, removed, moved or
+  resized. The masks of M1, V1, M2, V2 and M3 change, and the spares left
+  keep every kind within 35 um of every point of the rows.
+
+Verification
+------------
+
+* The failing cases: run ``core_reset_stale`` at clk_fab of 64.5 clk_core
+  periods (power-up with the fabric's copy at 1, and fabric resets after a
+  core reset that the fabric had not sampled) fails on release 2.3's RTL
+  and passes on 2.4's; release 2.3's bridge is a fault of the sign-off.
+* The bridge proof's check 5, with an observer that only a copy sampled
+  after the core reset satisfies, passes on release 2.4's bridge, fails on
+  release 2.3's and on four wrong changes of the handshake.
+* Design review row R15.
+
+Known limits
+------------
+
+* The bench's power-up case needs a bound file that sets the fabric's
+  synchronizer at time 0, so it runs in our own checks and as an extra
+  bench of sign-off, not in the design's bench list, which a release counts.
+* The bridge proof starts from all zeros and does not itself start with
+  the fabric's copy high; the bench covers that start.
+
 Releases 2.2 and 2.3
 ====================
 
@@ -32,17 +83,17 @@ What changed
 Figures
 -------
 
-=============================  ===========  ===========  ===========
-figure                         2.3 (m3)     2.2 (k2)     2.1 (s10)
-=============================  ===========  ===========  ===========
-power, full load, TT           75.41 mW     75.41 mW     74.83 mW
-standard-cell area             9,269.1 um2  9,269.1 um2  9,123.2 um2
-die area                       22,324.4 um2 22,324.4 um2 22,324.4 um2
-setup, SS                      +24.1 ps     +24.1 ps     +21.5 ps
-hold, FF                       +9.6 ps      +9.6 ps      +9.7 ps
-IR drop                        1.15%        1.15%        1.15%
-idle share of cell power       3.78%        3.78%        2.97%
-=============================  ===========  ===========  ===========
+=============================  =============  =============  =============
+figure                         2.3 (m3)       2.2 (k2)       2.1 (s10)
+=============================  =============  =============  =============
+power, full load, TT           75.41 mW       75.41 mW       74.83 mW
+standard-cell area             9,269.1 um2    9,269.1 um2    9,123.2 um2
+die area                       22,324.4 um2   22,324.4 um2   22,324.4 um2
+setup, SS                      +24.1 ps       +24.1 ps       +21.5 ps
+hold, FF                       +9.6 ps        +9.6 ps        +9.7 ps
+IR drop                        1.15%          1.15%          1.15%
+idle share of cell power       3.78%          3.78%          2.97%
+=============================  =============  =============  =============
 
 Verification
 ------------
@@ -65,6 +116,10 @@ Known limits
 * Release 2.2 has 610 more hold buffers than release 2.1, mostly on scan
   paths.
 * Releases 1.1 to 2.2 keep the case that release 2.3 closes.
+* Release 2.3 still loses a core reset at clk_fab below about a nineteenth
+  of clk_core, after power-up with the fabric's synchronizer of the level
+  at 1 and where a fabric reset follows a core reset that comes while the
+  fabric's copy still shows the one before. Release 2.4 supersedes it.
 
 Release 2.1
 ===========

@@ -180,8 +180,8 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad", "V3"]
 reason = "release 2.3 maps the fix that lets every core reset set CORE_RESET_SEEN onto spare cells of release 2.2 and changes only the wires and vias of M1 to M3, so that it drops in for release 2.1 and 2.2 and needs new masks for M1 to M3 and V1 and V2 alone"
 
-# The change in the record: three spare flops, four spare gates and a spare clock gate's enable
-# are reconnected, and no cell is added, removed, moved or resized.
+# The change in the record: three spare flops and five spare gates are reconnected, and no cell
+# is added, removed, moved or resized.
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -2,6 +2,6 @@
 include $(dir $(DESIGN_CONFIG))../../grade21/flow/config.mk
 
 # SPARE CELLS
-# Twenty groups of 28 spare cells are created once global placement is done, and the chains
-# are stitched again so that spare flops join the chains of their clock.
+# Twenty-four groups of spare cells, 540 cells in all, are created once global placement is
+# done, and the chains are stitched again so that spare flops join the chains of their clock.
 export POST_GLOBAL_PLACE_TCL = $(abspath flow/place_spares.tcl)
