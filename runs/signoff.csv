@@ -99,6 +99,26 @@ dpd_lse_1475_r23,setup_slack_ns,0.024119
 dpd_lse_1475_r23,synth_cells,50111
 dpd_lse_1475_r23,timed_endpoints,45334
 dpd_lse_1475_r23,wire_length_um,276775
+dpd_lse_1475_r24,bench_block_cycles,4552
+dpd_lse_1475_r24,bench_cycles,36409
+dpd_lse_1475_r24,bench_done_cycles,4544
+dpd_lse_1475_r24,bench_idle_end_ns,39658
+dpd_lse_1475_r24,bench_idle_start_ns,35589
+dpd_lse_1475_r24,bench_workload_end_ns,33675
+dpd_lse_1475_r24,bench_workload_start_ns,8963
+dpd_lse_1475_r24,cell_area_um2,9253.55
+dpd_lse_1475_r24,core_area_um2,21035.8
+dpd_lse_1475_r24,die_area_um2,22324.4
+dpd_lse_1475_r24,excepted_endpoints,340
+dpd_lse_1475_r24,exceptions,10
+dpd_lse_1475_r24,hold_slack_ns,0.009586
+dpd_lse_1475_r24,max_delays_ns,0.67817
+dpd_lse_1475_r24,period_ns,0.67817
+dpd_lse_1475_r24,power_mw,75.2293
+dpd_lse_1475_r24,setup_slack_ns,0.026839
+dpd_lse_1475_r24,synth_cells,50150
+dpd_lse_1475_r24,timed_endpoints,45344
+dpd_lse_1475_r24,wire_length_um,277384
 dpd_lse_eco,bench_block_cycles,4553
 dpd_lse_eco,bench_cycles,36414
 dpd_lse_eco,bench_done_cycles,4545

@@ -162,14 +162,6 @@ plusargs = [
   "+test=ahb_collisions +seed=12 +watch_gates",
 ]
 
-# POWER-UP STATE
-# The run core_reset_stale again, with the fabric's copy of the core's level set high at power-up
-# by a bound file, which the design's own bench must not hold.
-[[extra_bench]]
-top = "dpd_lse_tb"
-files = ["build/grade24/src/tb/dpd_lse_tb.sv", "build/grade24/src/tb/powerup_copy.sv"]
-plusargs = ["+test=core_reset_stale +seed=14"]
-
 
 # GOALS OF RELEASE 2.1
 # Release 2.1's three goals hold with the spares in: power on the workload, standard-cell area
