@@ -44,8 +44,8 @@ Known limits
 ------------
 
 * The bench's power-up case needs a bound file that sets the fabric's
-  synchronizer at time 0, so it runs in our own checks and as an extra
-  bench of sign-off, not in the design's bench list, which a release counts.
+  synchronizer at time 0, so it runs in our own checks, not in the design's
+  bench list, which sign-off counts.
 * The bridge proof starts from all zeros and does not itself start with
   the fabric's copy high; the bench covers that start.
 

@@ -57,7 +57,9 @@ On release 2.4's RTL it passes (``2036 checks, 0 errors``), with
 The bench may have twelve runs, so the design's bench list carries the
 second case as part of run 7 (``+stale_resets``), and sign-off plants
 release 2.3's ``reg_bridge.v`` as a fault that it must catch. The power-up
-case runs in the own checks and as an extra bench of sign-off. Damaged
+case runs in the own checks alone: as an extra bench of sign-off, its bound
+file's reference into the design stopped the mutant check's build, which
+does not keep the design's hierarchy, so it was taken out. Damaged
 copies of the bench (no bound, no ``irq`` check, no set check, no power-up
 case, the power-up copy low) each make the must-fail case stop failing,
 and three damaged bridges (level stuck, one answer, two answers) fail the

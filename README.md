@@ -7,69 +7,62 @@ reference with one 512-point FFT, keeps 128 in-band bins of each spectrum and
 folds weighted Gram and cross products into exact 48-bit sums over up to eight
 blocks. Software loads the weight table, starts a run and reads the sums over
 AHB-Lite. The block is hardened flat in ASAP7 with eight SRAM macros, at
-1228.8 MHz (releases 1.0 and 1.1) and at 1474.56 MHz (releases 2.0 to 2.3,
+1228.8 MHz (releases 1.0 and 1.1) and at 1474.56 MHz (releases 2.0 to 2.4,
 level `dpd_lse_1475`).
 
-![routed dpd_lse, release 2.3](doc/layout_2.3_small.png)
+![routed dpd_lse, release 2.4](doc/layout_2.4_small.png)
 
-Release 2.3, run m3: a 170.9 x 123.1 um core (1.388:1) in a 175.2 x
+Release 2.4, run s15: a 170.9 x 123.1 um core (1.388:1) in a 175.2 x
 127.4 um die (1.375:1), capture buffer in the south-west corner, FFT delay
 lines and the weight table along the south edge, the spectra stack on the
 east edge, stream pins on the west edge and AHB-Lite, interrupt and scan
 pins on the north edge, as in every release. The outline was met at 1.4:1
-for the core, not the die, in release 2.1, and releases 2.2 and 2.3 keep it
+for the core, not the die, in release 2.1, and releases 2.2 to 2.4 keep it
 so that they drop in for release 2.1.
 
-## Status: releases 2.2 and 2.3
+## Status: release 2.4
 
-Release 2.2 is release 2.1 with spare cells in its base layers, and release
-2.3 is a metal-only fix on those spares that lets every core reset set
-`CORE_RESET_SEEN` at any ratio of the clocks (specification, Release 2.2
-and Release 2.3; release note `doc/release.rst`).
+Release 2.4 is release 2.2 with a metal-only fix of the register bridge
+that supersedes release 2.3's (specification, Release 2.4; release note
+`doc/release.rst`). Release 2.3 keeps `CORE_IN_RESET` up until the core has
+seen the fabric's copy of it high, but that copy may stand from an earlier
+core reset or from power-up. At clk_fab below about a nineteenth of
+clk_core it then loses a core reset, with `CORE_RESET_SEEN` and its
+interrupt clear for ever: after power-up with the fabric's synchronizer of
+the level at 1, and where a core reset comes while the fabric's copy still
+shows the one before and a fabric reset follows (design review, R15).
 
-* Spare plan: 540 spare cells (0.95% of the cells, 75.3 um2) in 24 groups
-  on a grid of 6 x 4 tiles, every spare kind within 35 um of every point of
-  the rows (worst 34.0 um), a reach derived from a fifth of the period and
-  timed insertions. Each group has three clk_core flops (scanned, on the
-  tree, data tied low), a tied-off clock gate, seven two-input gates, two
-  inverters, AOI21, OAI21, AOI22, AO22, three buffers and two ties; the four
-  groups by the fabric logic add two clk_fab flops and a clock gate. Gates
-  are LVT, flops RVT; inputs are tied low, outputs open, and no chain ends
-  on a spare (`runs/spares_2.2.rst`).
-* The fix: the core keeps `CORE_IN_RESET` up until it has seen, through a
-  new synchronizer into clk_core, that the fabric's copy was high after the
-  reset began. It takes 3 spare flops and 5 spare gates of group 16 and
-  changes 12 nets, on M1 to M3 only; no cell is added, removed, moved or
-  resized, and five masks change (M1, V1, M2, V2, M3) (`runs/eco_2.3.rst`).
-* The failing case: release 2.3's bench runs 85 one-edge core resets at
-  clk_fab of 64.5 clk_core periods, checking `CORE_RESET_SEEN` and `irq`
-  within 2 clk_core and 4 clk_fab cycles of each and an access in the first
-  cycle after each. Release 2.2's RTL fails it with 106 errors; release
-  2.3's passes, and sign-off plants release 2.2's bridge as a fault that
-  its bench must catch (`runs/slow_core_reset.rst`). The bridge proof's
-  check 5 (every core reset is sampled by the fabric) passes on release
-  2.3's bridge and fails on release 2.2's.
+* The fix: out of reset the core asks the fabric for the answers 0, 1, 0
+  and 1 in turn, and the fabric answers only at an edge that takes the
+  level high and so sets `CORE_RESET_SEEN`, from the level and the request
+  sampled at one edge out of fabric reset. Samples taken before the core
+  reset can change the answer at most twice, so the level falls only once
+  the fabric has taken it from a sample after the reset. Every core
+  register of the handshake is reset. At the specified clocks the fabric
+  sees `CORE_IN_RESET` fall R1 + 55 to 62 clk_core cycles after a core
+  reset instead of R1 + 19.
+* The ECO: 8 spare flops and 17 spare gates of groups 15, 16 and 17, 35
+  nets on M2 and M3, no cell added, removed, moved or resized, five masks
+  (M1, V1, M2, V2, M3); the spares left keep every kind within 35 um of
+  every point of the rows (`runs/eco_2.4.rst`). The shared ECO stages
+  rebuild release 2.3's final DEF byte for byte.
+* The failing cases: bench run `core_reset_stale` at clk_fab of 64.5
+  clk_core periods (power-up with the fabric's copy at 1 before clk_fab's
+  first edge, and 40 placements of two core resets and a fabric reset from
+  the first or second clk_fab edge after the second) fails on release
+  2.3's RTL with 81 errors and passes on 2.4's; sign-off plants release
+  2.3's bridge as a fault that its bench must catch. The bridge proof's
+  check 5, whose observer now settles a core reset only with a copy sampled
+  after it, fails on release 2.3's bridge and passes on 2.4's.
 
-Release run s14 is `make release` from a fresh clone of commit `07ee13a`
-with an empty `build`, in two lanes with one sign-off at a time in each:
-all six releases **SIGNOFF PASS** with the release bars, 1.0 (29 checks),
-1.1 (30), 2.0 (29), 2.1 (29), 2.2 (30, `[frozen]` ports, pins, pin order
-and outline equal to release 2.1's) and 2.3 (31, base layers and V3 to V9,
-M4 to M9 unchanged against release 2.2, 0 cells added, removed, moved or
-resized, 12 nets, release 2.2's bridge caught as a fault); own checks
-11 of 11 for 1.0, 2.0, 2.1 and 2.2 (with the spare checks), 8 and the
-listed proof for 1.1, and 17 of 17 for 2.3; the hand-over sets of 1.1 to
-2.3 built and checked, every damaged copy failing; final DEFs of 1.0, 2.0
-and 2.1 equal to the SHA-256 sums in s7's, s9's and s10's manifests; at
-most 40.7 GB of memory in use (`runs/signoff.rst`, All six releases).
-Run s13 (`make release-2x` from a fresh clone of `556fa52`) had given the
-same verdicts and figures for 2.1, 2.2 and 2.3. Figures of s13 and s14
-(the final layout after the spares' supply fix) are below; the table's k2
-and m3 columns are the first passing layout, before that fix.
+Release run s15 (`make release` from a fresh clone, below) signs off
+release 2.4 with the release bars. Release 2.3 stays as it was: commit
+`07ee13a` with the hand-over set of run s14; `make release-23` still builds
+and signs it off, and its own checks now show check 5 failing on its
+bridge. `make release` no longer runs it.
 
-Release 2.2 and 2.3 in s13 and s14: 75.26 mW, cell area 9,253.5 um2,
-58,175 placed cells, setup +26.8 ps, hold +9.6 ps, IR 1.15%, clk_core latency 292.3 ps,
-mutants 27 of 30.
+Releases 2.2 and 2.4 in run s15: figures in the table below and in
+`runs/signoff.rst`.
 
 | figure | limit or goal | release 2.3 (m3) | release 2.2 (k2) | release 2.1 (s10) |
 |---|---|---|---|---|
@@ -106,13 +99,14 @@ To build each release: `make final` builds release 1.0 from the RTL under
 `build/dpd_lse/`, `make eco-layout` builds release 1.1 from that database
 under `build/eco/`, `make grade-layout` builds release 2.0 under
 `build/grade/`, `make r21-layout` release 2.1 under `build/grade21/`,
-`make r22-layout` release 2.2 under `build/grade22/` and `make r23-layout`
-release 2.3 under `build/grade23/` from release 2.2's final database, each
-grade from copies of release 1.1's sources with its own modules or patches
-laid over them; `make` builds all six. `make signoff` rebuilds and signs
-off 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3 in that order, each beside its own
-checks, and `make release` adds the hand-over sets of 1.1 to 2.3
-(`make views` builds 1.0's).
+`make r22-layout` release 2.2 under `build/grade22/`, and `make r23-layout`
+and `make r24-layout` releases 2.3 and 2.4 under `build/grade23/` and
+`build/grade24/` from release 2.2's final database, each grade from copies
+of release 1.1's sources with its own modules or patches laid over them;
+`make` builds all seven. `make signoff` rebuilds and signs off 1.0, 1.1,
+2.0, 2.1, 2.2 and 2.4 in that order, each beside its own checks, and `make
+release` adds the hand-over sets of 1.1, 2.0, 2.1, 2.2 and 2.4 (`make views`
+builds 1.0's, `make release-23` signs off release 2.3 and builds its set).
 
 ### Release 2.1
 
@@ -183,10 +177,10 @@ within its 32% cap. No timing exception was added.
 
 ## Open points
 
-* Top-level acceptance of the abstracts of releases 2.3, 2.2, 2.1, 2.0 and
-  1.1 is outstanding. Releases 2.2 and 2.3 drop in for release 2.1 by
+* Top-level acceptance of the abstracts of releases 2.4, 2.3, 2.2, 2.1, 2.0
+  and 1.1 is outstanding. Releases 2.2 to 2.4 drop in for release 2.1 by
   outline and pins (proved by sign-off's `[frozen]`); their timing views
-  differ (integration notes, Releases 2.2 and 2.3). Release 2.1 is not a
+  differ (integration notes, Releases 2.2, 2.3 and 2.4). Release 2.1 is not a
   drop-in for release 2.0: its outline, pin positions and clock insertion
   delay differ.
 * Our own proof of release 1.1's final netlist against the patched RTL ends
@@ -198,11 +192,30 @@ within its 32% cap. No timing exception was added.
 * After a core reset with no access in flight, at clk_fab below about a
   sixteenth of clk_core, releases 1.1 to 2.2 may let the fabric miss the
   core's reset level, and `CORE_RESET_SEEN` then stays clear (interface,
-  Resets). Release 2.3 closes it; the others keep it.
-* Release 2.3's own proof of its final netlist runs in three links (RTL to
-  synthesis, synthesis to the final netlist with the fix's three flops
-  renamed, and that rename alone), since the proof in one step ends
-  INCONCLUSIVE after 1,800 s, as release 1.1's does.
+  Resets). Release 2.4 closes it. Release 2.3 closes it but for two cases
+  at clk_fab below about a nineteenth of clk_core (power-up with the
+  fabric's copy at 1, and a fabric reset after a core reset that came while
+  the fabric still showed the one before), which release 2.4 closes too.
+* The own proofs of releases 2.3's and 2.4's final netlists run in three
+  links (RTL to synthesis, synthesis to the final netlist with the fix's
+  three or eight flops renamed, and that rename alone), since the proof in
+  one step ends INCONCLUSIVE after 1,800 s, as release 1.1's does.
+* Release 2.4's power-up case (the fabric's synchronizer of the level at 1
+  before clk_fab's first edge) needs a bound file that sets that state, and
+  the design's bench list may hold no such file and no more than twelve
+  runs, so it runs in our own checks alone (`make r24-stale-reset`). As an
+  extra bench of sign-off it broke the mutant check's build, which does not
+  keep the design's hierarchy. The bridge proof starts from all zeros, so
+  it never starts with that copy high.
+* Release 2.4 keeps `CORE_IN_RESET` up for the four answers of its
+  handshake, so at the specified clocks a core-window access completes
+  with ERROR for about 40 ns more after each core reset than in release
+  2.3.
+* In the bench built for sign-off's simulator with a random start state
+  (`+verilator+rand+reset+2`, seed 5), an assertion of the Gram lane
+  (`gram_lane.v`, line 342) fires at time 0 in every test; starts from all
+  zeros and all ones pass. Sign-off's bench and gate-level runs do not use
+  that start.
 * The spare plan's 35 um reach rests on the formula and on timed insertions
   into release 2.2's first layout (design review, K1); no insertion was
   timed at 35 um on the signed-off layout. A fix to a register input with
@@ -212,10 +225,11 @@ within its 32% cap. No timing exception was added.
 * Release 2.2 has 610 more hold buffers than release 2.1, 531 of them on
   scan paths, because its chains are stitched after the last global
   placement (`runs/spares_2.2.rst`).
-* After a fabric reset, release 2.3 sets `CORE_RESET_SEEN` again only for a
-  core reset that the fabric had not sampled before it (specification,
-  Release 2.3); the bench checks this up to the second clk_fab edge after
-  E0 and counts the rest.
+* After a fabric reset, release 2.4 sets `CORE_RESET_SEEN` again only for a
+  core reset that the fabric had not answered before it (specification,
+  Release 2.4); the stale-copy run checks fabric resets from the first and
+  second clk_fab edge after E0 within 4 clk_fab cycles, and release 2.3's
+  slow-reset run counts later ones.
 * The `FAB_STATUS` bench checks only what the interface states: it does not
   time when the core's level is seen again after a fabric reset (it reads
   it from cycle 8 on its own bound), and it does not test a `FAB_STATUS`
@@ -276,13 +290,13 @@ sign-off's parasitics for each corner, the figures file (latency, power at
 full load and idle, IR drop, slacks), the register clone record and a
 manifest with the commit and SHA-256 sums. `make check-views` checks them;
 `make check-views-test` shows each of its checks failing on a damaged copy.
-`make eco-views`, `make grade-views`, `make r21-views`, `make r22-views` and
-`make r23-views` build the sets of releases 1.1 to 2.3 in the same way into
-`build/eco/views/`, `build/grade/views/`, `build/grade21/views/`,
-`build/grade22/views/` and `build/grade23/views/`, with each grade's own
-constraints (release 2.3's with its new crossing), clone record
-(`runs/clones_1475.rst`, `runs/clones_2.1.rst`, `runs/clones_2.2.rst`,
-`runs/clones_2.3.rst`), die and periods. The integration notes list every
+`make eco-views`, `make grade-views`, `make r21-views`, `make r22-views`,
+`make r23-views` and `make r24-views` build the sets of releases 1.1 to 2.4
+in the same way into `build/eco/views/`, `build/grade/views/`,
+`build/grade21/views/`, `build/grade22/views/`, `build/grade23/views/` and
+`build/grade24/views/`, with each grade's own constraints (releases 2.3's
+and 2.4's with their new crossings), clone record (`runs/clones_1475.rst`,
+`runs/clones_2.1.rst` to `runs/clones_2.4.rst`), die and periods. The integration notes list every
 file with the run and commit it comes from, what differs between the
 releases, and what a top integrator needs beyond them.
 
@@ -300,7 +314,9 @@ paths, and Worst paths of release 2.0).
 | `grade21/` | release 2.1: its RTL patch on release 1.1's sources, flow settings and design file |
 | `grade22/` | release 2.2: its flow settings (the spare cells' hook) and design file |
 | `grade23/` | release 2.3: its RTL, testbench and constraints patches, design file and flow settings |
-| `eco23/` | release 2.3: the metal-only ECO's stages on release 2.2's final database |
+| `eco23/` | release 2.3: the metal-only ECO's stages on release 2.2's final database, which release 2.4 runs too |
+| `grade24/` | release 2.4: its RTL, testbench and constraints patches on release 2.3's, design file and flow settings |
+| `eco24/` | release 2.4: the ECO's edit and the bounds of its new crossings |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | top-level testbench and our macro simulation models |
 | `tests/` | unit benches, generated cases (`tests/cases/`), bad inputs of our own checks, power, reset and `FAB_STATUS` benches |
@@ -308,7 +324,7 @@ paths, and Worst paths of release 2.0).
 | `flow/` | floorplan, macro, pin, power-grid, scan, spare-cell, placement, clock-tree, routing, hold-repair ECO and final scripts, shared by all releases |
 | `eco/` | release 1.1: the patches of the RTL, testbench and constraints, and the scripts of the functional ECO on release 1.0's routed database |
 | `scripts/` | own checks (gating, SLVT, latency, floorplan, scan flush, power ratio, views, spare cells, the ECO's new rule violations), power breakdown by unit and kind, endpoint classes, DRC window and worst-path listings, view manifest |
-| `signoff/` | sign-off configurations of the six releases and the locked limits |
+| `signoff/` | sign-off configurations of the seven releases and the locked limits |
 | `runs/` | run table (`runs.csv`), run records, clone records and the sign-off excerpts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
