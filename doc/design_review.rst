@@ -300,10 +300,11 @@ so, and the README lists it among the open points.
        2.3). Covered by the bench run ``core_reset_slow`` at clk_fab of 64.5
        clk_core periods, which fails on release 2.2's RTL (a fault of
        release 2.3's sign-off) and passes on 2.3's, and by the bridge
-       proof's check 5 (``make r23-bridge-proof``), which release 2.2's
-       bridge fails (``make r22-bridge-fails``). Releases 1.1 to 2.2 keep
-       the case open. Release 2.3 leaves two cases at a slow clk_fab, which
-       release 2.4 closes (R15).
+       proof's check 5, which release 2.2's bridge fails (``make
+       r22-bridge-fails``). Releases 1.1 to 2.2 keep the case open. Release
+       2.3 leaves two cases at a slow clk_fab, which release 2.4 closes
+       (R15); with its observer corrected, check 5 passes on release 2.4's
+       bridge (``make r24-bridge-proof``) and fails on 2.3's.
    * - E3
      - With the bridge's reset shorter than the stretched core reset, the
        core re-arms while the fabric still sees the core out of reset, takes

@@ -300,6 +300,7 @@ release  clk_core      run         standard cells, mW   SRAMs, mW     total, mW
 2.1      1474.56 MHz   g2          24.86                49.97         74.83
 2.2      1474.56 MHz   k2          25.44                49.97         75.41
 2.3      1474.56 MHz   m3          25.44                49.97         75.41
+2.4      1474.56 MHz   s15         25.28                49.95         75.23
 =======  ============  ==========  ===================  ============  ==========
 
 For release 1.0, figures of run s7 (``dpd_lse_figures.txt``). The workload of the testbench

@@ -156,3 +156,53 @@ six windows of the fix among them::
 The router's own rule check covers the fix's region in full: the ECO's
 check stage compares the changed nets' region and 5 um around it with
 release 2.2's, and sign-off's routing check passed on it.
+
+Release 2.4
+-----------
+
+Release 2.4's fix changes M1 to M3 around groups 15, 16 and 17, over x 96
+to 161 um and y 77 to 81 um, the windows of columns 9 to 16 in rows 7 and
+8. Ten draws ran with ``--only drc`` and ``--seed`` 1 to 10 on the final
+layout of ``make r24-layout`` at commit ``abfe172`` (runs d31 to d40, each
+into its own ``--out`` folder, one at a time), whose final DEF equals the
+one that release run s15 signed off (SHA-256 ``09f3fa4c...``). With s15's
+own draw:
+
+=====  ========  ===========================  =======  ============================
+run    seed      windows drawn / new          result   markers not judged
+=====  ========  ===========================  =======  ============================
+s15    default   47 / 47                      pass     20,890 in 12 stock rules
+d31    1         47 / 32                      pass     20,508 in 12 stock rules
+d32    2         47 / 25                      pass     21,292 in 13 stock rules
+d33    3         47 / 23                      pass     21,057 in 13 stock rules
+d34    4         47 / 13                      pass     21,782 in 13 stock rules
+d35    5         47 / 16                      pass     20,460 in 13 stock rules
+d36    6         47 / 8                       pass     21,244 in 13 stock rules
+d37    7         47 / 8                       pass     21,243 in 13 stock rules
+d38    8         47 / 4                       pass     20,984 in 13 stock rules
+d39    9         47 / 2                       pass     21,113 in 13 stock rules
+d40    10        47 / 2                       pass     21,227 in 12 stock rules
+=====  ========  ===========================  =======  ============================
+
+Every draw passed, and together they reached 180 of the 234 windows. Of
+the fix's 16 windows, two were reached by none: column 10 of row 8, which
+holds 8 of group 15's 15 used cells, and column 15 of row 7, which the
+wires to group 17 may cross. The router's own rule check covers the
+fix's region in full (the changed nets' region and 5 um around it, against
+release 2.2's layout, clean in the second round), and sign-off's routing
+check passed on it; the kit's deck did not run there::
+
+   12 ..#.##.#######....
+   11 ..###############.
+   10 .################.
+    9 ..############.##.
+    8 .##.###.##.######.
+    7 ###############.#.
+    6 #################.
+    5 ####.############.
+    4 #################.
+    3 ..###########.###.
+    2 .#########.######.
+    1 ..#..######...####
+    0 ...#..#..###...#..
+

@@ -30,7 +30,9 @@ On release 2.3's RTL the same run passes (``4343 checks, 0 errors``). The
 bridge proof's check 5, that every core reset is sampled high by the
 fabric within three clk_fab edges out of reset, passes on release 2.3's
 bridge and fails on release 2.2's (``make r22-bridge-fails``) and on two
-wrong changes.
+wrong changes. That observer let a copy taken before a core reset settle
+it; with the observer corrected for release 2.4, check 5 fails on release
+2.3's bridge (run record "Release 2.4's metal-only ECO").
 
 Stages
 ------
@@ -103,24 +105,24 @@ enclosures. Five masks change.
 Before and after
 ----------------
 
-=============================  ===========  ===========
-figure (sign-off)              2.2, k2      2.3, m3
-=============================  ===========  ===========
-cells added, removed, moved    \-           0, 0, 0
-cells resized                  \-           0
-nets rerouted                  \-           12
-registers                      10,415       10,418
-crossings                      83           84
-spare cells used               0            8 of 540
-setup, func SS / TT / FF, ps   +24.1 / +127.5 / +172.4   +24.1 / +128.4 / +172.4
-setup, shift SS / TT / FF, ps  +374.0 / +479.6 / +537.0  +373.9 / +479.5 / +537.0
-hold, both modes SS / TT / FF  +20.8 / +14.4 / +9.6      the same
-power, mW                      75.406       75.406
-IR drop                        8.03 mV (1.15%)           the same
-M2 / M3 wire, um               51,430 / 92,261           51,521 / 92,282
-M4 wire, um                    55,862       55,862
-vias                           547,224      547,357
-=============================  ===========  ===========
+=============================  ==========================  ==========================
+figure (sign-off)              2.2, k2                     2.3, m3
+=============================  ==========================  ==========================
+cells added, removed, moved    \-                          0, 0, 0
+cells resized                  \-                          0
+nets rerouted                  \-                          12
+registers                      10,415                      10,418
+crossings                      83                          84
+spare cells used               0                           8 of 540
+setup, func SS / TT / FF, ps   +24.1 / +127.5 / +172.4     +24.1 / +128.4 / +172.4
+setup, shift SS / TT / FF, ps  +374.0 / +479.6 / +537.0    +373.9 / +479.5 / +537.0
+hold, both modes SS / TT / FF  +20.8 / +14.4 / +9.6        the same
+power, mW                      75.406                      75.406
+IR drop                        8.03 mV (1.15%)             the same
+M2 / M3 wire, um               51,430 / 92,261             51,521 / 92,282
+M4 wire, um                    55,862                      55,862
+vias                           547,224                     547,357
+=============================  ==========================  ==========================
 
 Own checks on the fixed layout (``make r23-own-checks``): the proof links,
 the four-state reset check, latency, SLVT and gating, floorplan, scan flush

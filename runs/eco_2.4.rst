@@ -124,26 +124,28 @@ then reach every point within 34.0 um, as in release 2.2.
 Before and after
 ----------------
 
-Release 2.4 from the local sign-off run of 2026-12-23 (``signoff run
---release``, every check passed but ``record``, which had no row yet);
-release 2.2 from run s14.
+Both columns come from release run s15 (``make release`` from a fresh
+clone of ``4beb1a0``), in which both releases passed sign-off with the
+release bars.
 
 =============================  ==========================  ==========================
-figure (sign-off)              2.2, s14                    2.4
+figure (sign-off)              2.2, s15                    2.4, s15
 =============================  ==========================  ==========================
 cells added, removed, moved    \-                          0, 0, 0
 cells resized                  \-                          0
 nets rerouted                  \-                          35
 registers                      10,415                      10,423
 crossings                      83                          85
-spare cells used               0                           25 of 540 (reach of the rest 34.0 um)
-setup, func SS / TT / FF, ps   +26.8                       +26.8 / +119.6 / +165.7
-setup, shift SS / TT / FF, ps                              +379.8 / +483.2 / +539.1
-hold, both modes SS / TT / FF  +9.6 at FF                  +21.3 / +15.0 / +9.6
-power, mW                      75.26                       75.23
-IR drop                        1.15%                       8.02 mV (1.15%)
+spare cells used               0                           25 of 540
+reach of the spares left       34.0 um                     34.0 um
+setup, func SS / TT / FF, ps   +26.8 / +119.0 / +164.7     +26.8 / +119.9 / +165.7
+setup, shift SS / TT / FF, ps  +379.9 / +483.3 / +539.2    +379.8 / +483.2 / +539.1
+hold, both modes SS / TT / FF  +21.3 / +15.0 / +9.6        the same
+power, mW                      75.261                      75.229
+IR drop                        8.03 mV (1.15%)             8.02 mV (1.15%)
 placed cells                   58,175                      58,175
-M2 / M3 wire, um                                           51,727 / 92,163
+M2 / M3 wire, um               51,425 / 92,105             51,870 / 92,181
+vias                           548,058                     548,538
 =============================  ==========================  ==========================
 
 Layers

@@ -26,7 +26,7 @@ figure                         s9 (2.0)    t2          t7          t5          t
 =============================  ==========  ==========  ==========  ==========  ==========
 RTL                            2.0         1.1         2.1         2.1         2.1
 flops                          12,888      10,499      10,415      10,415      10,415
-clock buffers of the tree     1,273       \           1,613       1,045       1,544
+clock buffers of the tree      1,273       \           1,613       1,045       1,544
 placed WNS                     +9.2 ps     +15.4 ps    +13.4 ps    +13.4 ps    +13.4 ps
 routed WNS, flow's timer       +22.2 ps    +19.2 ps    +18.8 ps    +24.2 ps    +20.8 ps
 cell area, um2                 10,278      9,153       9,358       9,163       9,123

@@ -19,19 +19,19 @@ run also starts the stream pins 15.12 um above the capture buffer
 (design review, finding 10 of the grade's review). The RTL was release
 1.1's, unchanged from t1.
 
-==============================  ============  ============
-figure                          t1            t2
-==============================  ============  ============
-placed WNS, ideal clocks        -26.9 ps      +15.4 ps
+==============================  =============  =============
+figure                          t1             t2
+==============================  =============  =============
+placed WNS, ideal clocks        -26.9 ps       +15.4 ps
 placed cells, SLVT              57,310, 14.2%  53,988, 13.5%
-clock tree WNS                  -54.3 ps      +8.8 ps
-global route WNS                -25.3 ps      +16.9 ps
-routed and extracted WNS        -10.3 ps      +19.2 ps
-hold buffers, final             3,355         3,243
+clock tree WNS                  -54.3 ps       +8.8 ps
+global route WNS                -25.3 ps       +16.9 ps
+routed and extracted WNS        -10.3 ps       +19.2 ps
+hold buffers, final             3,355          3,243
 final cells, SLVT               59,025, 15.3%  57,672, 16.6%
-sign-off setup, SS func         -4.2 ps       +23.5 ps
-sign-off hold, FF               +9.7 ps       +8.7 ps
-==============================  ============  ============
+sign-off setup, SS func         -4.2 ps        +23.5 ps
+sign-off hold, FF               +9.7 ps        +8.7 ps
+==============================  =============  =============
 
 Sign-off figures come from ``signoff run signoff/dpd_lse_1475.toml --only
 slack,clocks,electrical`` on each final layout; all three groups passed on

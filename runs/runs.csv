@@ -106,3 +106,9 @@ s14,dpd_lse_1475,signoff,22.1,0.0,9.7,,0,10278.0,62015,,"release 2.0; final DEF 
 s14,dpd_lse_1475_r21,signoff,21.5,0.0,9.7,,0,9123.2,57109,,"release 2.1; final DEF SHA-256 of s10's manifest; signoff run --release SIGNOFF PASS (29 checks); 74.83 mW; own checks 11 of 11; views built and checked"
 s14,dpd_lse_1475_r22,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"release 2.2; signoff run --release SIGNOFF PASS (30 checks, frozen against s14's 2.1); 75.26 mW; own checks pass; views built and checked"
 s14,dpd_lse_1475_r23,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"ECO on s14's release 2.2: signoff run --release SIGNOFF PASS (31 checks, frozen, 0 cells changed, 12 nets, fault caught); own checks 17 of 17; views built and checked"
+s15,dpd_lse,signoff,28.0,0.0,9.9,,0,8893.8,54941,,"make release from a fresh clone of 4beb1a0, two lanes with one sign-off at a time each; final DEF SHA-256 of s7's manifest; signoff run --release SIGNOFF PASS (29 checks); own checks 11 of 11"
+s15,dpd_lse_eco,signoff,28.0,0.0,9.7,,0,8898.9,55004,,"release 1.1; final DEF SHA-256 equal to s14's; signoff run --release SIGNOFF PASS (30 checks); own checks 8 passed, 1 listed; views built and checked"
+s15,dpd_lse_1475,signoff,22.1,0.0,9.7,,0,10278.0,62015,,"release 2.0; final DEF SHA-256 of s9's manifest; signoff run --release SIGNOFF PASS (29 checks); 80.64 mW; own checks 11 of 11; views built and checked"
+s15,dpd_lse_1475_r21,signoff,21.5,0.0,9.7,,0,9123.2,57109,,"release 2.1; final DEF SHA-256 of s10's manifest; signoff run --release SIGNOFF PASS (29 checks); 74.83 mW; own checks 11 of 11; views built and checked"
+s15,dpd_lse_1475_r22,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"release 2.2; final DEF SHA-256 of s14's manifest; signoff run --release SIGNOFF PASS (30 checks); 75.26 mW; own checks pass; views built and checked"
+s15,dpd_lse_1475_r24,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"ECO on s15's release 2.2: signoff run --release SIGNOFF PASS (31 checks, frozen, 0 cells changed, 35 nets, release 2.3's bridge caught as a fault); 75.23 mW; own checks 17 of 17; views built and checked"

@@ -219,7 +219,8 @@ setup, func                     +22.1 / +115.5 /      no negative slack
                                 +164.8 ps (SS/TT/FF)
 hold, func                      +25.7 / +16.3 /       no negative slack
                                 +9.7 ps (SS/TT/FF)
-setup, shift                    +363 / +473 / +531 ps no negative slack
+setup, shift                    +363 / +473 /         no negative slack
+                                +531 ps (SS/TT/FF)
 clock_core skew, insertion      26.3 ps, 232 ps mean
 power, full load (TT)           80.6 mW               (each SRAM at 2 mW)
 static IR drop                  1.08% (7.58 mV)       2.5% per rail
@@ -305,7 +306,8 @@ setup, func                     +21.5 / +117.2 /      no negative slack
                                 +165.2 ps (SS/TT/FF)
 hold, func                      +25.0 / +15.4 /       no negative slack
                                 +9.7 ps (SS/TT/FF)
-setup, shift                    +388 / +488 / +541 ps no negative slack
+setup, shift                    +388 / +488 /         no negative slack
+                                +541 ps (SS/TT/FF)
 clock_core skew, insertion      21.6 ps, 296 ps mean
 power, full load (TT)           74.8 mW               goal: at most 76.0
 standard-cell power (TT)        24.86 mW              26.0 mW (within 76.0)
@@ -338,14 +340,14 @@ checks, over commits that change records, documents and the view check's
 damaged-layout case only. It rebuilt and signed off the four releases in
 order with the release bars:
 
-=======  ==========================  ===========================  ==========================================
-release  sign-off                    layout                       own checks
-=======  ==========================  ===========================  ==========================================
+=======  ==========================  ============================  ==========================================
+release  sign-off                    layout                        own checks
+=======  ==========================  ============================  ==========================================
 1.0      SIGNOFF PASS, 29 checks     final DEF byte for byte s9's  11 of 11
 1.1      SIGNOFF PASS, 30 checks     final DEF byte for byte s9's  8 passed, final-netlist proof listed
 2.0      SIGNOFF PASS, 29 checks     final DEF byte for byte s9's  11 of 11
 2.1      SIGNOFF PASS, 29 checks     final DEF byte for byte g2's  11 of 11
-=======  ==========================  ===========================  ==========================================
+=======  ==========================  ============================  ==========================================
 
 Release 2.1's record check compared g2's 20 figures and its goals held
 (power 74.828 of 76 mW, cell area 9,123.2 of 9,450 um2, die 22,324 of
@@ -417,7 +419,8 @@ setup, func                     +24.1 / +127.5 /      no negative slack
                                 +172.4 ps (SS/TT/FF)
 hold, both modes                +20.8 / +14.4 /       no negative slack
                                 +9.6 ps (SS/TT/FF)
-setup, shift                    +374 / +480 / +537 ps no negative slack
+setup, shift                    +374 / +480 /         no negative slack
+                                +537 ps (SS/TT/FF)
 clock_core skew, insertion      21.5 ps, 291.9 ps
 power, full load (TT)           75.41 mW              goal: at most 76.0
 cell area                       9,269.1 um2           goal: at most 9,450
@@ -514,6 +517,56 @@ check. The lines of the log that name a check, a verdict or an own check
 are in ``runs/release_s14.txt``, and the manifests of releases 2.2 and
 2.3 in ``runs/release_2.2_manifest.txt`` and ``runs/release_2.3_manifest.txt``.
 
+Release 2.4 and the current releases
+------------------------------------
+
+Run s15 is ``make release`` from a fresh clone of ``4beb1a0`` in a folder
+beside the project's, with ``build`` a link to an empty folder, started at
+03:37 on 2026-12-23. Nothing was committed to the clone while it ran. It
+ran the two lanes of s14 with release 2.4 in place of release 2.3: releases
+1.0, 1.1 and 2.0 in one, and releases 2.1, 2.2 and 2.4 in the other, whose
+sign-off runs took turns on one lock. A sampler of ``free`` every 20 s read
+at most 38.2 GB in use; the build folder took 30 GB. It ended at 06:15,
+after 158 minutes, with exit status 0.
+
+=======  ==========================  =====================================  ==========================================
+release  sign-off (``--release``)    final DEF                              own checks
+=======  ==========================  =====================================  ==========================================
+1.0      SIGNOFF PASS, 29 checks     SHA-256 of s7's manifest               11 of 11
+1.1      SIGNOFF PASS, 30 checks     SHA-256 of s14's (``8bc28fc2...``)     8 passed, final-netlist proof listed
+2.0      SIGNOFF PASS, 29 checks     SHA-256 of s9's manifest               11 of 11
+2.1      SIGNOFF PASS, 29 checks     SHA-256 of s10's manifest              11 of 11
+2.2      SIGNOFF PASS, 30 checks     SHA-256 of s14's manifest              11 of 11 and the spare checks
+2.4      SIGNOFF PASS, 31 checks     first release run of 2.4               17 of 17
+=======  ==========================  =====================================  ==========================================
+
+Release 2.4's run held ``[frozen]`` against release 2.2's final DEF (base
+layers, V3 to V9 and M4 to M9, ports, pins, pin order and outline), its
+goals (0 cells added, removed, moved or resized, 35 nets rerouted, 75.23
+of 76.0 mW, 9,253.5 of 9,450 um2, die 22,324 of 22,325 um2), the record of
+its 20 figures, and its fault: release 2.3's ``reg_bridge.v`` in a copy of
+release 2.4's sources failed the bench. Its own checks were the
+final-netlist proof in three links and its damaged copy, the four-state
+reset check, L = 551, SLVT 19.27% and 98.43% of clk_core flops gated, the
+floorplan, the scan flush through eight chains, idle power 3.79% of full
+load, the spare check (25 of 540 used, every kind of the rest within
+34.0 um), the stale-copy run, its failure on release 2.3's RTL in both
+cases and its damaged copies, and the bridge proof with check 5 and its
+failure on release 2.3's bridge.
+
+Every other figure equals s14's: 1.0 setup +28.0 ps, hold +9.9 ps, 54,941
+cells, 67.995 mW; 1.1 +28.0 ps, +9.7 ps, 55,004 cells, 68.006 mW; 2.0
++22.1 ps, +9.7 ps, 62,015 cells, 80.64 mW, mutants 26 of 30; 2.1 +21.5 ps,
++9.7 ps, 57,109 cells, 74.83 mW; 2.2 +26.8 ps, +9.6 ps, 58,175 cells,
+75.26 mW. Release 2.4: +26.8 ps, +9.6 ps, 58,175 cells, 75.23 mW, IR
+1.15%, mutants 27 of 30. The hand-over sets of releases 1.1, 2.0, 2.1, 2.2
+and 2.4 were built from the run and checked, and every damaged copy failed
+the check. Release 2.2's set equals s14's manifest but for its three SPEF
+files, whose date line differs. The lines of the log that name a check, a
+verdict or an own check are in ``runs/release_s15.txt``, and release 2.4's
+manifest in ``runs/release_2.4_manifest.txt``. Release 2.3 was not part of
+the run (``make release-23``); its last release run is s14.
+
 Worst paths
 -----------
 
@@ -523,9 +576,9 @@ the same endpoints, with the same slack, as in s3.
 
 Setup at SS, functional mode:
 
-=========  =======================  ====================================  ================================================
+=========  =======================  ====================================  =========================================================
 slack ps   unit                     stage                                 endpoint from startpoint
-=========  =======================  ====================================  ================================================
+=========  =======================  ====================================  =========================================================
 +28.0      FFT twiddle multiplier   2 of 4, partial products              ``u_fft.u_twiddle2.im_im_high[19]`` from ``w_im[9]``
 +29.9      FFT twiddle multiplier   2 of 4, partial products              ``u_fft.u_twiddle2.im_im_high[17]`` from ``w_im[9]``
 +30.1      basis generator          3, partial products of x g            ``u_basis.cube_im_low[21]`` from ``g_floor_im[3]``
@@ -536,7 +589,7 @@ slack ps   unit                     stage                                 endpoi
 +32.6      basis generator          3, partial products of x g            ``u_basis.cube_im_low[25]`` from ``g_floor_im[3]``
 +32.7      FFT twiddle multiplier   2 of 4, partial products              ``u_fft.u_twiddle2.im_im_low[23]`` from ``w_im[3]``
 +33.1      basis generator          5, partial products of x h            ``u_basis.fifth.fifth_re_low[24]`` from ``h_floor_re[1]``
-=========  =======================  ====================================  ================================================
+=========  =======================  ====================================  =========================================================
 
 All ten are one 16 x 9 product each: the recoding of the coefficient or
 magnitude byte, a carry-save tree of full adders and the final
@@ -555,9 +608,9 @@ allowed).
 Hold at FF, both modes (the functional and shift modes give the same
 slack on these endpoints):
 
-=========  =================================  ==========================  ======================================================
+=========  =================================  ==========================  =========================================================================
 slack ps   unit                               stage                       endpoint from startpoint
-=========  =================================  ==========================  ======================================================
+=========  =================================  ==========================  =========================================================================
 +9.9       FFT twiddle multiplier             scan hop                    ``u_fft.u_twiddle1.imag_sum[8]/SI`` from ``w_re[2]``
 +10.0      FFT delay line 4                   scan hop                    ``u_fft.u_delay4.line[29][15]/SI`` from ``u_fft.u_twiddle2.im_im_low[1]``
 +10.2      Gram lane                          scan hop                    ``u_lane.first_7[4]/SI`` from ``first_7[2]``
@@ -568,7 +621,7 @@ slack ps   unit                               stage                       endpoi
 +10.7      FFT butterfly 1                    scan hop                    ``u_fft.u_stage1.out_im[14]/SI`` from ``out_im[2]``
 +10.7      Gram lane                          scan hop                    ``u_lane.operand_second[18]/SI`` from ``operand_second[20]``
 +10.8      FFT twiddle multiplier 3           scan hop                    ``u_fft.u_twiddle3.real_sum[13]/SI`` from ``real_high[2]``
-=========  =================================  ==========================  ======================================================
+=========  =================================  ==========================  =========================================================================
 
 Nine of the ten are scan hops, where one flop's output goes straight to the
 scan input of its neighbour in the chain, and one is the write-data input

@@ -55,36 +55,54 @@ shows the one before and a fabric reset follows (design review, R15).
   check 5, whose observer now settles a core reset only with a copy sampled
   after it, fails on release 2.3's bridge and passes on 2.4's.
 
-Release run s15 (`make release` from a fresh clone, below) signs off
-release 2.4 with the release bars. Release 2.3 stays as it was: commit
+Release 2.2, under it, is release 2.1 with 540 spare cells (0.95% of the
+cells, 75.3 um2) in 24 groups on a grid of 6 x 4 tiles, every spare kind
+within 35 um of every point of the rows; the four groups by the fabric
+logic add clk_fab flops (`runs/spares_2.2.rst`).
+
+Release run s15 is `make release` from a fresh clone of commit `4beb1a0`
+with an empty `build`, in two lanes with one sign-off at a time in each:
+1.0 (29 checks), 1.1 (30), 2.0 (29), 2.1 (29), 2.2 (30) and 2.4 (31,
+`[frozen]` base layers and V3 to V9, M4 to M9 unchanged against release
+2.2, 0 cells added, removed, moved or resized, 35 nets, release 2.3's
+bridge caught as a fault) all **SIGNOFF PASS** with the release bars; own
+checks 11 of 11 for 1.0, 2.0, 2.1 and 2.2 (with the spare checks), 8 and
+the listed proof for 1.1, and 17 of 17 for 2.4; the hand-over sets of 1.1,
+2.0, 2.1, 2.2 and 2.4 built and checked, every damaged copy failing; final
+DEFs of 1.0, 1.1, 2.0, 2.1 and 2.2 equal to the SHA-256 sums of s7, s14,
+s9, s10 and s14; 158 minutes, at most 38.2 GB of memory in use
+(`runs/signoff.rst`, Release 2.4 and the current releases). Release 2.4's
+final DEF equals the one built and signed off in the work tree before the
+run. Release 2.3 stays as it was: commit
 `07ee13a` with the hand-over set of run s14; `make release-23` still builds
 and signs it off, and its own checks now show check 5 failing on its
 bridge. `make release` no longer runs it.
 
-Releases 2.2 and 2.4 in run s15: figures in the table below and in
-`runs/signoff.rst`.
+Figures of releases 2.4 and 2.2 come from run s15 (sign-off and own
+checks), release 2.1's from run s10.
 
-| figure | limit or goal | release 2.3 (m3) | release 2.2 (k2) | release 2.1 (s10) |
+| figure | limit or goal | release 2.4 (s15) | release 2.2 (s15) | release 2.1 (s10) |
 |---|---|---|---|---|
-| power, full load (TT) | at most 76.0 mW | 75.41 mW | 75.41 mW | 74.83 mW |
-| standard-cell power | | 25.44 mW (clock 6.33, sequential 9.76, combinational 9.34) | the same | 24.86 mW |
-| standard-cell area | at most 9,450 um2, spares in | 9,269.1 um2 | 9,269.1 um2 (spares 75.3) | 9,123.2 um2 |
+| power, full load (TT) | at most 76.0 mW | 75.23 mW | 75.26 mW | 74.83 mW |
+| standard-cell power | | 25.28 mW (clock 6.32, sequential 9.64, combinational 9.32) | 25.29 mW | 24.86 mW |
+| standard-cell area | at most 9,450 um2, spares in | 9,253.5 um2 | 9,253.5 um2 (spares 75.3) | 9,123.2 um2 |
 | die area | at most 22,325 um2 | 22,324.4 um2 | 22,324.4 um2 | 22,324.4 um2 |
-| setup, SS, functional | no negative slack | +24.1 ps | +24.1 ps | +21.5 ps |
+| setup, SS, functional | no negative slack | +26.8 ps | +26.8 ps | +21.5 ps |
 | hold, FF | no negative slack | +9.6 ps | +9.6 ps | +9.7 ps |
-| clk_core latency, skew (SS) | | 291.9 ps, 21.5 ps | 291.9 ps, 21.5 ps | 296.0 ps, 21.6 ps |
+| clk_core latency, skew (SS) | | 292.3 ps, 21.2 ps | 292.3 ps, 21.2 ps | 296.0 ps, 21.6 ps |
 | clk_fab arrival (SS) | | 133.2 ps | 133.2 ps | 132.5 ps |
 | static IR drop | 2.5% | 1.15% | 1.15% | 1.15% |
-| idle standard-cell power | 12% of full load | 3.78% | 3.78% (k2's views) | 2.97% |
-| clock-gated clk_core flops | 95% | 98.4% | 98.4% (the spare flops run) | 99.1% |
-| SLVT share | 32% of cells | 19.4% | 19.4% | 19.7% |
-| placed cells | | 58,209 | 58,209 | 57,109 |
-| registers | | 10,418 | 10,415 (and 80 spare flops) | 10,415 |
+| idle standard-cell power | 12% of full load | 3.79% | 3.79% | 2.97% |
+| clock-gated clk_core flops | 95% | 98.43% | 98.43% (the spare flops run) | 99.1% |
+| SLVT share | 32% of cells | 19.27% | 19.27% | 19.7% |
+| placed cells | | 58,175 | 58,175 | 57,109 |
+| registers | | 10,423 | 10,415 (and 80 spare flops) | 10,415 |
 | throughput | 4,600 cycles a block | 4,552 | 4,552 | 4,552 |
 | latency L | 554 cycles | 551 | 551 | 551 |
-| mutants caught | 26 of 30 | 28 of 30 (s13, s14: 27) | 28 of 30 (s13, s14: 27) | 27 of 30 |
-| cells added, removed, moved, resized | 2.3: 0 | 0, 0, 0, 0 | | |
-| nets rerouted | 2.3: at most 12 | 12 | | |
+| mutants caught | 26 of 30 | 27 of 30 | 27 of 30 | 27 of 30 |
+| cells added, removed, moved, resized | 2.4: 0 | 0, 0, 0, 0 | | |
+| nets rerouted | 2.4: at most 35 | 35 | | |
+| spare reach after the fix | 35 um | 34.0 um (25 of 540 used) | 34.0 um | |
 
 Release 2.1 stays as it was: commit `e8422bc` with the hand-over set of run
 s10. Its standard cells and SRAMs, clock tree, scan chains and figures are
@@ -153,6 +171,7 @@ macro while it is enabled, which is 16 mW of each 1474.56 MHz figure.
 | 2.1 | 24.86 mW | 49.97 mW | 74.83 mW | g2 and s10 |
 | 2.2 | 25.44 mW | 49.97 mW | 75.41 mW | k2 |
 | 2.3 | 25.44 mW | 49.97 mW | 75.41 mW | m3 |
+| 2.4 | 25.28 mW | 49.95 mW | 75.23 mW | s15 |
 
 What rests on estimates: every path through a macro is timed with the
 typical-only macro views derated by 10%, and so are the timing views' arcs
@@ -207,10 +226,14 @@ within its 32% cap. No timing exception was added.
   extra bench of sign-off it broke the mutant check's build, which does not
   keep the design's hierarchy. The bridge proof starts from all zeros, so
   it never starts with that copy high.
+* Two wrong versions of release 2.4's bridge pass every bench run: one
+  whose fabric answers whatever its copy of the level shows, and one that
+  also answers during a fabric reset. Only the bridge proof's check 5 fails
+  them (its wrong changes `wrong_level` and `wrong_answer_reset`).
 * Release 2.4 keeps `CORE_IN_RESET` up for the four answers of its
   handshake, so at the specified clocks a core-window access completes
-  with ERROR for about 40 ns more after each core reset than in release
-  2.3.
+  with ERROR for 25 to 30 ns more after each core reset than in release
+  2.3 (R1 + 55 to 62 clk_core cycles against R1 + 19).
 * In the bench built for sign-off's simulator with a random start state
   (`+verilator+rand+reset+2`, seed 5), an assertion of the Gram lane
   (`gram_lane.v`, line 342) fires at time 0 in every test; starts from all
@@ -275,6 +298,7 @@ within its 32% cap. No timing exception was added.
 | s9 | `make release` from a fresh clone, releases 1.0, 1.1 and 2.0 | `c40773e` (views checked at `4e1bf1b`) | 1.0 **SIGNOFF PASS** (29 checks, final DEF byte for byte s7's), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29); own checks pass but for release 1.1's listed final-netlist proof; hand-over sets built and checked |
 | s11 | `make release`, six releases, fresh clone of `3a4d91a` | stopped: the disk filled during release 2.3's sign-off |
 | s12 | `make release`, four lanes, fresh clone of `556fa52` | stopped: four sign-offs side by side ran out of memory |
+| s15 | `make release`, releases 1.0 to 2.2 and 2.4 in two lanes, fresh clone of `4beb1a0` | 1.0 **SIGNOFF PASS** (29), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29), 2.1 **SIGNOFF PASS** (29), 2.2 **SIGNOFF PASS** (30), 2.4 **SIGNOFF PASS** (31); own checks pass but for release 1.1's listed final-netlist proof; hand-over sets of 1.1, 2.0, 2.1, 2.2 and 2.4 built and checked; DEFs of 1.0, 1.1, 2.0, 2.1 and 2.2 equal to earlier runs' sums; 158 minutes |
 | s14 | `make release`, six releases in two lanes, fresh clone of `07ee13a` | 1.0 **SIGNOFF PASS** (29), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29), 2.1 **SIGNOFF PASS** (29), 2.2 **SIGNOFF PASS** (30), 2.3 **SIGNOFF PASS** (31); own checks pass but for release 1.1's listed final-netlist proof; hand-over sets of 1.1 to 2.3 built and checked; DEFs of 1.0, 2.0 and 2.1 equal to their manifests' sums; 145 minutes |
 | s13 | `make release-2x`, fresh clone of `556fa52` | 2.1 **SIGNOFF PASS** (29, DEF byte for byte g2's), 2.2 **SIGNOFF PASS** (30), 2.3 **SIGNOFF PASS** (31); own checks pass; hand-over sets of 2.1 to 2.3 built and checked; 86 minutes; 1.0, 1.1 and 2.0 rebuilt byte for byte s10's in the work tree, not signed off again |
 | s10 | `make release` from a fresh clone, releases 1.0, 1.1, 2.0 and 2.1 | `e8422bc`, fast-forwarded to `c9f1f7b` during release 1.1's checks (records, documents and the view check's damaged-layout case) | 1.0 **SIGNOFF PASS** (29), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29), 2.1 **SIGNOFF PASS** (29); final DEFs of 1.0, 1.1 and 2.0 byte for byte s9's, of 2.1 byte for byte g2's; own checks 11 of 11 for 1.0, 2.0 and 2.1, 8 and 1 listed for 1.1; hand-over sets of 1.1, 2.0 and 2.1 built and checked, every damaged copy failing (`runs/release_2.1.txt`); 140 minutes in all |
@@ -346,33 +370,38 @@ abort bench on release 1.1's, 2.0's and 2.1's sources, each with its
 damaged copies. The third runs release 2.0's bench, latency probe, flow
 through placement with its checks and gating and SLVT checks. The fourth
 runs release 2.2's flow through placement with the spares in and the
-checks of `ci-place` (`--early` among them), release 2.3's bench
-(`--only design,bench`, the slow core resets in run 7), and the slow core
-reset run on release 2.3's RTL, its failure on release 2.2's and its
-damaged copies (`make r23-slow-reset-test`). From a fresh clone of
-`3a4d91a`, with an empty HOME and no other environment than PATH, it passed
-10 of 10, 11 of 11, 5 of 5 and 3 of 3 steps in 16.7 minutes here, beside
-the release run s11.
+checks of `ci-place` (`--early` among them), release 2.4's bench
+(`--only design,bench`, the slow core resets and the stale-copy fabric
+resets in run 7), the slow core reset run on release 2.3's RTL with its
+failure on release 2.2's and its damaged copies (`make
+r23-slow-reset-test`), and the stale-copy run on release 2.4's RTL with
+its failure on release 2.3's and its damaged copies (`make
+r24-stale-reset-test`). From a fresh clone of `1c7cfd5`, with an empty HOME
+and no other environment than PATH, it passed 10 of 10, 11 of 11, 5 of 5
+and 4 of 4 steps in 12.3 minutes here.
 
-CI leaves out everything after placement (clock tree, routing, release
-2.3's ECO, the whole sign-off, the own checks of the routed layouts, the
-views), coverage and mutants of releases 1.1 to 2.3, and the bridge and
-mutant proofs;
+CI leaves out everything after placement (clock tree, routing, releases
+2.3's and 2.4's ECOs, the whole sign-off, the own checks of the routed
+layouts, the views), coverage and mutants of releases 1.1 to 2.4, and the
+bridge and mutant proofs;
 `make signoff` and `make release` run those outside CI.
 
 `make final` builds release 1.0 from RTL to GDS under `build/dpd_lse/`
 (about seven minutes on four threads), `make eco-layout` builds release
 1.1 from it under `build/eco/` (about three more), `make grade-layout`
-builds release 2.0 under `build/grade/` (about nine) and `make r21-layout`
-release 2.1 under `build/grade21/` (about seven). `make signoff` builds
-the four and runs, for each in turn, the whole sign-off and our own checks
-side by side. `make release` runs `make signoff` with the release bars, then
-builds the hand-over sets of releases 1.1, 2.0 and 2.1 (`make eco-views`,
-`make grade-views`, `make r21-views`) and shows their checks failing on
-damaged copies; `make views` builds release 1.0's. `make bridge-proof`,
-`make grade-bridge-proof` and `make r21-grade-bridge-proof` run the
-two-clock proof of the bridge on release 1.1's, 2.0's and 2.1's sources,
-and `make mutant-proofs` the proofs of the surviving mutants.
+builds release 2.0 under `build/grade/` (about nine), `make r21-layout`
+release 2.1 under `build/grade21/` (about seven), `make r22-layout`
+release 2.2 (about seven) and `make r24-layout` release 2.4's ECO on it
+(about four). `make signoff` builds the current releases and runs, for
+each in turn, the whole sign-off and our own checks side by side. `make
+release` runs them in two lanes with the release bars, then builds the
+hand-over sets of releases 1.1, 2.0, 2.1, 2.2 and 2.4 (`make eco-views`,
+`make grade-views`, `make r21-views`, `make r22-views`, `make r24-views`)
+and shows their checks failing on damaged copies; `make views` builds
+release 1.0's. `make bridge-proof`, `make grade-bridge-proof`, `make
+r21-grade-bridge-proof` and `make r24-bridge-proof` run the two-clock
+proof of the bridge on release 1.1's, 2.0's, 2.1's and 2.4's sources, and
+`make mutant-proofs` the proofs of the surviving mutants.
 `make power-breakdown` splits a sign-off run's power and cell area by unit
 and kind of cell. The `r21-` targets run the grade's rules (`grade-`) with
 release 2.1's folders. The tools, their versions and which step each runs
