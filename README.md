@@ -376,9 +376,10 @@ resets in run 7), the slow core reset run on release 2.3's RTL with its
 failure on release 2.2's and its damaged copies (`make
 r23-slow-reset-test`), and the stale-copy run on release 2.4's RTL with
 its failure on release 2.3's and its damaged copies (`make
-r24-stale-reset-test`). From a fresh clone of `1c7cfd5`, with an empty HOME
+r24-stale-reset-test`). From a fresh clone of `5c383e1`, with an empty HOME
 and no other environment than PATH, it passed 10 of 10, 11 of 11, 5 of 5
-and 4 of 4 steps in 12.3 minutes here.
+and 4 of 4 steps in 7.6 minutes here (12.3 minutes at `1c7cfd5`, beside a
+sign-off run).
 
 CI leaves out everything after placement (clock tree, routing, releases
 2.3's and 2.4's ECOs, the whole sign-off, the own checks of the routed
