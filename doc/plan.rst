@@ -997,15 +997,8 @@ fabric stays in reset, the level stays high.
 
 Seen by the fabric, ``CORE_IN_RESET`` lasts from the internal core reset
 until the core has re-armed and counted the answers, and at least 2
-clk_fab cycles where no fabric reset falls within the level. Each answer
-takes a round trip of up to 4 clk_core and 4 clk_fab cycles, and the first
-is needed only where the answer before the reset was 1. The fabric sees
-the level fall no later than R1 + 35 clk_core + 19 clk_fab cycles: in the
-testbench's runs after R1 + 55 to 62 clk_core cycles at the specified
-clocks, R1 + 35 at equal clocks, R1 + 28 with clk_fab eight times faster,
-and 13 to 14 clk_fab cycles after R1 with clk_fab 64.5 times slower. For
-that longer time a core-window access completes with ERROR, as during the
-reset.
+clk_fab cycles where no fabric reset falls within the level. Release 2.5
+ends the level earlier (below).
 
 What changes
 ~~~~~~~~~~~~
@@ -1016,3 +1009,100 @@ registers and seventeen gates are added, all mapped onto spare cells of
 three groups of release 2.2, and the fix changes no base layer (run record
 "Release 2.4's metal-only ECO"). The spares left keep every kind within
 35 um of every point of the rows.
+
+
+Release 2.5: the level ends as in release 2.3
+---------------------------------------------
+
+Release 2.5 is release 2.2 with a fix on spare cells that changes only
+metal and vias (level ``dpd_lse_1475_r25``), and it supersedes release 2.4.
+It keeps release 2.4's rule that the level stays up until the fabric has
+taken it from a sample that follows the core reset, and it ends the level
+as release 2.3 did after a core reset that meets no earlier one.
+
+Handshake
+~~~~~~~~~
+
+The bridge now also takes the core reset's port register (``rst_port`` of
+``core_reset``), which is set from the clk_core edge after E0 up to R1.
+Let E0 be the first clk_core edge that samples ``rst_core_n`` low and R1
+the first that samples it high again (E0 + 1 for a one-edge pulse).
+
+===============  =========  ===========================================================
+Register         Clock      Use
+===============  =========  ===========================================================
+``port_seen``    clk_core   the port register one edge later
+``ask``          clk_core   the answer that the core waits for
+``one_change``   clk_core   the next change of the answer ends the handshake
+``reset_shown``  clk_core   the fabric has taken the level since the core reset
+``answer``       clk_fab    ``ask`` as the fabric took it with its copy of the level high
+===============  =========  ===========================================================
+
+None of them has a reset. ``u_ask_sync`` and ``u_answer_sync`` carry
+``ask`` into clk_fab and ``answer`` into clk_core as in release 2.4, and the
+fabric side is release 2.4's: ``answer`` takes the synchronized ``ask`` only
+at a clk_fab edge out of fabric reset at which its copy of the level
+(``CORE_IN_RESET``) is high, the edge at which ``CORE_RESET_SEEN`` is set.
+A change of ``answer`` therefore comes from ``ask`` and the level as the
+fabric sampled them at one clk_fab edge.
+
+* While the port register is set, ``reset_shown`` is cleared, and
+  ``one_change`` is set if the handshake of the core reset before had
+  ended when the port register rose (``reset_shown`` was set), and cleared
+  otherwise.
+* At R1 + 1, the first clk_core edge after the port register falls, the
+  core sets ``ask`` opposite to the answer that it sees.
+* When the core sees the answer equal to ``ask``, the answer has changed
+  since R1 + 1. With ``one_change`` set, that change ends the handshake
+  and sets ``reset_shown``. Otherwise ``one_change`` is set and ``ask``
+  turns over, and the next change ends it.
+
+After a handshake that ended, the answer equals ``ask`` and every sample on
+its way to the fabric carries that ``ask``, so the first change after R1 + 1
+comes from a sample taken after R1. Where the core reset began before the
+handshake of the one before had ended, one sample taken before the reset
+can still change the answer, and the second change comes from a sample
+taken after R1. The bridge proof checks this at any ratio of the clocks
+and across fabric resets (run record "Release 2.5's bridge").
+
+The level that the bridge sends to the fabric is high while the port
+register is set, while the stretched reset lasts, until the core side has
+re-armed, and until ``reset_shown`` is set.
+
+Timing
+~~~~~~
+
+After a core reset that begins once the handshake of the one before has
+ended, the level falls no later than the later of R1 + 19 clk_core cycles
+and R1 + 5 clk_core + 3 clk_fab cycles, and the fabric may see it for up to
+3 more clk_fab cycles. At the specified clocks it falls at R1 + 19, as in
+releases 2.2 and 2.3. For a one-edge core reset, R1 + 5 clk_core + 3
+clk_fab is release 2.3's E0 + 6 clk_core + 3 clk_fab. The core asks the
+fabric only from R1 + 1, since before that its registers may still hold
+their power-up values, so for a core reset of P edges this bound lies P - 1
+clk_core cycles after E0 + 6 clk_core + 3 clk_fab where clk_fab is slower
+than about a fifth of clk_core.
+
+A core reset that begins while the level of the one before is up and its
+handshake has not ended needs the second change, and its level falls no
+later than the later of R1 + 19 clk_core cycles and R1 + 8 clk_core + 6
+clk_fab cycles.
+
+``CORE_RESET_SEEN`` is set at the clk_fab edge at which the answer changes,
+and the level is high at the fabric for at least 2 clk_fab cycles where no
+fabric reset falls within it. A fabric reset clears ``CORE_RESET_SEEN``. A
+core reset whose handshake ended before the fabric reset may leave no
+trace after it. Any other sets ``CORE_RESET_SEEN`` no later than 4 clk_fab
+cycles after the fabric reset ends, or 2 clk_core and 4 clk_fab cycles
+after E0, whichever is later. If clk_fab stops or the fabric stays in
+reset, the level stays up.
+
+What changes
+~~~~~~~~~~~~
+
+Ports, registers' names and reset values, the register map, the streams,
+latency and throughput are release 2.2's. Release 2.4's ``asked_once`` gives
+way to ``port_seen`` and ``one_change``, and the fix is mapped onto spare
+cells of release 2.2 with no change to a base layer (run record "Release
+2.5's metal-only ECO").
+

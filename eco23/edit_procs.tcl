@@ -50,6 +50,69 @@ proc output_net {name pin} {
   return $net
 }
 
+# THE ANSWER PATH OF RELEASES 2.4 AND 2.5
+# The fabric reset high at the NOR2 that loads the second stage of the fabric's copy of the
+# level, on the input that the copy's first stage does not drive.
+proc fabric_reset_net {copy_register} {
+  set copy_driver ""
+  foreach iterm [[pin_net $copy_register D] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set copy_driver [$iterm getInst]
+    }
+  }
+  if {$copy_driver eq "" || ![regexp {^NOR2} [[$copy_driver getMaster] getName]]} {
+    error "eco edit: the copy's second stage is not loaded through a NOR of the fabric reset"
+  }
+  set fab_reset_high ""
+  foreach iterm [$copy_driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set from_meta 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {u_reset_sync\.meta} [[$other getInst] getName]]} {
+        set from_meta 1
+      }
+    }
+    if {!$from_meta} {
+      set fab_reset_high $net
+    }
+  }
+  if {$fab_reset_high eq ""} {
+    error "eco edit: no fabric reset net at [$copy_driver getName]"
+  }
+  return $fab_reset_high
+}
+
+# ask into clk_fab, answer = take ? ask_stable : answer with take = fabric reset low and the
+# copy high, and answer into clk_core. An inverter before each stage keeps the registers in the
+# RTL's polarity, as the spare flops give only QN; a NAND2 with an input tied high is the second
+# core stage's inverter. cells names the spare of each role.
+proc map_answer_path {cells fab_reset_high copy_low} {
+  dict with cells {
+    move $ask_high A [output_net $ask QN]
+    move $ask_meta D [output_net $ask_high Y]
+    move $into_ask_stable A [output_net $ask_meta QN]
+    move $ask_stable D [output_net $into_ask_stable Y]
+
+    move $take A $fab_reset_high
+    move $take B $copy_low
+    move $keep A [output_net $take Y]
+    move $next_answer A1 [output_net $take Y]
+    move $next_answer A2 [output_net $ask_stable QN]
+    move $next_answer B1 [output_net $keep Y]
+    move $next_answer B2 [output_net $answer QN]
+    move $answer D [output_net $next_answer Y]
+
+    move $into_answer_meta A [output_net $answer QN]
+    move $answer_meta D [output_net $into_answer_meta Y]
+    move $into_answer_stable A [output_net $answer_meta QN]
+    move $into_answer_stable B [pin_net $tie_high H]
+    move $answer_stable D [output_net $into_answer_stable Y]
+  }
+}
+
 # RECORDS
 # The changed nets, the pins that moved and the spare cells that the fix took, then the
 # edited database and its DEF.

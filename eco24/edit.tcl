@@ -120,64 +120,17 @@ set level_low [pin_net $level_register QN]
 set reset_low [pin_net $reset QN]
 set reset_high [inverted_net $reset_low $next_ask]
 set copy_low [pin_net $copy_register QN]
-set copy_driver ""
-foreach iterm [[pin_net $copy_register D] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set copy_driver [$iterm getInst]
-  }
-}
-if {$copy_driver eq "" || ![regexp {^NOR2} [[$copy_driver getMaster] getName]]} {
-  error "eco edit: the copy's second stage is not loaded through a NOR of the fabric reset"
-}
-set fab_reset_high ""
-foreach iterm [$copy_driver getITerms] {
-  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set net [$iterm getNet]
-  set from_meta 0
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal] && [regexp {u_reset_sync\.meta} [[$other getInst] getName]]} {
-      set from_meta 1
-    }
-  }
-  if {!$from_meta} {
-    set fab_reset_high $net
-  }
-}
-if {$fab_reset_high eq ""} {
-  error "eco edit: no fabric reset net at [$copy_driver getName]"
-}
+set fab_reset_high [fabric_reset_net $copy_register]
 foreach {label net} [list "core reset level low" $level_low "bridge reset low" $reset_low \
     "bridge reset high" $reset_high "fabric reset high" $fab_reset_high "fabric copy low" $copy_low] {
   puts "eco edit: $label on [$net getName]"
 }
 
-# ASK INTO CLK_FAB
-# An inverter before each stage keeps the registers in the RTL's polarity, as the spare flops
-# give only QN.
-move $ask_high A [output_net $ask QN]
-move $ask_meta D [output_net $ask_high Y]
-move $into_ask_stable A [output_net $ask_meta QN]
-move $ask_stable D [output_net $into_ask_stable Y]
-
-# ANSWER
-# answer = take ? ask_stable : answer, take = fabric reset low and the copy high.
-move $take A $fab_reset_high
-move $take B $copy_low
-move $keep A [output_net $take Y]
-move $next_answer A1 [output_net $take Y]
-move $next_answer A2 [output_net $ask_stable QN]
-move $next_answer B1 [output_net $keep Y]
-move $next_answer B2 [output_net $answer QN]
-move $answer D [output_net $next_answer Y]
-
-# ANSWER INTO CLK_CORE
-move $into_answer_meta A [output_net $answer QN]
-move $answer_meta D [output_net $into_answer_meta Y]
-move $into_answer_stable A [output_net $answer_meta QN]
-move $into_answer_stable B [pin_net ${fab_group}_tie_high H]
-move $answer_stable D [output_net $into_answer_stable Y]
+# ASK AND ANSWER
+map_answer_path [dict create ask $ask ask_high $ask_high ask_meta $ask_meta into_ask_stable $into_ask_stable \
+    ask_stable $ask_stable take $take keep $keep next_answer $next_answer answer $answer \
+    into_answer_meta $into_answer_meta answer_meta $answer_meta into_answer_stable $into_answer_stable \
+    answer_stable $answer_stable tie_high ${fab_group}_tie_high] $fab_reset_high $copy_low
 
 # STEP
 # step = level low, not shown, and ask equal to the answer seen.

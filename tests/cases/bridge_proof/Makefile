@@ -5,7 +5,8 @@ BUILD ?= $(ROOT)/build/bridge_proof
 PROVE = RTL_DIR=$(RTL) ./prove.sh
 
 # RESET_SEEN=1 adds the check that every core reset reaches the fabric, and the wrong changes of
-# that check for the bridge under proof (release 2.3's by default, release 2.4's as proof24.mk sets).
+# that check for the bridge under proof (release 2.3's by default, a later release's as its own
+# target sets).
 RESET_SEEN ?= 0
 RESET_WRONG_CHANGES ?= wrong_shown wrong_kept
 SETTINGS = RESET_SEEN=$(RESET_SEEN)

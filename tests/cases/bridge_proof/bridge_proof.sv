@@ -5,12 +5,13 @@ module bridge_proof #(
   parameter CORE_RESETS = 1,             // 0: the core leaves reset once, after power-on
   parameter DATA_FROM_ADDRESS = 0,       // read data is the address, for readable counterexamples
   parameter DATA_CHECK_ONLY = 0,         // check the read data at the bus alone
-  parameter RESET_SEEN = 0               // release 2.3: every core reset reaches the fabric
+  parameter RESET_SEEN = 0               // every core reset reaches the fabric
 ) (
   input wire        clk_fab,
   input wire        clk_core,
   input wire        rst_fab_n,
-  input wire        core_reset,       // next value of core_in_reset
+  input wire        core_reset,       // next value of the core reset port register
+  input wire        stretch,          // core_in_reset stays up one more core cycle
   input wire        hsel,
   input wire [11:0] haddr,
   input wire [1:0]  htrans,
@@ -113,13 +114,19 @@ module bridge_proof #(
   end
 
   // CORE SIDE ENVIRONMENT
-  // As in core_reset, the bridge reset is core_in_reset one core cycle later.
+  // As in core_reset, core_in_reset follows the port register one core cycle later and may stay
+  // up longer, and the bridge reset is core_in_reset one core cycle later. The port register
+  // starts low, so that the power-on level can still end at the first core edge.
+  reg reset_port = 1'b0;
   reg core_in_reset = 1'b1;
   reg rst = 1'b1;
   reg irq_core = 1'b0;
 
+  wire in_reset_next = reset_port || (core_in_reset && stretch);
+
   always @(posedge clk_core) begin
-    core_in_reset <= core_reset;
+    reset_port <= core_reset;
+    core_in_reset <= in_reset_next;
     rst <= core_in_reset;
     irq_core <= irq_next;
   end
@@ -131,7 +138,7 @@ module bridge_proof #(
   reg [1:0] reset_count = 2'd0;
 
   always @(posedge clk_core) begin
-    if (core_reset && !core_in_reset) begin
+    if (in_reset_next && !core_in_reset) begin
       reset_toggle <= !reset_toggle;
     end
   end
@@ -150,8 +157,8 @@ module bridge_proof #(
   wire [1:0] reset_fab_edges = reset_toggle == reset_toggle_seen ? reset_count : 2'd0;
 
   always @(*) begin
-    if (core_in_reset && reset_fab_edges < RESET_FAB_EDGES) assume (core_reset);
-    if (!CORE_RESETS && !core_in_reset) assume (!core_reset);
+    if (core_in_reset && reset_fab_edges < RESET_FAB_EDGES) assume (in_reset_next);
+    if (!CORE_RESETS && !core_in_reset) assume (!in_reset_next);
   end
 
   // The register file answers every request exactly once, one or more cycles later, and forgets it in reset.
@@ -177,7 +184,11 @@ module bridge_proof #(
     .clk_fab (clk_fab), .rst_fab_n (rst_fab_n), .fab_request (bridge_request), .fab_write (bridge_write),
     .fab_addr (bridge_addr), .fab_wdata (hwdata), .fab_done (bridge_done), .fab_error (bridge_error),
     .fab_rdata (bridge_rdata), .fab_core_in_reset (fab_core_in_reset), .fab_irq_core (fab_irq_core),
-    .clk_core (clk_core), .rst (rst), .core_in_reset (core_in_reset), .irq_core (irq_core),
+    .clk_core (clk_core), .rst (rst),
+`ifdef BRIDGE_PORT_RESET
+    .core_reset (reset_port),
+`endif
+    .core_in_reset (core_in_reset), .irq_core (irq_core),
     .core_active (core_active), .core_req (core_req), .core_write (core_write), .core_addr (core_addr),
     .core_wdata (core_wdata), .core_done (core_done), .core_rdata (core_rdata), .core_error (core_error)
   );
@@ -320,8 +331,8 @@ module bridge_proof #(
   generate
     if (RESET_SEEN) begin : seen
       core_reset_observer u_observer (
-        .clk_core (clk_core), .clk_fab (clk_fab), .rst_fab_n (rst_fab_n), .core_in_reset (core_in_reset),
-        .fab_core_in_reset (fab_core_in_reset)
+        .clk_core (clk_core), .clk_fab (clk_fab), .rst_fab_n (rst_fab_n), .core_reset (reset_port),
+        .core_in_reset (core_in_reset), .fab_core_in_reset (fab_core_in_reset)
       );
     end
   endgenerate
@@ -354,6 +365,41 @@ module bridge_proof #(
     cover (track_okay && track_write);
     cover (track == TRACK_ACTIVE && hreadyout && hresp);
   end
+
+`ifdef BRIDGE_PORT_RESET
+  // A core reset that begins after the handshake of the one before has ended, ended by one
+  // change of the answer, and one that begins while that handshake is still open, ended by two.
+  reg       port_before = 1'b0;
+  reg       asked = 1'b0;
+  reg       began_ended = 1'b0;
+  reg       began_open = 1'b0;
+  reg       answer_before = 1'b0;
+  reg       shown_before = 1'b0;
+  reg [1:0] changes = 2'd0;
+
+  always @(posedge clk_core) begin
+    port_before <= reset_port;
+    answer_before <= u_bridge.answer_seen;
+    shown_before <= u_bridge.reset_shown;
+    if (port_before && !reset_port) begin
+      asked <= 1'b1;
+    end
+    if (reset_port && !port_before) begin
+      began_ended <= u_bridge.reset_shown;
+      began_open <= asked && !u_bridge.reset_shown;
+      changes <= 2'd0;
+    end else if (!reset_port && !port_before && u_bridge.answer_seen != answer_before && changes != 2'd3) begin
+      changes <= changes + 2'd1;
+    end
+  end
+
+  wire shown = u_bridge.reset_shown && !shown_before;
+
+  always @(*) begin
+    cover (shown && began_ended && changes == 2'd1);
+    cover (shown && began_open && changes == 2'd2);
+  end
+`endif
 `endif
 
 endmodule

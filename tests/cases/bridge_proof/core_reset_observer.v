@@ -3,7 +3,8 @@ module core_reset_observer (
   input wire clk_core,
   input wire clk_fab,
   input wire rst_fab_n,
-  input wire core_in_reset,          // as the bridge takes it
+  input wire core_reset,             // the core reset port register
+  input wire core_in_reset,          // the stretched level
   input wire fab_core_in_reset       // the fabric's synchronized copy
 );
 
@@ -24,6 +25,7 @@ module core_reset_observer (
   // A register takes the values of the step before its edge.
   reg core_tick_before = 1'b0;
   reg fab_tick_before = 1'b0;
+  reg core_reset_before = 1'b0;
   reg core_in_reset_before = 1'b1;
   reg fab_reset_before = 1'b1;
   reg copy_before = 1'b0;
@@ -31,6 +33,7 @@ module core_reset_observer (
   always @($global_clock) begin
     core_tick_before <= core_tick;
     fab_tick_before <= fab_tick;
+    core_reset_before <= core_reset;
     core_in_reset_before <= core_in_reset;
     fab_reset_before <= !rst_fab_n;
     copy_before <= fab_core_in_reset;
@@ -40,7 +43,7 @@ module core_reset_observer (
   wire fab_edge = fab_tick != fab_tick_before;
 
   // OBLIGATION
-  // A core edge that leaves core_in_reset high owes the fabric a fresh copy of the level. It
+  // A core edge that leaves the port register set owes the fabric a fresh copy of the level. It
   // is settled at a clk_fab edge out of fabric reset that takes the copy high (the slave sets
   // CORE_RESET_SEEN there), where that copy left u_reset_sync from a sample of the level
   // taken at a clk_fab edge after the owing core edge, and no fabric reset edge came between
@@ -49,7 +52,10 @@ module core_reset_observer (
   // A stale copy settles nothing. It can be left high in u_reset_sync by an earlier core
   // reset, or from power-up. A fabric reset that clears the copy before CORE_RESET_SEEN is
   // set leaves the obligation open.
-  wire opens = core_edge && core_in_reset;
+  //
+  // The obligation opens at the port register, not at the stretched level, so that a sample
+  // taken during the stretch can settle it. The count below still waits for the stretch.
+  wire opens = core_edge && core_reset;
   wire fab_sample = fab_edge && !fab_reset_before;
 
   // The two synchronizer flops hold samples taken since the last owing core edge. A fabric
@@ -79,15 +85,16 @@ module core_reset_observer (
     end
   end
 
-  // Fabric edges since the core edge that ended core_in_reset, the last one to force the
-  // level high. A fabric reset restarts the count, since it clears the synchronizer.
+  // Fabric edges since the port register and core_in_reset are both low. core_in_reset
+  // outlasts the port register, so the count starts at the core edge that ends it. A fabric
+  // reset restarts the count, since it clears the synchronizer.
   wire forces = core_edge && core_in_reset_before;
   wire fab_reset = fab_edge && fab_reset_before;
 
   reg [1:0] fab_edges = 2'd0;
 
   always @($global_clock) begin
-    if (core_in_reset || forces || fab_reset) begin
+    if (core_reset || core_in_reset || forces || fab_reset) begin
       fab_edges <= 2'd0;
     end else if (fab_edge && fab_edges != 2'd3) begin
       fab_edges <= fab_edges + 2'd1;
@@ -105,7 +112,7 @@ module core_reset_observer (
   // A core reset that begins, with the fabric's copy low, and ends between two fabric edges.
   // The fabric then samples it out of reset at the third edge after it ends, so the level
   // that the core kept up went through both synchronizer flops.
-  wire begins = opens && !core_in_reset_before;
+  wire begins = opens && !core_reset_before;
   wire ends = forces && !core_in_reset;
 
   reg quiet = 1'b0;

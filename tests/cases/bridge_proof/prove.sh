@@ -32,6 +32,10 @@ if [ "$mode" = cover ]; then
   defines=" -D COVER"
   parameters=$defines
 fi
+# A bridge that takes the core reset port register as well (release 2.5 on) is connected to it.
+if grep -Eq "^ *input +wire +core_reset *," "$bridge"; then
+  parameters="$parameters -D BRIDGE_PORT_RESET"
+fi
 for setting in "$@"; do
   parameters="$parameters -G $setting"
 done

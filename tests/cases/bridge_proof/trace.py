@@ -47,6 +47,8 @@ def main():
     flush = "u_bridge.flush" in steps[0]
     level = "u_bridge.core_held" in steps[0]
     answers = "u_bridge.ask" in steps[0]
+    port = "reset_port" in steps[0]
+    changes = "u_bridge.one_change" in steps[0]
     observer = "seen.u_observer.owed" in steps[0]
     rows = []
     for index in range(1, len(steps)):
@@ -87,6 +89,8 @@ def main():
             row += ["rst" if before["rst"] else "", done]
         else:
             row += ["", ""]
+        if port:
+            row.insert(-2, str(now["reset_port"]))
         row.insert(-2, str(now["core_in_reset"]))
         if level:
             row.insert(-2, str(now["u_bridge.core_held"]))
@@ -98,18 +102,25 @@ def main():
                 str(now["u_bridge.request_seen"]), TRACK[now["track"]]]
         if answers:
             row += [f"{now['u_bridge.ask']}/{now['u_bridge.answer_seen']}", str(now["u_bridge.answer"])]
+        if changes:
+            row.append(f"{now['u_bridge.one_change']}{now['u_bridge.reset_shown']}")
         if observer:
             fresh = f"{now.get('seen.u_observer.first_fresh', 0)}{now.get('seen.u_observer.copy_fresh', 0)}"
             row += [str(now["seen.u_observer.owed"]), fresh, str(now["seen.u_observer.fab_edges"])]
         rows.append(row)
 
     header = ["step", "edge", "reset", "accept", "raise", "hresp hrdata",
-              "flush/seen" if flush else "holdoff", "request", "held", "ack busy cir", "cir"]
+              "flush/seen" if flush else "holdoff", "request", "held", "ack busy cir"]
+    if port:
+        header.append("port")
+    header.append("cir")
     if level:
         header.append("level")
     header += ["core rst", "done rdata", "state", "core_req", "ack", "flush_seen/flushed", "req_seen", "tracked"]
     if answers:
         header += ["ask/seen", "answer"]
+    if changes:
+        header.append("one shown")
     if observer:
         header += ["owed", "fresh", "edges"]
     widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))]
