@@ -13,10 +13,14 @@ include tools/release24.mk
 include tools/bench24.mk
 include tools/eco24.mk
 include tools/proof24.mk
+include tools/eco25.mk
+include tools/release25.mk
+include tools/bench25.mk
+include tools/proof25.mk
 
 # Every release's layout: 1.0 from the RTL, 1.1 as the ECO on it, and the 1474.56 MHz grade's
-# releases 2.0, 2.1, 2.2 (2.1 with spare cells), 2.3 (a metal-only ECO on 2.2) and 2.4 (the
-# metal-only ECO on 2.2 that supersedes 2.3).
+# releases 2.0, 2.1, 2.2 (2.1 with spare cells), and 2.3, 2.4 and 2.5 (metal-only ECOs on 2.2,
+# each superseding the one before).
 .DEFAULT_GOAL := all
 .PHONY: all
 all:
@@ -27,6 +31,7 @@ all:
 	$(MAKE) --no-print-directory r22-layout
 	$(MAKE) --no-print-directory r23-layout
 	$(MAKE) --no-print-directory r24-layout
+	$(MAKE) --no-print-directory r25-layout
 
 .PHONY: picture
 # The README's picture: the routed layout drawn by the layout flow, halved and cut to 16 colours.
@@ -158,8 +163,8 @@ define signoff_step
 	  $(call SIGNOFF_RUN,$(3)) || status=1; wait $$own || status=1; cat $(BUILD)/$(4).log; exit $$status
 endef
 
-SIGNOFF_STEPS := signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.4
-.PHONY: $(SIGNOFF_STEPS) signoff-2.3
+SIGNOFF_STEPS := signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.5
+.PHONY: $(SIGNOFF_STEPS) signoff-2.3 signoff-2.4
 signoff-1.0:
 	$(call signoff_step,final,own-checks,signoff/dpd_lse.toml,own_checks)
 signoff-1.1:
@@ -174,6 +179,8 @@ signoff-2.3:
 	$(call signoff_step,r23-layout r23-synth r23-sources,r23-own-checks,signoff/dpd_lse_1475_r23.toml,r23_own_checks)
 signoff-2.4:
 	$(call signoff_step,r24-layout r24-synth r24-sources r23-sources,r24-own-checks,signoff/dpd_lse_1475_r24.toml,r24_own_checks)
+signoff-2.5:
+	$(call signoff_step,r25-layout r25-synth r25-sources r24-sources,r25-own-checks,signoff/dpd_lse_1475_r25.toml,r25_own_checks)
 
 # Every step runs, and any failure fails the target.
 signoff:
@@ -193,12 +200,12 @@ own-checks:
 	echo "own checks: $$passed passed, $$listed failed as listed, $$failed failed"; [ $$failed -eq 0 ]
 
 # RELEASE
-# Sign-off of the current releases (1.0, 1.1, 2.0, 2.1, 2.2 and 2.4) with the release bars and
-# every own check, then the hand-over sets of releases 1.1 to 2.4 built from their runs, their
+# Sign-off of the current releases (1.0, 1.1, 2.0, 2.1, 2.2 and 2.5) with the release bars and
+# every own check, then the hand-over sets of releases 1.1 to 2.5 built from their runs, their
 # checks, and the checks' failing cases (make views builds release 1.0's). In a lane, each step
-# runs only if the one before passed. Release 2.3, which release 2.4 supersedes, keeps its own
-# target, release-23.
-.PHONY: release release-1x release-20 release-2x release-21 release-23 release-24
+# runs only if the one before passed. Releases 2.3 and 2.4, which release 2.5 supersedes, keep
+# their own targets, release-23 and release-24.
+.PHONY: release release-1x release-20 release-2x release-21 release-23 release-24 release-25
 release:
 	@mkdir -p $(BUILD)
 	@(nice $(MAKE) --no-print-directory release-1x; first=$$?; nice $(MAKE) --no-print-directory release-20 \
@@ -208,9 +215,9 @@ release:
 
 # Six releases one after another take over three hours, and four whole sign-offs side by side
 # ran out of memory (run s12). So make release runs two lanes at four threads a step, with one
-# sign-off at a time in each: releases 1.0, 1.1 and 2.0 in one, and releases 2.1, 2.2 and 2.4
+# sign-off at a time in each: releases 1.0, 1.1 and 2.0 in one, and releases 2.1, 2.2 and 2.5
 # in the other, the longer, at the normal priority. In the second lane release 2.1's steps go
-# beside release 2.2's and 2.4's, whose layouts are built while release 2.1 signs off, and the
+# beside release 2.2's and 2.5's, whose layouts are built while release 2.1 signs off, and the
 # three sign-off runs take turns on one lock. The lanes share no build folder.
 release-1x:
 	$(MAKE) --no-print-directory signoff-1.0 signoff-1.1 RELEASE=1
@@ -227,7 +234,7 @@ release-2x:
 	$(MAKE) --no-print-directory r21-layout
 	@mkdir -p $(BUILD); $(MAKE) --no-print-directory release-21 SIGNOFF_LOCK=$(SIGNOFF_LOCK_2X) \
 	  > $(BUILD)/release_21.log 2>&1 & lane=$$!; \
-	  $(MAKE) --no-print-directory release-24 SIGNOFF_LOCK=$(SIGNOFF_LOCK_2X); status=$$?; \
+	  $(MAKE) --no-print-directory release-25 SIGNOFF_LOCK=$(SIGNOFF_LOCK_2X); status=$$?; \
 	  wait $$lane || status=1; echo "=== release 2.1"; cat $(BUILD)/release_21.log; exit $$status
 
 release-21:
@@ -252,6 +259,15 @@ release-24:
 	$(MAKE) --no-print-directory r22-check-views-test
 	$(MAKE) --no-print-directory r24-views RELEASE=1
 	$(MAKE) --no-print-directory r24-check-views-test
+
+release-25:
+	$(MAKE) --no-print-directory r22-layout
+	$(MAKE) --no-print-directory r25-layout r25-synth r25-sources r24-sources
+	$(MAKE) --no-print-directory signoff-2.2 signoff-2.5 RELEASE=1
+	$(MAKE) --no-print-directory r22-views RELEASE=1
+	$(MAKE) --no-print-directory r22-check-views-test
+	$(MAKE) --no-print-directory r25-views RELEASE=1
+	$(MAKE) --no-print-directory r25-check-views-test
 
 # CONTINUOUS INTEGRATION
 # Releases 1.0 and 1.1 in one lane, release 2.1 of the grade in a second, release 2.0 in a

@@ -1,0 +1,1 @@
+/end_check(END_HIGH,/,/);$/d

@@ -1,0 +1,1 @@
+s/end_setting(pulses\[p\], 12);/end_setting(pulses[p], 1);/
