@@ -102,7 +102,9 @@ POWER_DIR := $(CHECKS)/power
 POWER_CORNER ?= TT
 POWER_SCOPE ?= power_tb/bench/dut
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
-POWER_SIM = $(POPPY) sim --top power_tb -nospecify --threads $(THREADS) tests/power/power_tb.sv $(BENCH_FILES) \
+# POWER_START gives registers without a reset a start state where a release needs one.
+POWER_START ?=
+POWER_SIM = $(POPPY) sim --top power_tb -nospecify --threads $(THREADS) $(POWER_START) tests/power/power_tb.sv $(BENCH_FILES) \
   $(LAYOUT_NETLIST) $(MACRO_MODELS) $(SIM_CELL_MODELS)
 # power_report WINDOW,SAIF,SCOPE
 power_report = PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=$(POWER_CORNER) POWER_DEF=$(SNAPSHOT_DEF) \
