@@ -271,7 +271,7 @@ release-25:
 
 # CONTINUOUS INTEGRATION
 # Releases 1.0 and 1.1 in one lane, release 2.1 of the grade in a second, release 2.0 in a
-# third, and releases 2.2, 2.3 and 2.4 in a fourth, whose sources are built in folders of their own;
+# third, and releases 2.2 to 2.5 in a fourth, whose sources are built in folders of their own;
 # the other lanes' logs follow the first lane's. The bridge bench, the basis generator
 # bench and the abort bench read release 1.1's and release 2.0's sources too, and write into
 # shared folders, so all of them and their damaged copies run in release 2.1's lane, last, when
@@ -280,7 +280,7 @@ CI_STEPS := test-model test-checks bench-ci eco-bench-ci reset-x reset-x-test la
 CI_GRADE_STEPS := r21-bench-ci r21-latency r21-ci-place r21-gating r21-slvt r21-fab-status fab-status-test \
   r21-basis-round basis-round-test r21-abort-flush abort-flush-test
 CI_GRADE20_STEPS := grade-bench-ci grade-latency grade-ci-place grade-gating grade-slvt
-CI_SPARE_STEPS := r22-ci-place r24-bench-ci r23-slow-reset-test r24-stale-reset-test
+CI_SPARE_STEPS := r22-ci-place r25-bench-ci r23-slow-reset-test r24-stale-reset-test r25-stale-reset r25-reset-end-test
 
 # ci_lane STEPS
 define ci_lane
