@@ -119,6 +119,26 @@ dpd_lse_1475_r24,setup_slack_ns,0.026839
 dpd_lse_1475_r24,synth_cells,50150
 dpd_lse_1475_r24,timed_endpoints,45344
 dpd_lse_1475_r24,wire_length_um,277384
+dpd_lse_1475_r25,bench_block_cycles,4552
+dpd_lse_1475_r25,bench_cycles,36409
+dpd_lse_1475_r25,bench_done_cycles,4544
+dpd_lse_1475_r25,bench_idle_end_ns,39643
+dpd_lse_1475_r25,bench_idle_start_ns,35574
+dpd_lse_1475_r25,bench_workload_end_ns,33660
+dpd_lse_1475_r25,bench_workload_start_ns,8948
+dpd_lse_1475_r25,cell_area_um2,9253.55
+dpd_lse_1475_r25,core_area_um2,21035.8
+dpd_lse_1475_r25,die_area_um2,22324.4
+dpd_lse_1475_r25,excepted_endpoints,340
+dpd_lse_1475_r25,exceptions,10
+dpd_lse_1475_r25,hold_slack_ns,0.009586
+dpd_lse_1475_r25,max_delays_ns,0.67817
+dpd_lse_1475_r25,period_ns,0.67817
+dpd_lse_1475_r25,power_mw,75.2519
+dpd_lse_1475_r25,setup_slack_ns,0.026825
+dpd_lse_1475_r25,synth_cells,50450
+dpd_lse_1475_r25,timed_endpoints,45346
+dpd_lse_1475_r25,wire_length_um,278042
 dpd_lse_eco,bench_block_cycles,4553
 dpd_lse_eco,bench_cycles,36414
 dpd_lse_eco,bench_done_cycles,4545
