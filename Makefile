@@ -243,7 +243,7 @@ release-21:
 	$(MAKE) --no-print-directory r21-check-views-test
 
 release-23:
-	$(MAKE) --no-print-directory r22-layout
+	$(MAKE) --no-print-directory r21-layout r22-layout
 	$(MAKE) --no-print-directory r23-layout r23-synth r23-sources
 	$(MAKE) --no-print-directory signoff-2.2 signoff-2.3 RELEASE=1
 	$(MAKE) --no-print-directory r22-views RELEASE=1
@@ -252,7 +252,7 @@ release-23:
 	$(MAKE) --no-print-directory r23-check-views-test
 
 release-24:
-	$(MAKE) --no-print-directory r22-layout
+	$(MAKE) --no-print-directory r21-layout r22-layout
 	$(MAKE) --no-print-directory r24-layout r24-synth r24-sources r23-sources
 	$(MAKE) --no-print-directory signoff-2.2 signoff-2.4 RELEASE=1
 	$(MAKE) --no-print-directory r22-views RELEASE=1
@@ -261,7 +261,7 @@ release-24:
 	$(MAKE) --no-print-directory r24-check-views-test
 
 release-25:
-	$(MAKE) --no-print-directory r22-layout
+	$(MAKE) --no-print-directory r21-layout r22-layout
 	$(MAKE) --no-print-directory r25-layout r25-synth r25-sources r24-sources
 	$(MAKE) --no-print-directory signoff-2.2 signoff-2.5 RELEASE=1
 	$(MAKE) --no-print-directory r22-views RELEASE=1
