@@ -33,8 +33,12 @@ GRADE_STAGES := synth place cts grt route eco ci-place place-endpoints gating sl
 .PHONY: grade-sources grade-layout grade-bench-ci grade-signoff-run grade-own-checks $(addprefix grade-,$(GRADE_STAGES))
 
 # SOURCES
+# The key reads every file the copy is made from. RTL_FILES names the copies themselves, which
+# exist only after the first build, so keying on them rebuilt the copies at every other call,
+# also under a sign-off run reading them.
+GRADE_SOURCE_FILES := $(sort $(shell find rtl tb constraints -type f))
 $(GRADE)/stamps/sources.key: FORCE
-	$(call stamp,$@,$(RTL_FILES) tb/dpd_lse_tb.sv tb/clock_gate_watch.sv $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_MODULES) $(GRADE_JSON),sources)
+	$(call stamp,$@,$(GRADE_SOURCE_FILES) $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_MODULES) $(GRADE_JSON),sources)
 
 $(GRADE_SRC)/done: $(GRADE)/stamps/sources.key
 	rm -rf $(GRADE_SRC)
