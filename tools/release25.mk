@@ -25,5 +25,7 @@ r25-bench-ci: r25-sources r24-sources
 r25-signoff-run: r25-synth r25-sources r24-sources
 	$(R25_MAKE) grade-signoff-run
 
+# The views' power run starts the registers without a reset at random values, as the own
+# power check does (eco25.mk), since four-state simulation leaves the handshake's unknown.
 r25-views r25-check-views-test r25-picture: r25-sources
-	$(R25_MAKE) $(patsubst r25-%,grade-%,$@)
+	$(R25_MAKE) $(patsubst r25-%,grade-%,$@) POWER_START="-initreg random:25"
