@@ -20,6 +20,33 @@ proc centre {name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Manhattan distance between the centres of two cells, in database units.
+proc distance {from to} {
+  lassign [centre $from] fx fy
+  lassign [centre $to] tx ty
+  expr {abs($fx - $tx) + abs($fy - $ty)}
+}
+
+# The group of a kind whose cell lies nearest the anchor, leaving out the groups named.
+proc nearest_group {pattern anchor skip} {
+  set group ""
+  foreach candidate [[ord::get_db_block] getInsts] {
+    if {![regexp "^(spare\\d\\d)_$pattern\$" [$candidate getName] -> prefix] || $prefix in $skip} {
+      continue
+    }
+    set length [distance [$candidate getName] $anchor]
+    if {$group eq "" || $length < $::group_best} {
+      set group $prefix
+      set ::group_best $length
+    }
+  }
+  if {$group eq ""} {
+    error "eco edit: no spare $pattern near $anchor"
+  }
+  puts [format "eco edit: group %s, %.1f um from %s" $group [expr {$::group_best / double([[ord::get_db_block] getDbUnitsPerMicron])}] $anchor]
+  return $group
+}
+
 # NETS BEFORE THE EDIT
 # Each pin that moves, and every net that gains or loses one, is written down.
 set changed {}
@@ -83,6 +110,17 @@ proc fabric_reset_net {copy_register} {
     error "eco edit: no fabric reset net at [$copy_driver getName]"
   }
   return $fab_reset_high
+}
+
+# The spares of the answer path, as releases 2.4 and 2.5 take them: the fabric's synchronizer
+# of ask in the core group, answer and the core's synchronizer of it in the fabric group.
+proc answer_path_cells {core_group fab_group} {
+  dict create ask_meta ${core_group}_fab_flop_1 ask_stable ${core_group}_fab_flop_2 \
+      ask_high ${core_group}_inv_1 into_ask_stable ${core_group}_inv_2 \
+      answer ${fab_group}_fab_flop_1 answer_meta ${fab_group}_core_flop_1 \
+      answer_stable ${fab_group}_core_flop_2 into_answer_meta ${fab_group}_inv_1 \
+      into_answer_stable ${fab_group}_nand_1 take ${fab_group}_nor_1 \
+      next_answer ${fab_group}_aoi22 tie_high ${fab_group}_tie_high
 }
 
 # ask into clk_fab, answer = take ? ask_stable : answer with take = fabric reset low and the

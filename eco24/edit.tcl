@@ -6,12 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] ../eco23/edit_procs.tcl]
 
-proc distance {from to} {
-  lassign [centre $from] fx fy
-  lassign [centre $to] tx ty
-  expr {abs($fx - $tx) + abs($fy - $ty)}
-}
-
 # The net driven by an inverter on the given net, the one with a load nearest the cell.
 proc inverted_net {net near} {
   set found ""
@@ -44,51 +38,26 @@ set level_register {u_reset.core_in_reset$_SDFF_PP1_}
 set copy_register {u_bridge.u_reset_sync.stable$_SDFF_PP0_}
 set held {u_bridge.core_held$_SDFF_PP1_}
 set reset {u_reset.rst_bridge$_DFF_P_}
-proc nearest_group {anchor} {
-  set group ""
-  foreach candidate [[ord::get_db_block] getInsts] {
-    if {![regexp {^(spare\d\d)_fab_flop_1$} [$candidate getName] -> prefix]} {
-      continue
-    }
-    set length [distance [$candidate getName] $anchor]
-    if {$group eq "" || $length < $::group_best} {
-      set group $prefix
-      set ::group_best $length
-    }
-  }
-  puts [format "eco edit: group %s, %.1f um from %s" $group [expr {$::group_best / double([[ord::get_db_block] getDbUnitsPerMicron])}] $anchor]
-  return $group
-}
-set core_group [nearest_group $level_register]
-set fab_group [nearest_group $copy_register]
+set core_group [nearest_group fab_flop_1 $level_register {}]
+set fab_group [nearest_group fab_flop_1 $copy_register {}]
 
 # A third group, the one nearest the fabric group, gives the compare and one inverter, so that
 # the core and fabric groups keep an inverter, a NOR2 and an XOR2 between them for a later fix
 # by the bridge (specification, Release 2.2, Spare plan: every kind within reach).
-set third_group ""
-foreach candidate [$block getInsts] {
-  if {![regexp {^(spare\d\d)_xor$} [$candidate getName] -> prefix] || $prefix in [list $core_group $fab_group]} {
-    continue
-  }
-  set length [distance [$candidate getName] ${fab_group}_xor]
-  if {$third_group eq "" || $length < $third_best} {
-    set third_group $prefix
-    set third_best $length
-  }
-}
-puts [format "eco edit: group %s, %.1f um from %s" $third_group [expr {$third_best / double($dbu)}] ${fab_group}_xor]
+set third_group [nearest_group xor ${fab_group}_xor [list $core_group $fab_group]]
 if {"$core_group $fab_group $third_group" ne $::env(ECO_GROUPS)} {
   error "eco edit: the constraints name $::env(ECO_GROUPS), but $core_group $fab_group $third_group are nearest"
 }
 
-# Core group: ask, asked_once and reset_shown, the fabric's synchronizer of ask, and their logic.
+# The answer path's spares: the fabric's synchronizer of ask in the core group, answer and the
+# core's synchronizer of it in the fabric group.
+set path [answer_path_cells $core_group $fab_group]
+dict with path {}
+
+# Core group: ask, asked_once and reset_shown, and their logic.
 set ask ${core_group}_core_flop_1
 set once ${core_group}_core_flop_2
 set shown ${core_group}_core_flop_3
-set ask_meta ${core_group}_fab_flop_1
-set ask_stable ${core_group}_fab_flop_2
-set ask_high ${core_group}_inv_1
-set into_ask_stable ${core_group}_inv_2
 set busy ${core_group}_nand_1
 set step ${core_group}_nor_1
 set toggled ${core_group}_xor
@@ -98,15 +67,7 @@ set next_once ${core_group}_aoi21
 set kept ${core_group}_oai21
 set next_shown ${core_group}_and
 
-# Fabric group: answer, the core's synchronizer of it and the level's new term. A NAND2 with an
-# input tied high is the second stage's inverter.
-set answer ${fab_group}_fab_flop_1
-set answer_meta ${fab_group}_core_flop_1
-set answer_stable ${fab_group}_core_flop_2
-set into_answer_meta ${fab_group}_inv_1
-set into_answer_stable ${fab_group}_nand_1
-set take ${fab_group}_nor_1
-set next_answer ${fab_group}_aoi22
+# Fabric group: the level's new term.
 set level ${fab_group}_or
 
 # Third group: the compare of ask with the answer seen, and take inverted.
@@ -127,10 +88,7 @@ foreach {label net} [list "core reset level low" $level_low "bridge reset low" $
 }
 
 # ASK AND ANSWER
-map_answer_path [dict create ask $ask ask_high $ask_high ask_meta $ask_meta into_ask_stable $into_ask_stable \
-    ask_stable $ask_stable take $take keep $keep next_answer $next_answer answer $answer \
-    into_answer_meta $into_answer_meta answer_meta $answer_meta into_answer_stable $into_answer_stable \
-    answer_stable $answer_stable tie_high ${fab_group}_tie_high] $fab_reset_high $copy_low
+map_answer_path [dict merge $path [dict create ask $ask keep $keep]] $fab_reset_high $copy_low
 
 # STEP
 # step = level low, not shown, and ask equal to the answer seen.

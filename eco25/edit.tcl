@@ -6,32 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] ../eco23/edit_procs.tcl]
 
-proc distance {from to} {
-  lassign [centre $from] fx fy
-  lassign [centre $to] tx ty
-  expr {abs($fx - $tx) + abs($fy - $ty)}
-}
-
-# The group of a kind whose cell lies nearest the anchor, leaving out the groups named.
-proc nearest_group {pattern anchor skip} {
-  set group ""
-  foreach candidate [[ord::get_db_block] getInsts] {
-    if {![regexp "^(spare\\d\\d)_$pattern\$" [$candidate getName] -> prefix] || $prefix in $skip} {
-      continue
-    }
-    set length [distance [$candidate getName] $anchor]
-    if {$group eq "" || $length < $::group_best} {
-      set group $prefix
-      set ::group_best $length
-    }
-  }
-  if {$group eq ""} {
-    error "eco edit: no spare $pattern near $anchor"
-  }
-  puts [format "eco edit: group %s, %.1f um from %s" $group [expr {$::group_best / double([[ord::get_db_block] getDbUnitsPerMicron])}] $anchor]
-  return $group
-}
-
 # THE GROUPS
 # The core group is the clk_fab group nearest the core's reset level, the fabric group the
 # clk_fab group nearest the fabric's copy of the bridge's level, as in release 2.4. The port
@@ -55,30 +29,22 @@ if {$groups ne $::env(ECO_GROUPS)} {
   error "eco edit: the constraints name $::env(ECO_GROUPS), but $groups are nearest"
 }
 
-# Core group: ask, one_change and reset_shown, the fabric's synchronizer of ask, and the
-# requests of ask.
+# The answer path's spares as in release 2.4: the fabric's synchronizer of ask in the core
+# group, answer and the core's synchronizer of it in the fabric group.
+set path [answer_path_cells $core_group $fab_group]
+dict with path {}
+
+# Core group: ask, one_change and reset_shown, and the requests of ask.
 set ask ${core_group}_core_flop_1
 set one_change ${core_group}_core_flop_2
 set shown ${core_group}_core_flop_3
-set ask_meta ${core_group}_fab_flop_1
-set ask_stable ${core_group}_fab_flop_2
-set ask_high ${core_group}_inv_1
-set into_ask_stable ${core_group}_inv_2
 set no_step ${core_group}_nand_1
 set no_turn ${core_group}_nand_2
 set turn ${core_group}_nor_1
 set shown_buffer ${core_group}_buf4
 set once_buffer ${core_group}_buf2_1
 
-# Fabric group: answer and the core's synchronizer of it as in release 2.4, the compare,
-# reset_shown's next value and the level's new term.
-set answer ${fab_group}_fab_flop_1
-set answer_meta ${fab_group}_core_flop_1
-set answer_stable ${fab_group}_core_flop_2
-set into_answer_meta ${fab_group}_inv_1
-set into_answer_stable ${fab_group}_nand_1
-set take ${fab_group}_nor_1
-set next_answer ${fab_group}_aoi22
+# Fabric group: the compare, reset_shown's next value and the level's new term.
 set answered ${fab_group}_xor
 set shown_kept ${fab_group}_oai21
 set next_shown ${fab_group}_and
@@ -111,10 +77,7 @@ foreach {label net} [list "port register low" $port_low "fabric reset high" $fab
 }
 
 # ASK AND ANSWER
-map_answer_path [dict create ask $ask ask_high $ask_high ask_meta $ask_meta into_ask_stable $into_ask_stable \
-    ask_stable $ask_stable take $take keep $keep next_answer $next_answer answer $answer \
-    into_answer_meta $into_answer_meta answer_meta $answer_meta into_answer_stable $into_answer_stable \
-    answer_stable $answer_stable tie_high ${fab_group}_tie_high] $fab_reset_high $copy_low
+map_answer_path [dict merge $path [dict create ask $ask keep $keep]] $fab_reset_high $copy_low
 
 # PORT
 # port_seen = port register; the port register high drives the rest.
