@@ -301,7 +301,7 @@ ci:
 	  wait $$spare || status=1; \
 	  echo "=== release 2.1 lane"; cat $(BUILD)/ci_grade.log; \
 	  echo "=== release 2.0 lane"; cat $(BUILD)/ci_grade20.log; \
-	  echo "=== releases 2.2 to 2.4 lane"; cat $(BUILD)/ci_spare.log; exit $$status
+	  echo "=== releases 2.2 to 2.5 lane"; cat $(BUILD)/ci_spare.log; exit $$status
 
 .PHONY: grade-bridge-proof
 # The bridge proof on the grade's sources.

@@ -35,7 +35,9 @@ clk_fab half periods drawn up to a sixteenth longer), with a synchronizer
 model that resolves a changed input either way, and directed fabric-reset
 offsets with the bridge's own synchronizer). Case R15 is a failure of
 release 2.3's bridge at a slow clk_fab, worked through its RTL and
-reproduced in simulation. Each finding was worked as a concrete case. The table keeps the failing case, its
+reproduced in simulation. Case R16 is the length of release 2.4's level at
+the specified clocks, measured with the bench against the end stated for
+release 2.3. Each finding was worked as a concrete case. The table keeps the failing case, its
 severity, the fix that went into the specification and the test or run
 that covers it. Where a covering test or run is still open, the row says
 so, and the README lists it among the open points.
@@ -864,7 +866,8 @@ so, and the README lists it among the open points.
        which samples taken before the core reset can give at most two. The
        level falls once they are counted, so a copy that stays high from
        one core reset into the next does not hold it up. Interface, Resets,
-       gives the bound after a fabric reset and the level's end.
+       gives the bound after a fabric reset. The four answers make the
+       level longer than release 2.3's (R16).
      - Run ``core_reset_stale`` (``make r24-stale-reset``) at clk_fab of
        64.5 clk_core periods: power-up with the copy at 1 before clk_fab's
        first edge, and 40 placements of A, B and fabric resets of 1 to 8
@@ -877,3 +880,45 @@ so, and the README lists it among the open points.
        fabric reset before ``CORE_RESET_SEEN`` is set, settles it) fails on
        release 2.3's bridge (``make r23-bridge-fails``) and passes on 2.4's
        (``make r24-bridge-proof``).
+   * - R16
+     - Release 2.4 holds ``CORE_IN_RESET`` up for the four answers of its
+       handshake. At the specified clocks, after a one-edge core reset that
+       meets no earlier one, the fabric sees the level fall 55 to 61
+       clk_core cycles after R1, where R1 + 19 clk_core + 3 clk_fab cycles
+       (about R1 + 30) was stated for release 2.3. For that much longer
+       after every core reset, a core-window access completes with ERROR
+       and software that waits for the level to fall is held up.
+     - medium
+     - Release 2.5 (specification, Release 2.5): the bridge takes the core
+       reset's port register and at R1 + 1 asks for the answer opposite to
+       the one it sees. After a core reset that begins once the handshake
+       of the one before has ended, the first change of the answer ends the
+       handshake, and the level falls no later than the later of R1 + 19
+       clk_core and R1 + 5 clk_core + 3 clk_fab cycles (for a one-edge
+       core reset release 2.3's E0 + 6 clk_core + 3 clk_fab; for a core
+       reset of P edges up to P - 1 clk_core cycles later where clk_fab is
+       slower than about a fifth of clk_core). A core reset that
+       meets the handshake before waits for a second change, and its level
+       falls no later than the later of R1 + 19 and R1 + 8 clk_core + 6
+       clk_fab cycles. The bridge proof's check 5 opened an obligation at
+       every clk_core edge of the stretched level, which admits no bridge
+       that ends the level at R1 + 19 at the specified clocks. It now opens
+       one at each clk_core edge that leaves the port register set, and
+       counts the three clk_fab edges from when the port register and the
+       stretched level are both low.
+     - Run ``core_reset_end`` of release 2.5's bench (``make r25-reset-end``:
+       core resets of 1, 2, 5 and 40 edges at 12 placements at each of five
+       clk_fab periods, each checked for the level seen high,
+       ``CORE_RESET_SEEN`` set and the fall within release 2.3's figure, the
+       later of R1 + 19 clk_core and E0 + 6 clk_core + 3 clk_fab cycles plus 3
+       clk_fab cycles) and its short form in run 7 (``+reset_end``) both fail on
+       release 2.4's RTL (``make r24-reset-end-fails``, a fault of release 2.5's
+       sign-off). On release 2.5's RTL it passes (24,550 checks, 0 errors; at
+       the specified clocks the fabric read the level fall 22.69 to 26.37
+       clk_core cycles after R1 against 30.06; run record "Release 2.5's
+       metal-only ECO"), and so does run 7 in sign-off. No core reset longer
+       than 40 edges was run at a slow clk_fab. The bridge proof's check 5 in
+       its new form passes on release 2.5's bridge with checks 1 to 4 (``make
+       r25-bridge-proof``) and still fails on release 2.3's (``make
+       r23-bridge-fails``). Release 2.4's run ``core_reset_stale`` passes on
+       release 2.5's RTL (2036 checks, 0 errors).

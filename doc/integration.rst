@@ -190,18 +190,20 @@ for release 2.0, so the top needs its abstract:
   change no build input of release 2.1); its figures equal those of the
   set built from run g2.
 
-Releases 2.2, 2.3 and 2.4
--------------------------
+Releases 2.2 to 2.5
+-------------------
 
-Release 2.2 is release 2.1 with spare cells, and releases 2.3 and 2.4
-metal-only fixes on them; release 2.4 supersedes release 2.3. All drop in
-for release 2.1: sign-off's ``[frozen]`` comparison proves their ports, pin
-shapes, pin order and outline equal to release 2.1's final layout (release
-2.2, run k2) and to release 2.2's (releases 2.3 and 2.4), so the top keeps
-release 2.1's placement, pin access and power connection. ``make
-r22-views``, ``make r23-views`` and ``make r24-views`` build their
-hand-over sets into ``build/grade22/views/``, ``build/grade23/views/`` and
-``build/grade24/views/`` under the same file names. What changes:
+Release 2.2 is release 2.1 with spare cells, and releases 2.3, 2.4 and 2.5
+metal-only fixes on them. Release 2.5 supersedes releases 2.3 and 2.4. All
+drop in for release 2.1: sign-off's ``[frozen]`` comparison proves their
+ports, pin shapes, pin order and outline equal to release 2.1's final
+layout (release 2.2, run k2) and to release 2.2's (releases 2.3 and 2.4).
+Release 2.5's sign-off holds the same comparison against release 2.2, with
+result PASS in release run s16. The top keeps release 2.1's placement, pin
+access and power connection. ``make r22-views``, ``make r23-views``,
+``make r24-views`` and ``make r25-views`` build their hand-over sets into
+``build/grade22/views/`` to ``build/grade25/views/`` under the same file
+names. What changes:
 
 * The die stays 175.176 x 127.440 um (1.375:1) with the core 170.856 x
   123.120 um (1.388:1); the grade's 1.4:1 was met at the core.
@@ -211,10 +213,11 @@ hand-over sets into ``build/grade22/views/``, ``build/grade23/views/`` and
   takes the new figure.
 * The timing views give clk_core a minimum period of 654.1 ps at SS
   (678.17 ps less the worst slack of +24.1 ps; release 2.1: 652.8 ps).
-  Port arcs and the standalone constraints are written and checked as
-  release 2.1's. Release 2.3's constraints add its new synchronizer's first
-  stage (``spare16_core_flop_1/D``) to the crossing bounds, and release
-  2.4's its two (``spare15_fab_flop_1/D`` into clk_fab and
+  Release 2.5's minimum period is 651.3 ps (+26.8 ps, run s16). Port arcs
+  and the standalone constraints are written and checked as release 2.1's.
+  Release 2.3's constraints add its new synchronizer's first stage
+  (``spare16_core_flop_1/D``) to the crossing bounds, and releases 2.4's
+  and 2.5's the same two (``spare15_fab_flop_1/D`` into clk_fab and
   ``spare16_core_flop_1/D`` into clk_core).
 * Power at full load is 75.4 mW at TT (release 2.1: 74.8 mW), the 80 spare
   flops' clocks and their share of the tree. Simulated on the routed
@@ -223,19 +226,29 @@ hand-over sets into ``build/grade22/views/``, ``build/grade23/views/`` and
   unit gates are closed.
 * IR drop and the grid are release 2.1's (8.03 mV, 1.15%).
 * Scan: the 80 spare flops are in the chains of their clock. Release 2.3's
-  three new registers and release 2.4's eight are among them and stay where
-  they are in their chains, so the chains' lengths and order are release
-  2.2's.
-* Releases 2.3 and 2.4 change the masks of M1, V1, M2, V2 and M3 only.
+  three new registers, release 2.4's eight and release 2.5's nine are
+  among them and stay where they are in their chains, so the chains'
+  lengths and order are release 2.2's.
+* Releases 2.3 to 2.5 change the masks of M1, V1, M2, V2 and M3 only.
 * Release 2.3's register behaviour differs from release 2.1's only in how
   long ``CORE_IN_RESET`` is seen after a core reset at a slow clk_fab
   (interface, Resets). At the specified clocks the level ends as before.
-* Release 2.4 keeps ``CORE_IN_RESET`` up after every core reset until the
-  fabric has answered the core four times, so at the specified clocks the
-  fabric sees it fall R1 + 55 to 62 clk_core cycles after the reset
-  (about 40 ns), where earlier releases took R1 + 19. Software that waits
-  for ``CORE_IN_RESET`` to read 0 before it accesses the core window waits
-  that much longer; an access before then completes with ERROR.
+* Release 2.5 drops in for releases 2.1 to 2.4. It keeps
+  ``CORE_IN_RESET`` up after every core reset until the fabric has taken
+  it from a sample that follows the reset, so that every core reset sets
+  ``CORE_RESET_SEEN`` at any ratio of the clocks (interface, Resets). At
+  the specified clocks the level ends at R1 + 19 clk_core cycles, as in
+  releases 2.2 and 2.3. It ends later only where clk_fab is slower than
+  about a fifth of clk_core, or after a core reset that begins before the
+  handshake of the one before has ended. An access to the core window
+  while ``CORE_IN_RESET`` is seen completes with ERROR.
+* Release 2.5's handshake registers in the bridge (``port_seen``, ``ask``,
+  ``one_change``, ``reset_shown`` and ``answer``, on spare flops
+  ``spare14_core_flop_1``, ``spare15_core_flop_1`` to ``_3`` and
+  ``spare16_fab_flop_1``) have no reset. In a four-state simulation of the
+  netlist they start unknown and stay so, so give them, or every register
+  without a reset, a start value of 0, 1 or random. Our own netlist runs
+  start them at random values.
 
 Placement at the top
 --------------------
@@ -291,17 +304,18 @@ and sign-off adds 2 mW for each of the eight macros while it is enabled
 figure. Release 2.1's recovery is in the standard cells alone; its SRAMs
 are enabled in the same cycles as release 2.0's.
 
-=======  ============  ==========  ===================  ============  ==========
-release  clk_core      run         standard cells, mW   SRAMs, mW     total, mW
-=======  ============  ==========  ===================  ============  ==========
-1.0      1228.8 MHz    s9          22.79                45.21         68.00
-1.1      1228.8 MHz    s9          22.80                45.21         68.01
-2.0      1474.56 MHz   s9          30.68                49.95         80.64
-2.1      1474.56 MHz   g2          24.86                49.97         74.83
-2.2      1474.56 MHz   k2          25.44                49.97         75.41
-2.3      1474.56 MHz   m3          25.44                49.97         75.41
-2.4      1474.56 MHz   s15         25.28                49.95         75.23
-=======  ============  ==========  ===================  ============  ==========
+=======  ============  ===========  ===================  ============  ===========
+release  clk_core      run          standard cells, mW   SRAMs, mW     total, mW
+=======  ============  ===========  ===================  ============  ===========
+1.0      1228.8 MHz    s9           22.79                45.21         68.00
+1.1      1228.8 MHz    s9           22.80                45.21         68.01
+2.0      1474.56 MHz   s9           30.68                49.95         80.64
+2.1      1474.56 MHz   g2           24.86                49.97         74.83
+2.2      1474.56 MHz   k2           25.44                49.97         75.41
+2.3      1474.56 MHz   m3           25.44                49.97         75.41
+2.4      1474.56 MHz   s15          25.28                49.95         75.23
+2.5      1474.56 MHz   s16          25.29                49.96         75.25
+=======  ============  ===========  ===================  ============  ===========
 
 For release 1.0, figures of run s7 (``dpd_lse_figures.txt``). The workload of the testbench
 gives 68.0 mW at the typical corner with each SRAM counted at 2 mW while

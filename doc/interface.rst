@@ -171,17 +171,20 @@ behind it is in reset.
 
 Core reset (``rst_core_n`` low for at least one clk_core edge):
 
-* Let E0 be the first clk_core edge that samples ``rst_core_n`` low. Both
-  treadys are low after edge E0 + 1 and no beat is taken at any edge from
-  E0 + 2 until the core leaves reset. A beat taken at E0 or E0 + 1 belongs
-  to a block that the reset aborts.
-* The internal core reset lasts at least 16 clk_core cycles, however short
-  the pulse. Every core register, including the ones behind closed clock
-  gates, takes its reset value. The run, the sums, the pairing and all core
-  registers are cleared. The weight table keeps its content unless an
+* Let E0 be the first clk_core edge that samples ``rst_core_n`` low, and
+  R1 the first that samples it high again (E0 + 1 for a one-edge pulse).
+  Both treadys are low after edge E0 + 1 and no beat is taken at any edge
+  from E0 + 2 until the core leaves reset. A beat taken at E0 or E0 + 1
+  belongs to a block that the reset aborts.
+* The internal core reset lasts at least 16 clk_core cycles, however short the
+  pulse. Every core register, including the ones behind closed clock gates,
+  takes its reset value, but for the bridge's handshake registers of release
+  2.5, which keep their values (below). The run, the sums, the pairing and all
+  core registers are cleared. The weight table keeps its content unless an
   access to it met the reset, which leaves that word undefined.
 * The fabric side sees the core reset as a level (``CORE_IN_RESET``)
-  through a synchronizer and sets ``CORE_RESET_SEEN``. While it is seen,
+  through a synchronizer and sets ``CORE_RESET_SEEN``. ``CORE_IN_RESET`` is
+  seen for up to 3 clk_fab cycles after the level falls. While it is seen,
   every access to the core window that the bridge has not yet passed to the
   core completes with ERROR and has no effect. A read that meets the reset
   and still completes OKAY returns either the value before the reset or the
@@ -200,32 +203,64 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   is sure to sample it only while clk_fab runs faster than about a
   sixteenth of clk_core; below that, a core reset can pass without setting
   ``CORE_RESET_SEEN``, although no access is lost or carried out twice.
-* Release 2.4: the level also stays up until the fabric has taken it high
-  from samples that follow the core reset. Out of reset the core asks the
-  fabric, through a synchronizer into clk_fab, for the answers 0, 1, 0 and
-  1 in turn, and the fabric answers, through a synchronizer into clk_core,
-  only at a clk_fab edge at which it takes ``CORE_IN_RESET`` high and so
-  sets ``CORE_RESET_SEEN``. Every core reset thus sets
-  ``CORE_RESET_SEEN``, and its interrupt where enabled, at any ratio of
-  the clocks, also after power-up from any state of the synchronizers and
-  where the fabric's copy of the level still shows an earlier core reset.
-  While clk_fab runs and no fabric reset falls in between, it is set no
-  later than 2 clk_core and 4 clk_fab cycles after E0. Without a fabric
-  reset within the level, ``CORE_IN_RESET`` is seen for at least 2
-  clk_fab cycles. A ``FAB_STATUS`` write of 1 leaves ``CORE_RESET_SEEN``
-  set when ``CORE_IN_RESET`` is 1 in the write's data phase. A second core
-  reset before the fabric has answered the first keeps the level up, and
-  both may set ``CORE_RESET_SEEN`` once. After power-up
-  ``CORE_RESET_SEEN`` reads 1 once the fabric has left reset, whichever
-  reset ends first. A fabric reset clears ``CORE_RESET_SEEN``; a core reset
-  that the fabric had answered before it may leave no trace after it, and
-  any other sets ``CORE_RESET_SEEN`` no later than 4 clk_fab cycles after
-  the fabric reset ends, or 2 clk_core and 4 clk_fab cycles after E0,
-  whichever is later. Let R1 be the first clk_core edge that samples
-  ``rst_core_n`` high. The fabric sees ``CORE_IN_RESET`` fall no later
-  than R1 + 35 clk_core + 19 clk_fab cycles, at the specified clocks
-  between R1 + 55 and R1 + 62 clk_core cycles. If clk_fab stops or the
-  fabric stays in reset, the level stays high.
+* Release 2.5: the level is also up while the core reset's port register
+  is set, and it stays up until the fabric has taken it high from a sample
+  that follows the core reset. At R1 + 1 the core asks the fabric, through
+  a synchronizer into clk_fab, for the answer opposite to the one it sees,
+  and the fabric changes its answer, which returns through a synchronizer
+  into clk_core, only at a clk_fab edge out of fabric reset at which it
+  takes ``CORE_IN_RESET`` high and so sets ``CORE_RESET_SEEN``. After a
+  core reset that begins once the handshake of the one before has ended
+  (which it has once that level has fallen), the first change of the
+  answer ends the handshake. A core reset that begins while the level of
+  the one before is up and its handshake has not ended waits for a second
+  change.
+
+  - Every core reset sets ``CORE_RESET_SEEN``, and its interrupt where
+    enabled, at any ratio of the clocks, also where the fabric's copy of
+    the level still shows an earlier core reset. While clk_fab runs and no
+    fabric reset falls in between, it is set no later than 2 clk_core and
+    4 clk_fab cycles after E0. A ``FAB_STATUS`` write of 1 leaves it set
+    when ``CORE_IN_RESET`` is 1 in the write's data phase. A second core
+    reset before the handshake of the first has ended keeps the level up,
+    and the two may set ``CORE_RESET_SEEN`` once. After power-up
+    ``CORE_RESET_SEEN`` reads 1 once the fabric has left reset, whichever
+    reset ends first.
+  - After a core reset that begins once the handshake of the one before
+    has ended, the level falls no later than the later of R1 + 19 clk_core
+    cycles and R1 + 5 clk_core + 3 clk_fab cycles. At the specified clocks
+    it falls at R1 + 19, as in releases 2.2 and 2.3. For a one-edge pulse
+    R1 + 5 clk_core + 3 clk_fab is release 2.3's E0 + 6 clk_core + 3
+    clk_fab. The core asks the fabric only from R1 + 1, so for a core reset
+    of P edges the bound lies up to P - 1 clk_core cycles, and at most
+    about 3 clk_fab cycles, later than release 2.3's wherever clk_fab is
+    slower than about a fifth of clk_core.
+  - After a core reset that begins while the level of the one before is
+    up and its handshake has not ended, the level falls no later than the
+    later of R1 + 19 clk_core cycles and R1 + 8 clk_core + 6 clk_fab
+    cycles.
+  - Without a fabric reset within the level, ``CORE_IN_RESET`` is seen for
+    at least 2 clk_fab cycles. A fabric reset clears ``CORE_RESET_SEEN``.
+    A core reset whose handshake ended before the fabric reset may leave
+    no trace after it, and any other sets ``CORE_RESET_SEEN`` no later than
+    4 clk_fab cycles after the fabric reset ends, or 2 clk_core and 4
+    clk_fab cycles after E0, whichever is later. If clk_fab stops or the
+    fabric stays in reset, the level stays up.
+  - The first change of the answer rests on the bridge's own record that
+    the handshake before has ended. After power-up or a scan test that
+    record and the synchronizers may hold any value, so the first core
+    reset after them can end its level on a sample that was already in the
+    synchronizers before it. ``CORE_RESET_SEEN`` is still set at the clk_fab
+    edge at which the answer changed, after that core reset, but from a
+    copy of the level that may be older than it.
+
+* Release 2.4 does not take the port register and waits for four answers
+  (0, 1, 0 and 1, each asked once the one before is seen), of which
+  samples taken before the core reset can give at most two. Its core
+  registers of the handshake are reset, so the first core reset after
+  power-up, too, sets ``CORE_RESET_SEEN`` from a copy taken after that
+  reset. Its level ends later after every core reset. Otherwise it behaves
+  as release 2.5.
 * Release 2.3: the level also stays up until the core has seen, through a
   synchronizer into clk_core, that the fabric's copy of it was high. That
   copy may have been taken before the core reset, so where clk_fab is
@@ -234,7 +269,7 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   fabric's synchronizer of the level at 1, and where a core reset comes
   while the fabric's copy still shows the one before and a fabric reset
   follows before the fabric samples the level again. Otherwise release 2.3
-  behaves as release 2.4, except that its level ends at the later of R1 + 19
+  behaves as release 2.5, and its level ends at the later of R1 + 19
   clk_core cycles (E0 + 20 for a one-edge pulse) and about E0 + 6 clk_core
   + 3 clk_fab cycles. Releases 1.1 to 2.2 keep the behaviour of the
   release 1.1 bullet.
@@ -245,9 +280,8 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   carried out after its ERROR response.
 * An access to the core window in the first clk_fab cycle after the core
   leaves reset completes with ERROR while ``CORE_IN_RESET`` is still seen,
-  which is up to 3 clk_fab cycles after the level falls, and normally after
-  that.
-* Releases 2.3 and 2.4: such an access is raised only if the fabric does
+  and normally after that.
+* Releases 2.3 to 2.5: such an access is raised only if the fabric does
   not yet see ``CORE_IN_RESET``, and otherwise completes with ERROR and has no
   effect. Where the whole core reset fell between two clk_fab edges, the
   fabric may raise it before it sees the level; the re-armed core then
@@ -255,8 +289,7 @@ Core reset (``rst_core_n`` low for at least one clk_core edge):
   raised request is never ended early, and ``CORE_RESET_SEEN`` is set all
   the same. Either way the access is carried out at most once.
 * Both treadys are high again after edge R1 + 18, with the unit
-  unaligned, R1 being the first clk_core edge that samples ``rst_core_n``
-  high.
+  unaligned.
 
 Fabric reset (``rst_fab_n`` low):
 

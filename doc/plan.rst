@@ -1044,7 +1044,10 @@ fabric side is release 2.4's: ``answer`` takes the synchronized ``ask`` only
 at a clk_fab edge out of fabric reset at which its copy of the level
 (``CORE_IN_RESET``) is high, the edge at which ``CORE_RESET_SEEN`` is set.
 A change of ``answer`` therefore comes from ``ask`` and the level as the
-fabric sampled them at one clk_fab edge.
+fabric sampled them at one clk_fab edge. No crossing is added: the port
+register and ``port_seen`` are clk_core registers, and ``ask`` and
+``answer`` cross through release 2.4's synchronizers under release 2.4's
+constraints.
 
 * While the port register is set, ``reset_shown`` is cleared, and
   ``one_change`` is set if the handshake of the core reset before had
@@ -1065,6 +1068,16 @@ can still change the answer, and the second change comes from a sample
 taken after R1. The bridge proof checks this at any ratio of the clocks
 and across fabric resets (run record "Release 2.5's bridge").
 
+The one-change path rests on ``reset_shown``, the bridge's own record that
+the handshake before has ended. After power-up or a scan test that record
+and the synchronizers may hold any value, so the first core reset after
+them can end its level on a sample that was already in the synchronizers.
+``CORE_RESET_SEEN`` is still set at the clk_fab edge at which the answer
+changes, after that core reset, but from a copy of the level that may be
+older than it. The same registers start unknown in a four-state netlist
+simulation and stay so, where the RTL's ``if`` statements take an unknown
+as false, so such a simulation must give them a start value.
+
 The level that the bridge sends to the fabric is high while the port
 register is set, while the stretched reset lasts, until the core side has
 re-armed, and until ``reset_shown`` is set.
@@ -1078,10 +1091,15 @@ and R1 + 5 clk_core + 3 clk_fab cycles, and the fabric may see it for up to
 3 more clk_fab cycles. At the specified clocks it falls at R1 + 19, as in
 releases 2.2 and 2.3. For a one-edge core reset, R1 + 5 clk_core + 3
 clk_fab is release 2.3's E0 + 6 clk_core + 3 clk_fab. The core asks the
-fabric only from R1 + 1, since before that its registers may still hold
-their power-up values, so for a core reset of P edges this bound lies P - 1
-clk_core cycles after E0 + 6 clk_core + 3 clk_fab where clk_fab is slower
-than about a fifth of clk_core.
+fabric only from R1 + 1, so that the change that ends the handshake comes
+from a sample taken after the last edge that left the port register set,
+as check 5 of the bridge proof requires of every such edge. For a core
+reset of P edges the level may therefore fall up to P - 1 clk_core cycles,
+and at most about 3 clk_fab cycles, after release 2.3's E0 + 6 clk_core +
+3 clk_fab where clk_fab is slower than about a fifth of clk_core. Every
+end that the bench run ``core_reset_end`` measured (core resets of 1 to 40
+edges, clk_fab up to 64.5 clk_core periods) lies within release 2.3's
+figure; longer core resets at a slow clk_fab were not run.
 
 A core reset that begins while the level of the one before is up and its
 handshake has not ended needs the second change, and its level falls no

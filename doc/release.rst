@@ -1,13 +1,133 @@
+Release 2.5
+===========
+
+Release 2.5 of ``dpd_lse`` is release 2.2 with a fix of the register
+bridge on its spare cells that changes metal and vias only, and it
+supersedes release 2.4 (specification, Release 2.5). Every core reset
+still sets ``CORE_RESET_SEEN`` at any ratio of the clocks, and the level
+again ends at R1 + 19 clk_core cycles at the specified clocks, as in
+releases 2.2 and 2.3. Its sign-off
+configuration is ``signoff/dpd_lse_1475_r25.toml``, with the grade's
+limits, release 2.1's three goals and the ECO's own, and a ``[frozen]``
+table against release 2.2's final layout, so that it drops in for releases
+2.1 to 2.4. The figures here come from release run s16, which signed it
+off from a fresh clone of commit ``f784590`` and built its hand-over set at
+``c5e2a27``.
+
+What changed
+------------
+
+* The bridge takes the core reset's port register as its ``core_reset``
+  input. At the first clk_core edge after the port register falls the core
+  asks the fabric for the answer opposite to the one it sees, and the
+  fabric changes its answer only at an edge that sets
+  ``CORE_RESET_SEEN``. After a core reset that meets no earlier one, the
+  first change ends the handshake. A core reset that begins before the
+  handshake of the one before has ended waits for a second change.
+* The handshake's registers ``port_seen``, ``ask``, ``one_change`` and
+  ``reset_shown`` (clk_core) and ``answer`` (clk_fab) have no reset.
+  ``port_seen`` and ``one_change`` are new, release 2.4's ``asked_once``
+  is gone, and ``u_ask_sync``, ``u_answer_sync`` and the fabric side are
+  release 2.4's. No crossing and no constraint is added to release 2.4's.
+* The level falls no later than the later of R1 + 19 clk_core and R1 + 5
+  clk_core + 3 clk_fab cycles after a core reset that meets no earlier
+  one, and no later than the later of R1 + 19 and R1 + 8 clk_core + 6
+  clk_fab cycles after one that meets the handshake of the one before. The
+  fabric sees ``CORE_IN_RESET`` for up to 3 clk_fab cycles more (interface,
+  Resets).
+* Nine spare flops, 23 spare gates and two spare buffers of groups 14, 15,
+  16, 17, 21 and 9 carry it. 45 nets change on M2 and M3, and no cell is
+  added, removed, moved or resized. The masks of M1, V1, M2, V2 and M3
+  change, and the spares left keep every kind within 34.0 um of every
+  point of the rows (run record "Release 2.5's metal-only ECO").
+
+Verification
+------------
+
+* The failing case: the bench's new run ``core_reset_end`` (one core reset
+  at a time at five clk_fab periods and four pulse lengths, with
+  ``FAB_STATUS`` read at every clk_fab cycle) and its short form in run 7
+  fail on release 2.4's RTL, and release 2.4's bridge is a fault that the
+  sign-off's bench must catch. On release 2.5's RTL both pass
+  (``core_reset_end``: 24,550 checks, 0 errors, at commit ``f784590``);
+  at the specified clocks the fabric read the level fall 22.69 to 26.37
+  clk_core cycles after R1, against release 2.4's 55 to 61.
+* Release 2.4's run ``core_reset_stale`` passes on release 2.5's RTL (2036
+  checks, 0 errors).
+* The bridge proof's check 5 takes the core reset at the port register
+  (run record "Release 2.5's bridge"). Release 2.5's bridge passes checks
+  1 to 5, and release 2.3's still fails check 5.
+* The RTL, the synthesized netlist and the ECO's netlist are proved
+  EQUIVALENT at both steps.
+* Sign-off: **SIGNOFF PASS** with the release bars, 31 checks (``[frozen]``
+  against release 2.2, 0 cells added, removed, moved or resized, 45 nets,
+  release 2.4's bridge caught as a fault). Own checks: 18 of 18. The
+  hand-over set was built and checked, every damaged copy failing.
+* Design review row R16.
+
+Figures
+-------
+
+=============================  ===============  ===============
+figure                         2.5              2.4 (s15)
+=============================  ===============  ===============
+power, full load, TT           75.25 mW         75.23 mW
+setup, SS                      +26.8 ps         +26.8 ps
+hold, FF                       +9.6 ps          +9.6 ps
+IR drop                        1.15%            1.15%
+nets rerouted                  45               35
+spare cells used               34 of 540        25 of 540
+reach of the spares left       34.0 um          34.0 um
+=============================  ===============  ===============
+
+The ECO's own final stage gives +21.8 ps of setup and +9.6 ps of hold
+slack with the layout tool's timer, which computes this block up to 25 ps
+slower than sign-off's.
+
+Open points
+-----------
+
+* The core asks the fabric only from R1 + 1, since check 5 of the bridge
+  proof asks for a sample after every edge that leaves the port register
+  set. By its bound, the level of a core reset of P edges may therefore
+  fall up to P - 1 clk_core cycles, and at most about 3 clk_fab cycles,
+  after release 2.3's E0 + 6 clk_core + 3 clk_fab cycles wherever clk_fab
+  is slower than about a fifth of clk_core. The run ``core_reset_end``
+  measured every end within release 2.3's figure (core resets of 1 to 40
+  edges); longer core resets at a slow clk_fab were not run.
+* The one-change path rests on the bridge's own record (``reset_shown``)
+  that the handshake before has ended. From an unknown power-up or scan
+  state that record and the synchronizers may hold any value, so the first
+  core reset after power-up can end its level on a sample that was in the
+  synchronizers before it. ``CORE_RESET_SEEN`` is still set at a clk_fab
+  edge after that core reset, at which the answer changed, but from a copy
+  that may be older. The bridge proof starts from zeros and does not cover
+  this case.
+* The power-up case of release 2.4's run ``core_reset_stale`` needs a
+  bound file that sets the fabric's synchronizer at time 0, so it runs in
+  our own checks, not in the design's bench list, which sign-off counts.
+* After a fabric reset, ``CORE_RESET_SEEN`` is set again only for a core
+  reset whose handshake had not ended before it.
+* Two wrong versions of the fabric side, which release 2.5 keeps from
+  release 2.4, passed every bench run of release 2.4. Only the bridge
+  proof's check 5 fails them.
+* No bench run times the level's end after a core reset that meets the
+  handshake of the one before; that bound is argued from the RTL only.
+* The handshake's registers have no reset, so a four-state simulation of
+  the netlist must give them a start value (integration notes, Releases
+  2.2 to 2.5).
+* The top level has not accepted release 2.5's abstract.
+
 Release 2.4
 ===========
 
 Release 2.4 of ``dpd_lse`` is release 2.2 with a fix of the register
-bridge on its spare cells that changes metal and vias only, and it
-supersedes release 2.3 (specification, Release 2.4). Its sign-off
-configuration is ``signoff/dpd_lse_1475_r24.toml``, with the grade's
-limits and release 2.1's three goals, and it proves by ``[frozen]`` that
-it drops in for release 2.2, and so for releases 2.1 and 2.3. The figures
-here come from release run s15.
+bridge on its spare cells that changes metal and vias only. It superseded
+release 2.3, and release 2.5 supersedes it (specification, Release 2.4).
+Its sign-off configuration is ``signoff/dpd_lse_1475_r24.toml``, with the
+grade's limits and release 2.1's three goals, and it proves by
+``[frozen]`` that it drops in for release 2.2, and so for releases 2.1 and
+2.3. The figures here come from release run s15.
 
 What changed
 ------------
@@ -18,11 +138,9 @@ What changed
   handshake, of which samples taken before the reset can give at most two.
   Every core reset thus sets ``CORE_RESET_SEEN`` at any ratio of the
   clocks, also from any power-up state and where the fabric's copy of the
-  level stays high from one core reset into the next.
-* ``CORE_IN_RESET`` lasts longer: at the specified clocks the fabric sees
-  it fall R1 + 55 to 62 clk_core cycles after a core reset (R1 + 19 in
-  earlier releases), and a core-window access completes with ERROR until
-  then.
+  level stays high from one core reset into the next. The four answers
+  hold ``CORE_IN_RESET`` up longer after every core reset than in earlier
+  releases (design review, R16).
 * Eight spare flops and seventeen spare gates of groups 15, 16 and 17 carry
   it; 35 nets change on M1 to M3, and no cell is added, removed, moved or
   resized. The masks of M1, V1, M2, V2 and M3 change, and the spares left

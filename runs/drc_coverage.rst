@@ -206,3 +206,48 @@ check passed on it; the kit's deck did not run there::
     1 ..#..######...####
     0 ...#..#..###...#..
 
+
+Release 2.5
+-----------
+
+Release 2.5's fix changes M1 to M3 along its 45 nets, which run between groups
+14, 15, 16, 17, 21 and 9 and the bridge, and touch 28 windows (column.row):
+columns 7 to 16 of row 8, 6 to 10 and 13 of row 7, column 10 of rows 4 to 11,
+and 9.9, 9.10, 11.11, 12.9, 12.11 and 12.12. Five draws ran with ``--only drc``
+and ``--seed`` 1 to 5 on the final layout of ``make r25-layout`` in the work
+tree while commits ``d1aacd8`` and ``a702ce2`` landed, neither of which changes
+an input of the layout (runs d41 to d45, each into its own ``--out`` folder, one
+at a time), whose final DEF (SHA-256 ``f7c92d1c...``) equals the one that
+release run s16 signed off. With the release run's own draw:
+
+=====  ========  ===========================  =======  ============================
+run    seed      windows drawn / new          result   markers not judged
+=====  ========  ===========================  =======  ============================
+s16    default   47 / 47                      pass     21,166 in 12 stock rules
+d41    1         47 / 32                      pass     20,508 in 12 stock rules
+d42    2         47 / 25                      pass     21,292 in 13 stock rules
+d43    3         47 / 23                      pass     21,057 in 13 stock rules
+d44    4         47 / 13                      pass     21,782 in 13 stock rules
+d45    5         47 / 16                      pass     20,460 in 13 stock rules
+=====  ========  ===========================  =======  ============================
+
+Every draw passed, and together they reached 156 of the 234 windows. Of the
+fix's 28 windows, four were reached by none: 7.8, 9.9, 10.8 and 16.8. The
+router's own rule check covers the fix's region in full (the changed nets'
+region and 5 um around it, against release 2.2's layout, clean in the first
+round), and sign-off's routing check passed on it; the kit's deck did not run on
+those four::
+
+   12 ..#.#..#######....
+   11 ..#.##.##.######..
+   10 .################.
+    9 ..##.####.###..##.
+    8 .##.###.##.#####..
+    7 .##############.#.
+    6 #######.########..
+    5 ####.############.
+    4 ###.##.####.#.##..
+    3 ...###.#.####.###.
+    2 ..######.#.#.####.
+    1 ..#..######...###.
+    0 ...#..#..###...#..

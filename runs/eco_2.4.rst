@@ -162,6 +162,7 @@ What was not checked
 * The sign-off DRC deck draws 47 of 234 windows a run; the fix's region
   (x 97 to 134 um, y 74 to 84 um) is covered by the router's rule check
   of the ECO stage and by the draws in the run record "DRC coverage".
-* The handshake lengthens ``CORE_IN_RESET`` after every core reset, at the
-  specified clocks from R1 + 19 to R1 + 55 to 62 clk_core cycles. No timing
-  figure changes, and no existing bench run needed a change.
+* Release 2.4's handshake lengthens ``CORE_IN_RESET`` after every core
+  reset; no bench run of release 2.4 timed its end, and no timing figure
+  changes. Release 2.5 replaces it (run record "Release 2.5's metal-only
+  ECO", which gives the ends measured on both).

@@ -112,3 +112,14 @@ s15,dpd_lse_1475,signoff,22.1,0.0,9.7,,0,10278.0,62015,,"release 2.0; final DEF 
 s15,dpd_lse_1475_r21,signoff,21.5,0.0,9.7,,0,9123.2,57109,,"release 2.1; final DEF SHA-256 of s10's manifest; signoff run --release SIGNOFF PASS (29 checks); 74.83 mW; own checks 11 of 11; views built and checked"
 s15,dpd_lse_1475_r22,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"release 2.2; final DEF SHA-256 of s14's manifest; signoff run --release SIGNOFF PASS (30 checks); 75.26 mW; own checks pass; views built and checked"
 s15,dpd_lse_1475_r24,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"ECO on s15's release 2.2: signoff run --release SIGNOFF PASS (31 checks, frozen, 0 cells changed, 35 nets, release 2.3's bridge caught as a fault); 75.23 mW; own checks 17 of 17; views built and checked"
+n1,dpd_lse_1475_r25 ECO,route,-20.2,-20.2,9.6,,0,9253.5,58175,,"release 2.5's first mapping on release 2.2's final database: 9 spare flops and 23 gates of groups 14 to 17, 21 and 9, 43 nets; setup misses on reset_shown -> ask (a spare flop's QN with 26.8 fF and 302 ps slew over five groups)"
+n2,dpd_lse_1475_r25 ECO,route,21.8,0.0,9.6,,0,9253.5,58175,,"two spare buffers of group 15 drive reset_shown and one_change; 45 nets; router check clean in round 1; netlist EQUIVALENT to the RTL; spares left within 34.0 um"
+n3,dpd_lse_1475_r25,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"work tree: signoff run --release: 30 checks pass (frozen, 0 cells changed, 45 nets, release 2.4's bridge caught as a fault), record fails (no row yet); own checks 18 of 18; 75.25 mW"
+n4,dpd_lse_1475_r25,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"work tree: signoff run --record: SIGNOFF PASS (30 checks), 20 figures written to runs/signoff.csv"
+d41,dpd_lse_1475_r25,drc,,,,,0,,,,"signoff run --only drc --seed 1 on make r25-layout's final layout (work tree, final DEF SHA-256 f7c92d1c...): 47 windows, pass"
+d42,dpd_lse_1475_r25,drc,,,,,0,,,,"signoff run --only drc --seed 2: 47 windows, pass"
+d43,dpd_lse_1475_r25,drc,,,,,0,,,,"signoff run --only drc --seed 3: 47 windows, pass"
+d44,dpd_lse_1475_r25,drc,,,,,0,,,,"signoff run --only drc --seed 4: 47 windows, pass"
+d45,dpd_lse_1475_r25,drc,,,,,0,,,,"signoff run --only drc --seed 5: 47 windows, pass; with the sign-off draw 156 of 234 windows, 24 of the fix's 28"
+s16,dpd_lse_1475_r22,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"make release-25 from a fresh clone of f784590: release 2.2; final DEF SHA-256 of s14's manifest; signoff run --release SIGNOFF PASS (30 checks); 75.26 mW; own checks pass; views built and checked"
+s16,dpd_lse_1475_r25,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"ECO on s16's release 2.2: signoff run --release SIGNOFF PASS (31 checks, frozen, 0 cells changed, 45 nets, release 2.4's bridge caught as a fault); 75.25 mW; own checks 18 of 18; views built and checked after c5e2a27 (the views' power run stopped the release run at c5e2a27's parent)"

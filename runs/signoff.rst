@@ -567,6 +567,63 @@ verdict or an own check are in ``runs/release_s15.txt``, and release 2.4's
 manifest in ``runs/release_2.4_manifest.txt``. Release 2.3 was not part of
 the run (``make release-23``); its last release run is s14.
 
+Release 2.5
+-----------
+
+Run s16 is ``make release-25 THREADS=8`` from a fresh clone of ``f784590``
+in a folder beside the project's, with ``build`` a link to an empty folder,
+started at 09:38 on 2026-12-23. It built release 2.1's layout, release
+2.2's, and release 2.5's ECO on release 2.2's final database, then signed
+off releases 2.2 and 2.5 in turn with the release bars, each beside its own
+checks, and built and checked release 2.2's hand-over set. Commit
+``ac2c4dd``, which adds release 2.5's register-clone list that its views
+read and changes no input of a layout, a bench or a sign-off run, was
+fast-forwarded into the clone during release 2.2's sign-off. At 10:48 the
+run stopped in ``make r25-views`` with exit status 2: the views' four-state
+power run of the final netlist left the bridge's handshake registers,
+which have no reset, unknown (478,169 bench errors), as the own power check
+had done before it took a random start state. Commit ``c5e2a27`` gives the
+views' power run that start state; it was fast-forwarded into the clone,
+and ``make r25-views RELEASE=1`` and ``make r25-check-views-test`` ran
+there from 11:08 to 12:12 with exit status 0. A sampler of ``free`` every
+30 s read at most 34.2 GB in use on the machine (with CI and bench runs
+beside it); the build folder took 14 GB.
+
+=======  ==========================  =====================================  ==========================================
+release  sign-off (``--release``)    final DEF                              own checks
+=======  ==========================  =====================================  ==========================================
+2.2      SIGNOFF PASS, 30 checks     SHA-256 of s14's manifest              11 of 11 and the spare checks
+2.5      SIGNOFF PASS, 31 checks     ``f7c92d1c...``, the work tree's       18 of 18
+=======  ==========================  =====================================  ==========================================
+
+Release 2.5's run held ``[frozen]`` against release 2.2's final DEF (19
+items: base layers, V3 to V9 and M4 to M9, ports, pins, pin order and
+outline), its goals (0 cells added, removed, moved or resized, 45 nets
+rerouted, 75.25 of 76.0 mW, 9,253.5 of 9,450 um2, die 22,324 of 22,325
+um2), the record of its figures, and its fault: release 2.4's
+``reg_bridge.v``, ``core_reset.v`` and ``dpd_lse.v`` in a copy of release
+2.5's sources failed the bench. Figures: setup +26.8 ps at SS, hold +9.6
+ps at FF, 58,175 cells, 10,424 registers, 85 crossings (release 2.4's), IR
+1.15%, mutants 27 of 30, clk_core latency 292.3 ps and skew 21.2 ps at SS.
+Its own checks were the final-netlist proof in three links (EQUIVALENT)
+and its damaged copy, the four-state reset check and its damaged copy,
+L = 551, SLVT 19.27% and 98.43% of clk_core flops gated, the floorplan,
+the scan flush through eight chains and its damaged copies, idle power
+3.85% of full load (registers without a reset started at random values)
+and its damaged copies, the spare check (34 of 540 used, every kind of
+the rest within 34.0 um), release 2.4's stale-copy run and run 7 on
+release 2.5's RTL, the run ``core_reset_end`` (24,550 checks, 0 errors),
+its failure on release 2.4's RTL and its twelve damaged copies, and the
+bridge proof with check 5, its seven wrong changes and its covers, with
+check 5 failing on release 2.3's bridge. Release 2.2's figures equal s15's.
+The hand-over sets of releases 2.2 and 2.5 were built and checked, and
+each of the 19 damaged copies of each set failed the check; release 2.5's
+views give a clk_core minimum period of 651.3 ps at SS. The lines of the
+logs that name a check, a verdict or an own check are in
+``runs/release_s16.txt``, and release 2.5's manifest in
+``runs/release_2.5_manifest.txt``. Releases 1.0 to 2.1 and 2.4 were not
+part of the run; their last release run is s15.
+
 Worst paths
 -----------
 

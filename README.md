@@ -7,102 +7,121 @@ reference with one 512-point FFT, keeps 128 in-band bins of each spectrum and
 folds weighted Gram and cross products into exact 48-bit sums over up to eight
 blocks. Software loads the weight table, starts a run and reads the sums over
 AHB-Lite. The block is hardened flat in ASAP7 with eight SRAM macros, at
-1228.8 MHz (releases 1.0 and 1.1) and at 1474.56 MHz (releases 2.0 to 2.4,
+1228.8 MHz (releases 1.0 and 1.1) and at 1474.56 MHz (releases 2.0 to 2.5,
 level `dpd_lse_1475`).
 
-![routed dpd_lse, release 2.4](doc/layout_2.4_small.png)
+![routed dpd_lse, release 2.5](doc/layout_2.5_small.png)
 
-Release 2.4, run s15: a 170.9 x 123.1 um core (1.388:1) in a 175.2 x
+Release 2.5, run s16: a 170.9 x 123.1 um core (1.388:1) in a 175.2 x
 127.4 um die (1.375:1), capture buffer in the south-west corner, FFT delay
 lines and the weight table along the south edge, the spectra stack on the
 east edge, stream pins on the west edge and AHB-Lite, interrupt and scan
 pins on the north edge, as in every release. The outline was met at 1.4:1
-for the core, not the die, in release 2.1, and releases 2.2 to 2.4 keep it
-so that they drop in for release 2.1.
+for the core, not the die, in release 2.1, and releases 2.2 to 2.5 keep it
+so that they drop in for release 2.1. Release 2.5 has release 2.2's cells
+and differs from releases 2.2 and 2.4 only in wires and vias of M1 to M3.
 
-## Status: release 2.4
+## Status: release 2.5
 
-Release 2.4 is release 2.2 with a metal-only fix of the register bridge
-that supersedes release 2.3's (specification, Release 2.4; release note
-`doc/release.rst`). Release 2.3 keeps `CORE_IN_RESET` up until the core has
-seen the fabric's copy of it high, but that copy may stand from an earlier
-core reset or from power-up. At clk_fab below about a nineteenth of
-clk_core it then loses a core reset, with `CORE_RESET_SEEN` and its
-interrupt clear for ever: after power-up with the fabric's synchronizer of
-the level at 1, and where a core reset comes while the fabric's copy still
-shows the one before and a fabric reset follows (design review, R15).
+Release 2.5 is release 2.2 with a metal-only fix of the register bridge
+that supersedes release 2.4's (specification, Release 2.5; release note,
+Release 2.5). Release 2.4 sets `CORE_RESET_SEEN` after every core reset at
+any ratio of the clocks, but it holds `CORE_IN_RESET` up for the four
+answers of its handshake, far longer after every core reset than release
+2.3 (design review, R16). Release 2.5 keeps the level up until the fabric
+has taken it from a sample that follows the core reset, as release 2.4
+does, and ends it as release 2.3 did.
 
-* The fix: out of reset the core asks the fabric for the answers 0, 1, 0
-  and 1 in turn, and the fabric answers only at an edge that takes the
-  level high and so sets `CORE_RESET_SEEN`, from the level and the request
-  sampled at one edge out of fabric reset. Samples taken before the core
-  reset can change the answer at most twice, so the level falls only once
-  the fabric has taken it from a sample after the reset. Every core
-  register of the handshake is reset. At the specified clocks the fabric
-  sees `CORE_IN_RESET` fall R1 + 55 to 62 clk_core cycles after a core
-  reset instead of R1 + 19.
-* The ECO: 8 spare flops and 17 spare gates of groups 15, 16 and 17, 35
-  nets on M2 and M3, no cell added, removed, moved or resized, five masks
-  (M1, V1, M2, V2, M3); the spares left keep every kind within 35 um of
-  every point of the rows (`runs/eco_2.4.rst`). The shared ECO stages
-  rebuild release 2.3's final DEF byte for byte.
-* The failing cases: bench run `core_reset_stale` at clk_fab of 64.5
-  clk_core periods (power-up with the fabric's copy at 1 before clk_fab's
-  first edge, and 40 placements of two core resets and a fabric reset from
-  the first or second clk_fab edge after the second) fails on release
-  2.3's RTL with 81 errors and passes on 2.4's; sign-off plants release
-  2.3's bridge as a fault that its bench must catch. The bridge proof's
-  check 5, whose observer now settles a core reset only with a copy sampled
-  after it, fails on release 2.3's bridge and passes on 2.4's.
+* The fix: the bridge takes the core reset's port register, and at the
+  first clk_core edge after the port register falls (R1 + 1) the core asks
+  the fabric for the answer opposite to the one it sees. The fabric changes
+  its answer only at an edge that sets `CORE_RESET_SEEN`, as in release
+  2.4. After a core reset
+  that begins once the handshake of the one before has ended, the first
+  change ends the handshake, and the level falls no later than the later
+  of R1 + 19 clk_core and R1 + 5 clk_core + 3 clk_fab cycles, at the
+  specified clocks at R1 + 19. A core reset that meets the handshake before
+  waits for a second change (interface, Resets).
+* The ECO: 9 spare flops, 23 spare gates and 2 spare buffers of groups 14,
+  15, 16, 17, 21 and 9, 45 nets on M2 and M3, no cell added, removed,
+  moved or resized, five masks (M1, V1, M2, V2, M3). The spares left keep
+  every kind within 34.0 um of every point of the rows. The ECO's final
+  stage gives +21.8 ps of setup and +9.6 ps of hold slack, and the RTL,
+  the synthesized netlist and the ECO's netlist are proved EQUIVALENT at
+  both steps (run record "Release 2.5's metal-only ECO").
+* The failing case: the new bench run `core_reset_end` and its short form
+  in run 7 fail on release 2.4's RTL, and sign-off plants release 2.4's
+  bridge as a fault that its bench must catch. On release 2.5's RTL both
+  pass (`core_reset_end`: 24,550 checks, 0 errors, at `f784590`); at the
+  specified clocks the fabric read the level fall 22.69 to 26.37 clk_core
+  cycles after R1, within release 2.3's figure of 30.06, where release 2.4
+  gave 55 to 61. Release 2.4's run `core_reset_stale` passes on release
+  2.5's RTL (2036 checks, 0 errors). The bridge proof's check 5 now takes
+  the core reset at the port register. Release 2.5's bridge passes checks
+  1 to 5, and release 2.3's still fails check 5.
+* Sign-off of release 2.5 (`signoff/dpd_lse_1475_r25.toml`, `[frozen]`
+  against release 2.2): **SIGNOFF PASS** with the release bars from a
+  fresh clone, 31 checks, 0 cells added, removed, moved or resized, 45
+  nets rerouted, release 2.4's bridge caught as a fault; own checks 18 of
+  18; hand-over set built and checked (run s16).
 
 Release 2.2, under it, is release 2.1 with 540 spare cells (0.95% of the
 cells, 75.3 um2) in 24 groups on a grid of 6 x 4 tiles, every spare kind
 within 35 um of every point of the rows; the four groups by the fabric
 logic add clk_fab flops (`runs/spares_2.2.rst`).
 
-Release run s15 is `make release` from a fresh clone of commit `4beb1a0`
-with an empty `build`, in two lanes with one sign-off at a time in each:
-1.0 (29 checks), 1.1 (30), 2.0 (29), 2.1 (29), 2.2 (30) and 2.4 (31,
-`[frozen]` base layers and V3 to V9, M4 to M9 unchanged against release
-2.2, 0 cells added, removed, moved or resized, 35 nets, release 2.3's
-bridge caught as a fault) all **SIGNOFF PASS** with the release bars; own
-checks 11 of 11 for 1.0, 2.0, 2.1 and 2.2 (with the spare checks), 8 and
-the listed proof for 1.1, and 17 of 17 for 2.4; the hand-over sets of 1.1,
-2.0, 2.1, 2.2 and 2.4 built and checked, every damaged copy failing; final
-DEFs of 1.0, 1.1, 2.0, 2.1 and 2.2 equal to the SHA-256 sums of s7, s14,
-s9, s10 and s14; 158 minutes, at most 38.2 GB of memory in use
-(`runs/signoff.rst`, Release 2.4 and the current releases). Release 2.4's
-final DEF equals the one built and signed off in the work tree before the
-run. Release 2.3 stays as it was: commit
-`07ee13a` with the hand-over set of run s14; `make release-23` still builds
-and signs it off, and its own checks now show check 5 failing on its
-bridge. `make release` no longer runs it.
+Release run s16 signed off release 2.5. It is `make release-25
+THREADS=8` from a fresh clone of commit `f784590` with an empty `build`:
+release 2.1's and 2.2's layouts and release 2.5's ECO rebuilt, release 2.2
+(30 checks) and release 2.5 (31 checks, `[frozen]` base layers and V3 to
+V9, M4 to M9 unchanged against release 2.2, 0 cells added, removed, moved
+or resized, 45 nets, release 2.4's bridge caught as a fault) both
+**SIGNOFF PASS** with the release bars; own checks 11 of 11 and the spare
+checks for 2.2 and 18 of 18 for 2.5; release 2.2's final DEF equal to the
+SHA-256 sum of s14's, and release 2.5's to the one signed off in the work
+tree before the run. It stopped when release 2.5's hand-over set was
+built, since the views' power run of the netlist left the bridge's
+handshake registers unknown; after commit `c5e2a27` gave that run a
+random start state, release 2.5's set was built and checked in the same
+clone, every damaged copy failing (`runs/signoff.rst`, Release 2.5). Run
+s15 (`make release` from a fresh clone of `4beb1a0`, 158 minutes) signed
+off releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.4 with the release bars and is
+their last release run; `make release` with release 2.5 in its lane has
+not been run whole.
 
-Figures of releases 2.4 and 2.2 come from run s15 (sign-off and own
-checks), release 2.1's from run s10.
+Release 2.3 stays as it was: commit `07ee13a` with the hand-over set of
+run s14; `make release-23` still builds and signs it off, and its own
+checks now show check 5 failing on its bridge. Release 2.4 stays as run
+s15 left it (commit `4beb1a0` with its hand-over set); `make release-24`
+still builds and signs it off, and `make release` runs release 2.5 in its
+place.
 
-| figure | limit or goal | release 2.4 (s15) | release 2.2 (s15) | release 2.1 (s10) |
-|---|---|---|---|---|
-| power, full load (TT) | at most 76.0 mW | 75.23 mW | 75.26 mW | 74.83 mW |
-| standard-cell power | | 25.28 mW (clock 6.32, sequential 9.64, combinational 9.32) | 25.29 mW | 24.86 mW |
-| standard-cell area | at most 9,450 um2, spares in | 9,253.5 um2 | 9,253.5 um2 (spares 75.3) | 9,123.2 um2 |
-| die area | at most 22,325 um2 | 22,324.4 um2 | 22,324.4 um2 | 22,324.4 um2 |
-| setup, SS, functional | no negative slack | +26.8 ps | +26.8 ps | +21.5 ps |
-| hold, FF | no negative slack | +9.6 ps | +9.6 ps | +9.7 ps |
-| clk_core latency, skew (SS) | | 292.3 ps, 21.2 ps | 292.3 ps, 21.2 ps | 296.0 ps, 21.6 ps |
-| clk_fab arrival (SS) | | 133.2 ps | 133.2 ps | 132.5 ps |
-| static IR drop | 2.5% | 1.15% | 1.15% | 1.15% |
-| idle standard-cell power | 12% of full load | 3.79% | 3.79% | 2.97% |
-| clock-gated clk_core flops | 95% | 98.43% | 98.43% (the spare flops run) | 99.1% |
-| SLVT share | 32% of cells | 19.27% | 19.27% | 19.7% |
-| placed cells | | 58,175 | 58,175 | 57,109 |
-| registers | | 10,423 | 10,415 (and 80 spare flops) | 10,415 |
-| throughput | 4,600 cycles a block | 4,552 | 4,552 | 4,552 |
-| latency L | 554 cycles | 551 | 551 | 551 |
-| mutants caught | 26 of 30 | 27 of 30 | 27 of 30 | 27 of 30 |
-| cells added, removed, moved, resized | 2.4: 0 | 0, 0, 0, 0 | | |
-| nets rerouted | 2.4: at most 35 | 35 | | |
-| spare reach after the fix | 35 um | 34.0 um (25 of 540 used) | 34.0 um | |
+Figures of release 2.5 come from run s16 at commit `f784590` (its hand-over set
+at `c5e2a27`), those of releases 2.4 and 2.2 from run s15 (sign-off and own
+checks), and release 2.1's from run s10.
+
+| figure | limit or goal | release 2.5 (s16) | release 2.4 (s15) | release 2.2 (s15) | release 2.1 (s10) |
+|---|---|---|---|---|---|
+| power, full load (TT) | at most 76.0 mW | 75.25 mW | 75.23 mW | 75.26 mW | 74.83 mW |
+| standard-cell power | | 25.29 mW (clock 6.32, sequential 9.64, combinational 9.33) | 25.28 mW (clock 6.32, sequential 9.64, combinational 9.32) | 25.29 mW | 24.86 mW |
+| standard-cell area | at most 9,450 um2, spares in | 9,253.5 um2 | 9,253.5 um2 | 9,253.5 um2 (spares 75.3) | 9,123.2 um2 |
+| die area | at most 22,325 um2 | 22,324.4 um2 | 22,324.4 um2 | 22,324.4 um2 | 22,324.4 um2 |
+| setup, SS, functional | no negative slack | +26.8 ps (ECO's final stage +21.8 ps) | +26.8 ps | +26.8 ps | +21.5 ps |
+| hold, FF | no negative slack | +9.6 ps (ECO's final stage +9.6 ps) | +9.6 ps | +9.6 ps | +9.7 ps |
+| clk_core latency, skew (SS) | | 292.3 ps, 21.2 ps | 292.3 ps, 21.2 ps | 292.3 ps, 21.2 ps | 296.0 ps, 21.6 ps |
+| clk_fab arrival (SS) | | 133.2 ps | 133.2 ps | 133.2 ps | 132.5 ps |
+| static IR drop | 2.5% | 1.15% | 1.15% | 1.15% | 1.15% |
+| idle standard-cell power | 12% of full load | 3.85% (registers without a reset started at random values) | 3.79% | 3.79% | 2.97% |
+| clock-gated clk_core flops | 95% | 98.43% | 98.43% | 98.43% (the spare flops run) | 99.1% |
+| SLVT share | 32% of cells | 19.27% | 19.27% | 19.27% | 19.7% |
+| placed cells | | 58,175 | 58,175 | 58,175 | 57,109 |
+| registers | | 10,424 | 10,423 | 10,415 (and 80 spare flops) | 10,415 |
+| throughput | 4,600 cycles a block | 4,552 | 4,552 | 4,552 | 4,552 |
+| latency L | 554 cycles | 551 | 551 | 551 | 551 |
+| mutants caught | 26 of 30 | 27 of 30 | 27 of 30 | 27 of 30 | 27 of 30 |
+| cells added, removed, moved, resized | 2.4 and 2.5: 0 | 0, 0, 0, 0 (ECO and sign-off) | 0, 0, 0, 0 | | |
+| nets rerouted | 2.4: at most 35; 2.5: at most 45 | 45 (ECO and sign-off) | 35 | | |
+| spare reach after the fix | 35 um | 34.0 um (34 of 540 used) | 34.0 um (25 of 540 used) | 34.0 um | |
 
 Release 2.1 stays as it was: commit `e8422bc` with the hand-over set of run
 s10. Its standard cells and SRAMs, clock tree, scan chains and figures are
@@ -117,14 +136,15 @@ To build each release: `make final` builds release 1.0 from the RTL under
 `build/dpd_lse/`, `make eco-layout` builds release 1.1 from that database
 under `build/eco/`, `make grade-layout` builds release 2.0 under
 `build/grade/`, `make r21-layout` release 2.1 under `build/grade21/`,
-`make r22-layout` release 2.2 under `build/grade22/`, and `make r23-layout`
-and `make r24-layout` releases 2.3 and 2.4 under `build/grade23/` and
-`build/grade24/` from release 2.2's final database, each grade from copies
-of release 1.1's sources with its own modules or patches laid over them;
-`make` builds all seven. `make signoff` rebuilds and signs off 1.0, 1.1,
-2.0, 2.1, 2.2 and 2.4 in that order, each beside its own checks, and `make
-release` adds the hand-over sets of 1.1, 2.0, 2.1, 2.2 and 2.4 (`make views`
-builds 1.0's, `make release-23` signs off release 2.3 and builds its set).
+`make r22-layout` release 2.2 under `build/grade22/`, and `make r23-layout`,
+`make r24-layout` and `make r25-layout` releases 2.3, 2.4 and 2.5 under
+`build/grade23/` to `build/grade25/` from release 2.2's final database,
+each grade from copies of release 1.1's sources with its own modules or
+patches laid over them; `make` builds all eight. `make signoff` rebuilds
+and signs off 1.0, 1.1, 2.0, 2.1, 2.2 and 2.5 in that order, each beside
+its own checks, and `make release` adds the hand-over sets of 1.1, 2.0,
+2.1, 2.2 and 2.5 (`make views` builds 1.0's, `make release-23` and `make
+release-24` sign off releases 2.3 and 2.4 and build their sets).
 
 ### Release 2.1
 
@@ -196,12 +216,13 @@ within its 32% cap. No timing exception was added.
 
 ## Open points
 
-* Top-level acceptance of the abstracts of releases 2.4, 2.3, 2.2, 2.1, 2.0
-  and 1.1 is outstanding. Releases 2.2 to 2.4 drop in for release 2.1 by
-  outline and pins (proved by sign-off's `[frozen]`); their timing views
-  differ (integration notes, Releases 2.2, 2.3 and 2.4). Release 2.1 is not a
-  drop-in for release 2.0: its outline, pin positions and clock insertion
-  delay differ.
+* Top-level acceptance of the abstracts of releases 2.5, 2.4, 2.3, 2.2,
+  2.1, 2.0 and 1.1 is outstanding. Releases 2.2 to 2.5 drop in for release
+  2.1 by outline and pins, proved by sign-off's `[frozen]` for releases 2.2
+  to 2.5. Their timing views differ
+  (integration notes, Releases 2.2 to 2.5). Release 2.1 is not a drop-in
+  for release 2.0: its outline, pin positions and clock insertion delay
+  differ.
 * Our own proof of release 1.1's final netlist against the patched RTL ends
   INCONCLUSIVE (no relation between the registers found in 1,800 s), with the
   patched synthesis's hints, with release 1.0's, and with both resets named.
@@ -211,29 +232,56 @@ within its 32% cap. No timing exception was added.
 * After a core reset with no access in flight, at clk_fab below about a
   sixteenth of clk_core, releases 1.1 to 2.2 may let the fabric miss the
   core's reset level, and `CORE_RESET_SEEN` then stays clear (interface,
-  Resets). Release 2.4 closes it. Release 2.3 closes it but for two cases
-  at clk_fab below about a nineteenth of clk_core (power-up with the
-  fabric's copy at 1, and a fabric reset after a core reset that came while
-  the fabric still showed the one before), which release 2.4 closes too.
-* The own proofs of releases 2.3's and 2.4's final netlists run in three
+  Resets). Releases 2.4 and 2.5 close it. Release 2.3 closes it but for
+  two cases at clk_fab below about a nineteenth of clk_core (power-up with
+  the fabric's copy at 1, and a fabric reset after a core reset that came
+  while the fabric still showed the one before), which releases 2.4 and
+  2.5 close too.
+* The own proofs of the final netlists of releases 2.3 to 2.5 run in three
   links (RTL to synthesis, synthesis to the final netlist with the fix's
-  three or eight flops renamed, and that rename alone), since the proof in
-  one step ends INCONCLUSIVE after 1,800 s, as release 1.1's does.
-* Release 2.4's power-up case (the fabric's synchronizer of the level at 1
-  before clk_fab's first edge) needs a bound file that sets that state, and
-  the design's bench list may hold no such file and no more than twelve
-  runs, so it runs in our own checks alone (`make r24-stale-reset`). As an
-  extra bench of sign-off it broke the mutant check's build, which does not
-  keep the design's hierarchy. The bridge proof starts from all zeros, so
-  it never starts with that copy high.
-* Two wrong versions of release 2.4's bridge pass every bench run: one
-  whose fabric answers whatever its copy of the level shows, and one that
-  also answers during a fabric reset. Only the bridge proof's check 5 fails
-  them (its wrong changes `wrong_level` and `wrong_answer_reset`).
-* Release 2.4 keeps `CORE_IN_RESET` up for the four answers of its
-  handshake, so at the specified clocks a core-window access completes
-  with ERROR for 25 to 30 ns more after each core reset than in release
-  2.3 (R1 + 55 to 62 clk_core cycles against R1 + 19).
+  three, eight or nine flops renamed, and that rename alone), since the
+  proof in one step ends INCONCLUSIVE after 1,800 s, as release 1.1's does.
+* The power-up case of the stale-copy run (the fabric's synchronizer of the
+  level at 1 before clk_fab's first edge) needs a bound file that sets that
+  state, and the design's bench list may hold no such file and no more than
+  twelve runs, so it runs in our own checks alone (`make r24-stale-reset`, and
+  on release 2.5's sources `make r25-stale-reset`). As an extra bench of
+  sign-off it broke the mutant check's build, which does not keep the design's
+  hierarchy. The bridge proof starts from all zeros, so it never starts with
+  that copy high.
+* Two wrong versions of release 2.4's fabric side, which release 2.5
+  keeps, pass every bench run of release 2.4: one whose fabric answers
+  whatever its copy of the level shows, and one that also answers during
+  a fabric reset. Only the bridge proof's check 5 fails them (its wrong
+  changes `wrong_level` and `wrong_answer_reset`).
+* Release 2.5's core asks the fabric only from R1 + 1, since check 5 of
+  the bridge proof asks for a sample after every edge that leaves the
+  port register set. By its bound, the level of a core reset of P edges
+  may therefore fall up to P - 1 clk_core cycles, and at most about 3
+  clk_fab cycles, after release 2.3's E0 + 6 clk_core + 3 clk_fab cycles
+  wherever clk_fab is slower than about a fifth of clk_core. Every end
+  that the run `core_reset_end` measured (core resets of 1 to 40 edges,
+  clk_fab up to 64.5 clk_core periods) lies within release 2.3's figure;
+  longer core resets at a slow clk_fab were not run (run record "Release
+  2.5's metal-only ECO").
+* No bench run times the end of the level after a core reset that meets
+  the handshake of the one before; its bound (the later of R1 + 19 and R1
+  + 8 clk_core + 6 clk_fab cycles) is argued from the RTL only. The run
+  `core_reset_end` does not catch a bound looser than release 2.3's
+  figure by less than a clk_fab cycle.
+* Release 2.5's handshake registers have no reset, so a four-state
+  simulation of its netlist leaves them unknown and fails. The own power
+  check and the views' power run start every register without a reset at
+  a random value (seed 25); release run s16 first stopped in the views for
+  want of that start.
+* Release 2.5 ends the handshake at the first change of the answer on the
+  strength of its own record (`reset_shown`) that the handshake before has
+  ended. From an unknown power-up or scan state that record and the
+  synchronizers may hold any value, so the first core reset after power-up
+  can end its level on a sample that was in the synchronizers before it.
+  `CORE_RESET_SEEN` is still set at a clk_fab edge after that core reset,
+  at which the answer changed, but from a copy that may be older. The
+  bridge proof starts from zeros and does not cover this case.
 * In the bench built for sign-off's simulator with a random start state
   (`+verilator+rand+reset+2`, seed 5), an assertion of the Gram lane
   (`gram_lane.v`, line 342) fires at time 0 in every test; starts from all
@@ -248,9 +296,10 @@ within its 32% cap. No timing exception was added.
 * Release 2.2 has 610 more hold buffers than release 2.1, 531 of them on
   scan paths, because its chains are stitched after the last global
   placement (`runs/spares_2.2.rst`).
-* After a fabric reset, release 2.4 sets `CORE_RESET_SEEN` again only for a
-  core reset that the fabric had not answered before it (specification,
-  Release 2.4); the stale-copy run checks fabric resets from the first and
+* After a fabric reset, releases 2.4 and 2.5 set `CORE_RESET_SEEN` again
+  only for a core reset whose handshake had not ended before it
+  (specification, Release 2.4 and Release 2.5); the stale-copy run checks
+  fabric resets from the first and
   second clk_fab edge after E0 within 4 clk_fab cycles, and release 2.3's
   slow-reset run counts later ones.
 * The `FAB_STATUS` bench checks only what the interface states: it does not
@@ -299,6 +348,7 @@ within its 32% cap. No timing exception was added.
 | s11 | `make release`, six releases, fresh clone of `3a4d91a` | stopped: the disk filled during release 2.3's sign-off |
 | s12 | `make release`, four lanes, fresh clone of `556fa52` | stopped: four sign-offs side by side ran out of memory |
 | s15 | `make release`, releases 1.0 to 2.2 and 2.4 in two lanes, fresh clone of `4beb1a0` | 1.0 **SIGNOFF PASS** (29), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29), 2.1 **SIGNOFF PASS** (29), 2.2 **SIGNOFF PASS** (30), 2.4 **SIGNOFF PASS** (31); own checks pass but for release 1.1's listed final-netlist proof; hand-over sets of 1.1, 2.0, 2.1, 2.2 and 2.4 built and checked; DEFs of 1.0, 1.1, 2.0, 2.1 and 2.2 equal to earlier runs' sums; 158 minutes |
+| s16 | `make release-25`, releases 2.2 and 2.5, fresh clone of `f784590` | 2.2 **SIGNOFF PASS** (30), 2.5 **SIGNOFF PASS** (31); own checks 11 of 11 (2.2, with the spare checks) and 18 of 18 (2.5); release 2.2's set built and checked; stopped in release 2.5's views (exit 2, 70 minutes), which were built and checked after `c5e2a27` in the same clone |
 | s14 | `make release`, six releases in two lanes, fresh clone of `07ee13a` | 1.0 **SIGNOFF PASS** (29), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29), 2.1 **SIGNOFF PASS** (29), 2.2 **SIGNOFF PASS** (30), 2.3 **SIGNOFF PASS** (31); own checks pass but for release 1.1's listed final-netlist proof; hand-over sets of 1.1 to 2.3 built and checked; DEFs of 1.0, 2.0 and 2.1 equal to their manifests' sums; 145 minutes |
 | s13 | `make release-2x`, fresh clone of `556fa52` | 2.1 **SIGNOFF PASS** (29, DEF byte for byte g2's), 2.2 **SIGNOFF PASS** (30), 2.3 **SIGNOFF PASS** (31); own checks pass; hand-over sets of 2.1 to 2.3 built and checked; 86 minutes; 1.0, 1.1 and 2.0 rebuilt byte for byte s10's in the work tree, not signed off again |
 | s10 | `make release` from a fresh clone, releases 1.0, 1.1, 2.0 and 2.1 | `e8422bc`, fast-forwarded to `c9f1f7b` during release 1.1's checks (records, documents and the view check's damaged-layout case) | 1.0 **SIGNOFF PASS** (29), 1.1 **SIGNOFF PASS** (30), 2.0 **SIGNOFF PASS** (29), 2.1 **SIGNOFF PASS** (29); final DEFs of 1.0, 1.1 and 2.0 byte for byte s9's, of 2.1 byte for byte g2's; own checks 11 of 11 for 1.0, 2.0 and 2.1, 8 and 1 listed for 1.1; hand-over sets of 1.1, 2.0 and 2.1 built and checked, every damaged copy failing (`runs/release_2.1.txt`); 140 minutes in all |
@@ -315,11 +365,11 @@ full load and idle, IR drop, slacks), the register clone record and a
 manifest with the commit and SHA-256 sums. `make check-views` checks them;
 `make check-views-test` shows each of its checks failing on a damaged copy.
 `make eco-views`, `make grade-views`, `make r21-views`, `make r22-views`,
-`make r23-views` and `make r24-views` build the sets of releases 1.1 to 2.4
-in the same way into `build/eco/views/`, `build/grade/views/`,
-`build/grade21/views/`, `build/grade22/views/`, `build/grade23/views/` and
-`build/grade24/views/`, with each grade's own constraints (releases 2.3's
-and 2.4's with their new crossings), clone record (`runs/clones_1475.rst`,
+`make r23-views`, `make r24-views` and `make r25-views` build the sets of
+releases 1.1 to 2.5 in the same way into `build/eco/views/`,
+`build/grade/views/` and `build/grade21/views/` to `build/grade25/views/`,
+with each grade's own constraints (releases 2.3's to 2.5's with their new
+crossings), clone record (`runs/clones_1475.rst`,
 `runs/clones_2.1.rst` to `runs/clones_2.4.rst`), die and periods. The integration notes list every
 file with the run and commit it comes from, what differs between the
 releases, and what a top integrator needs beyond them.
@@ -338,9 +388,11 @@ paths, and Worst paths of release 2.0).
 | `grade21/` | release 2.1: its RTL patch on release 1.1's sources, flow settings and design file |
 | `grade22/` | release 2.2: its flow settings (the spare cells' hook) and design file |
 | `grade23/` | release 2.3: its RTL, testbench and constraints patches, design file and flow settings |
-| `eco23/` | release 2.3: the metal-only ECO's stages on release 2.2's final database, which release 2.4 runs too |
+| `eco23/` | release 2.3: the metal-only ECO's stages on release 2.2's final database, which releases 2.4 and 2.5 run too |
 | `grade24/` | release 2.4: its RTL, testbench and constraints patches on release 2.3's, design file and flow settings |
 | `eco24/` | release 2.4: the ECO's edit and the bounds of its new crossings |
+| `grade25/` | release 2.5: its RTL, testbench and constraints patches on release 2.4's, design file and flow settings |
+| `eco25/` | release 2.5: the ECO's edit and the bounds of its crossings |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | top-level testbench and our macro simulation models |
 | `tests/` | unit benches, generated cases (`tests/cases/`), bad inputs of our own checks, power, reset and `FAB_STATUS` benches |
@@ -370,20 +422,22 @@ abort bench on release 1.1's, 2.0's and 2.1's sources, each with its
 damaged copies. The third runs release 2.0's bench, latency probe, flow
 through placement with its checks and gating and SLVT checks. The fourth
 runs release 2.2's flow through placement with the spares in and the
-checks of `ci-place` (`--early` among them), release 2.4's bench
-(`--only design,bench`, the slow core resets and the stale-copy fabric
-resets in run 7), the slow core reset run on release 2.3's RTL with its
-failure on release 2.2's and its damaged copies (`make
-r23-slow-reset-test`), and the stale-copy run on release 2.4's RTL with
-its failure on release 2.3's and its damaged copies (`make
-r24-stale-reset-test`). From a fresh clone of `5c383e1`, with an empty HOME
-and no other environment than PATH, it passed 10 of 10, 11 of 11, 5 of 5
-and 4 of 4 steps in 7.6 minutes here (12.3 minutes at `1c7cfd5`, beside a
-sign-off run).
+checks of `ci-place` (`--early` among them), release 2.5's bench
+(`--only design,bench`: the slow core resets, the stale-copy fabric resets
+and the level's end in run 7), the slow core reset run on release 2.3's
+RTL with its failure on release 2.2's and its damaged copies (`make
+r23-slow-reset-test`), the stale-copy run on release 2.4's RTL with its
+failure on release 2.3's and its damaged copies (`make
+r24-stale-reset-test`), release 2.4's stale-copy run on release 2.5's RTL
+(`make r25-stale-reset`), and the run `core_reset_end` with its failure on
+release 2.4's RTL and its damaged copies (`make r25-reset-end-test`).
+From a fresh clone of `f784590`, with an empty HOME and no other
+environment than PATH, it passed 10 of 10, 11 of 11, 5 of 5 and 6 of 6
+steps in 10.4 minutes here, beside release run s16.
 
-CI leaves out everything after placement (clock tree, routing, releases
-2.3's and 2.4's ECOs, the whole sign-off, the own checks of the routed
-layouts, the views), coverage and mutants of releases 1.1 to 2.4, and the
+CI leaves out everything after placement (clock tree, routing, the ECOs of
+releases 2.3 to 2.5, the whole sign-off, the own checks of the routed
+layouts, the views), coverage and mutants of releases 1.1 to 2.5, and the
 bridge and mutant proofs;
 `make signoff` and `make release` run those outside CI.
 
@@ -392,17 +446,21 @@ bridge and mutant proofs;
 1.1 from it under `build/eco/` (about three more), `make grade-layout`
 builds release 2.0 under `build/grade/` (about nine), `make r21-layout`
 release 2.1 under `build/grade21/` (about seven), `make r22-layout`
-release 2.2 (about seven) and `make r24-layout` release 2.4's ECO on it
-(about four). `make signoff` builds the current releases and runs, for
-each in turn, the whole sign-off and our own checks side by side. `make
-release` runs them in two lanes with the release bars, then builds the
-hand-over sets of releases 1.1, 2.0, 2.1, 2.2 and 2.4 (`make eco-views`,
-`make grade-views`, `make r21-views`, `make r22-views`, `make r24-views`)
-and shows their checks failing on damaged copies; `make views` builds
-release 1.0's. `make bridge-proof`, `make grade-bridge-proof`, `make
-r21-grade-bridge-proof` and `make r24-bridge-proof` run the two-clock
-proof of the bridge on release 1.1's, 2.0's, 2.1's and 2.4's sources, and
-`make mutant-proofs` the proofs of the surviving mutants.
+release 2.2 (about seven), `make r24-layout` release 2.4's ECO on it
+(about four) and `make r25-layout` release 2.5's. `make signoff` builds
+the current releases and runs, for each in turn, the whole sign-off and
+our own checks side by side. `make release` runs them in two lanes with
+the release bars, then builds the hand-over sets of releases 1.1, 2.0,
+2.1, 2.2 and 2.5 (`make eco-views`, `make grade-views`, `make r21-views`,
+`make r22-views`, `make r25-views`) and shows their checks failing on
+damaged copies; `make views` builds release 1.0's. `make bridge-proof`,
+`make grade-bridge-proof`, `make r21-grade-bridge-proof`, `make
+r24-bridge-proof` and `make r25-bridge-proof` run the two-clock proof of
+the bridge on release 1.1's, 2.0's, 2.1's, 2.4's and 2.5's sources, and
+`make mutant-proofs` the proofs of the surviving mutants. `make
+r25-reset-end` runs the bench run `core_reset_end` on release 2.5's
+sources, and `make r24-reset-end-fails` shows it and run 7 failing on
+release 2.4's RTL.
 `make power-breakdown` splits a sign-off run's power and cell area by unit
 and kind of cell. The `r21-` targets run the grade's rules (`grade-`) with
 release 2.1's folders. The tools, their versions and which step each runs
