@@ -13,7 +13,7 @@ R25_END_MISS := CORE_IN_RESET ended late
 R25_END_SETTINGS := $(foreach ratio,3.6864 0.1250 1.0000 7.0000 64.5000,$(foreach edges,1 2 5 40,$(ratio):$(edges):12))
 R25_SHORT_SETTINGS := 3.6864:1:4 3.6864:40:2 64.5000:1:3 0.1250:5:2
 
-.PHONY: r24-end-sources r25-reset-end r24-reset-end-fails r25-stale-reset r25-reset-end-test
+.PHONY: r24-end-sources r25-reset-end r24-reset-end-fails r25-stale-reset r25-reset-end-test r25-reset-end-long
 
 # SOURCES
 # Release 2.5's bench and constraints with release 2.4's RTL.
@@ -66,6 +66,17 @@ r25-reset-end: r25-sources
 r24-reset-end-fails: r24-end-sources
 	@$(call end_must_fail,$(R25_R24_SRC),$(R25_BENCH)/reset_end_r24)
 	@echo "r24-reset-end-fails: core_reset_end and run 7 fail on release 2.4's RTL as they should"
+
+# LISTED MISS
+# core_reset_end with core resets of 40 to 300 edges and clk_fab 12 to 64.5 times slower, where
+# release 2.5's bound on the level's end lies above release 2.3's figure. It fails on release
+# 2.5's RTL and is listed as a miss; it runs on demand, outside make ci and the release.
+R25_LONG := $(R25_BENCH)/long_src
+r25-reset-end-long: r25-sources
+	@rm -rf $(R25_LONG) && mkdir -p $(R25_BENCH) && cp -r $(R25_SRC) $(R25_LONG) && rm -f $(R25_LONG)/done
+	@sed -f tests/cases/reset_end/long_core_resets.sed $(R25_SRC)/tb/dpd_lse_tb.sv > $(R25_LONG)/tb/dpd_lse_tb.sv
+	@if cmp -s $(R25_SRC)/tb/dpd_lse_tb.sv $(R25_LONG)/tb/dpd_lse_tb.sv; then echo "long_core_resets.sed changes nothing"; exit 1; fi
+	@$(call end_sim,$(R25_LONG),$(R25_BENCH)/reset_end_long,$(R25_END_RUN))
 
 # Release 2.4's runs, with the power-up copy compiled in for core_reset_stale.
 r25-stale-reset: r25-sources
