@@ -916,8 +916,11 @@ so, and the README lists it among the open points.
        sign-off). On release 2.5's RTL it passes (24,550 checks, 0 errors; at
        the specified clocks the fabric read the level fall 22.69 to 26.37
        clk_core cycles after R1 against 30.06; run record "Release 2.5's
-       metal-only ECO"), and so does run 7 in sign-off. No core reset longer
-       than 40 edges was run at a slow clk_fab. The bridge proof's check 5 in
+       metal-only ECO"), and so does run 7 in sign-off. Open: with core
+       resets of 40 to 300 edges at clk_fab 12 to 64.5 times slower,
+       ``make r25-reset-end-long`` finds 132 of 192 ends after release
+       2.3's figure, by up to about 2 clk_fab cycles (a listed miss in the
+       README). The bridge proof's check 5 in
        its new form passes on release 2.5's bridge with checks 1 to 4 (``make
        r25-bridge-proof``) and still fails on release 2.3's (``make
        r23-bridge-fails``). Release 2.4's run ``core_reset_stale`` passes on

@@ -240,7 +240,10 @@ names. What changes:
   the specified clocks the level ends at R1 + 19 clk_core cycles, as in
   releases 2.2 and 2.3. It ends later only where clk_fab is slower than
   about a fifth of clk_core, or after a core reset that begins before the
-  handshake of the one before has ended. An access to the core window
+  handshake of the one before has ended. After a core reset longer than
+  about a clk_fab cycle, at clk_fab more than about 9 times slower than
+  clk_core, it ends up to about 2 clk_fab cycles later than release 2.3's
+  did (specification, Release 2.5). An access to the core window
   while ``CORE_IN_RESET`` is seen completes with ERROR.
 * Release 2.5's handshake registers in the bridge (``port_seen``, ``ask``,
   ``one_change``, ``reset_shown`` and ``answer``, on spare flops

@@ -1099,7 +1099,10 @@ and at most about 3 clk_fab cycles, after release 2.3's E0 + 6 clk_core +
 3 clk_fab where clk_fab is slower than about a fifth of clk_core. Every
 end that the bench run ``core_reset_end`` measured (core resets of 1 to 40
 edges, clk_fab up to 64.5 clk_core periods) lies within release 2.3's
-figure; longer core resets at a slow clk_fab were not run.
+figure. With core resets of 40 to 300 edges at clk_fab 12 to 64.5 times
+slower than clk_core, 132 of 192 ends fall after it, by up to about 2
+clk_fab cycles (``make r25-reset-end-long``): release 2.5 does not meet
+release 2.3's figure there.
 
 A core reset that begins while the level of the one before is up and its
 handshake has not ended needs the second change, and its level falls no

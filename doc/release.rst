@@ -94,7 +94,10 @@ Open points
   after release 2.3's E0 + 6 clk_core + 3 clk_fab cycles wherever clk_fab
   is slower than about a fifth of clk_core. The run ``core_reset_end``
   measured every end within release 2.3's figure (core resets of 1 to 40
-  edges); longer core resets at a slow clk_fab were not run.
+  edges). A listed miss: with core resets of 40 to 300 edges at clk_fab
+  12, 20, 30 and 64.5 times slower (``make r25-reset-end-long``) 132 of
+  192 ends fall after release 2.3's figure, by up to about 2 clk_fab
+  cycles.
 * The one-change path rests on the bridge's own record (``reset_shown``)
   that the handshake before has ended. From an unknown power-up or scan
   state that record and the synchronizers may hold any value, so the first

@@ -210,8 +210,14 @@ What was not covered
   handshake of the one before, so the bound of the later of R1 + 19 and
   R1 + 8 clk_core + 6 clk_fab cycles is argued from the RTL only; the
   stale-copy run and the bridge proof cover that case's other promises.
-* No core reset longer than 40 edges was run at a slow clk_fab, where the
-  specification's bound lies above release 2.3's figure (The level's end).
+* Listed miss: ``make r25-reset-end-long`` runs ``core_reset_end`` with
+  core resets of 40, 80, 150 and 300 edges at the specified clocks and at
+  clk_fab 12, 20, 30 and 64.5 times slower. At the specified clocks every
+  end lies within release 2.3's figure; at the slower clk_fab 132 of 192
+  lie after it: up to 60.7 clk_core cycles after R1 against 55 at 12
+  times, 100.8 against 79 to 86 at 20 times, 149.5 against 109 to 146 at
+  30 times, and at 64.5 times up to 321.7 against 212.5 to 313 for 80
+  edges and more (45,621 checks, 132 errors, BENCH FAIL).
 * ``core_reset_end`` does not catch a bound looser than release 2.3's
   figure by less than a clk_fab cycle.
 * The handshake's registers have no reset, so a four-state simulation of

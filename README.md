@@ -30,7 +30,9 @@ any ratio of the clocks, but it holds `CORE_IN_RESET` up for the four
 answers of its handshake, far longer after every core reset than release
 2.3 (design review, R16). Release 2.5 keeps the level up until the fabric
 has taken it from a sample that follows the core reset, as release 2.4
-does, and ends it as release 2.3 did.
+does, and ends it as release 2.3 did, but for core resets longer than
+about a clk_fab cycle at clk_fab more than about 9 times slower than
+clk_core (a listed miss, Open points).
 
 * The fix: the bridge takes the core reset's port register, and at the
   first clk_core edge after the port register falls (R1 + 1) the core asks
@@ -254,16 +256,23 @@ within its 32% cap. No timing exception was added.
   whatever its copy of the level shows, and one that also answers during
   a fabric reset. Only the bridge proof's check 5 fails them (its wrong
   changes `wrong_level` and `wrong_answer_reset`).
-* Release 2.5's core asks the fabric only from R1 + 1, since check 5 of
-  the bridge proof asks for a sample after every edge that leaves the
-  port register set. By its bound, the level of a core reset of P edges
-  may therefore fall up to P - 1 clk_core cycles, and at most about 3
-  clk_fab cycles, after release 2.3's E0 + 6 clk_core + 3 clk_fab cycles
-  wherever clk_fab is slower than about a fifth of clk_core. Every end
-  that the run `core_reset_end` measured (core resets of 1 to 40 edges,
-  clk_fab up to 64.5 clk_core periods) lies within release 2.3's figure;
-  longer core resets at a slow clk_fab were not run (run record "Release
-  2.5's metal-only ECO").
+* **Listed miss.** Release 2.5's core asks the fabric only from R1 + 1, since
+  check 5 of the bridge proof asks for a sample after every edge that leaves the
+  port register set. After a core reset longer than about 5 clk_core and one
+  clk_fab cycle, at clk_fab more than about 9 times slower than clk_core, the
+  level therefore ends after release 2.3's figure (the later of R1 + 19 and E0 +
+  6 clk_core + 3 clk_fab cycles, plus 3 clk_fab cycles), by up to about 2
+  clk_fab cycles. `make r25-reset-end-long` (core resets of 40 to 300 edges)
+  fails on release 2.5's RTL with 132 late ends of the 192 at the slower
+  clk_fab: the last read of the level fell at clk_fab 12 times slower 60.7
+  clk_core cycles after R1 against 55, at 20 times 100.8 against 79 to 86, at 30
+  times 149.5 against 109 to 146, and at 64.5 times up to 321.7 against 212.5 to
+  313 for core resets of 80 edges and more. At the specified clocks and at the
+  ratios of `core_reset_end` with core resets of up to 40 edges every end lies
+  within the figure. Asking from the port register's first edge, with check 5
+  opened where the port register rises, would remove the P - 1 cycles; it needs
+  that change to check 5 and another spare mapping, and was not tried (run
+  record "Release 2.5's metal-only ECO").
 * No bench run times the end of the level after a core reset that meets
   the handshake of the one before; its bound (the later of R1 + 19 and R1
   + 8 clk_core + 6 clk_fab cycles) is argued from the RTL only. The run
@@ -369,10 +378,10 @@ manifest with the commit and SHA-256 sums. `make check-views` checks them;
 releases 1.1 to 2.5 in the same way into `build/eco/views/`,
 `build/grade/views/` and `build/grade21/views/` to `build/grade25/views/`,
 with each grade's own constraints (releases 2.3's to 2.5's with their new
-crossings), clone record (`runs/clones_1475.rst`,
-`runs/clones_2.1.rst` to `runs/clones_2.4.rst`), die and periods. The integration notes list every
-file with the run and commit it comes from, what differs between the
-releases, and what a top integrator needs beyond them.
+crossings), clone record (`runs/clones_1475.rst`, `runs/clones_2.1.rst`
+to `runs/clones_2.5.rst`), die and periods. The integration notes list
+every file with the run and commit it comes from, what differs between
+the releases, and what a top integrator needs beyond them.
 
 The ten worst setup and hold endpoints of each grade, with what limits them
 and what to try first for a faster clock, are in `runs/signoff.rst` (Worst
@@ -460,7 +469,9 @@ the bridge on release 1.1's, 2.0's, 2.1's, 2.4's and 2.5's sources, and
 `make mutant-proofs` the proofs of the surviving mutants. `make
 r25-reset-end` runs the bench run `core_reset_end` on release 2.5's
 sources, and `make r24-reset-end-fails` shows it and run 7 failing on
-release 2.4's RTL.
+release 2.4's RTL. `make r25-reset-end-long` runs it with core resets of
+40 to 300 edges at slower clk_fab, and fails on release 2.5 (a listed
+miss, Open points).
 `make power-breakdown` splits a sign-off run's power and cell area by unit
 and kind of cell. The `r21-` targets run the grade's rules (`grade-`) with
 release 2.1's folders. The tools, their versions and which step each runs
