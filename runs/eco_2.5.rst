@@ -218,6 +218,17 @@ What was not covered
   times, 100.8 against 79 to 86 at 20 times, 149.5 against 109 to 146 at
   30 times, and at 64.5 times up to 321.7 against 212.5 to 313 for 80
   edges and more (45,621 checks, 132 errors, BENCH FAIL).
+* A trial in the work tree, kept out of the repository: ``ask`` set at
+  the port register's first edge (``core_reset && !port_seen``) instead
+  of at R1 + 1, and the bridge proof's observer opening check 5 only where
+  the port register rises. The proof passed checks 1 to 5 on it and still
+  failed check 5 on release 2.3's bridge; ``core_reset_end`` ended every
+  level within release 2.3's figure, and its long form (the run above)
+  every one too, the latest at 64.5 times slower 277.9 clk_core cycles
+  after R1 against 353 for 40 edges and 142.2 against 212.5 for 300. Both
+  runs failed at power-up, though: ``port_seen`` is unknown at the first
+  edge of the power-up reset, so ``ask`` stayed unknown and
+  ``FAB_STATUS`` read X. The trial was not taken further.
 * ``core_reset_end`` does not catch a bound looser than release 2.3's
   figure by less than a clk_fab cycle.
 * The handshake's registers have no reset, so a four-state simulation of

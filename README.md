@@ -269,10 +269,15 @@ within its 32% cap. No timing exception was added.
   times 149.5 against 109 to 146, and at 64.5 times up to 321.7 against 212.5 to
   313 for core resets of 80 edges and more. At the specified clocks and at the
   ratios of `core_reset_end` with core resets of up to 40 edges every end lies
-  within the figure. Asking from the port register's first edge, with check 5
-  opened where the port register rises, would remove the P - 1 cycles; it needs
-  that change to check 5 and another spare mapping, and was not tried (run
-  record "Release 2.5's metal-only ECO").
+  within the figure. A trial in the work tree, not in the repository, asked
+  at the port register's first edge instead and opened check 5 only where
+  the port register rises: it passed checks 1 to 5 of the bridge proof
+  (release 2.3's bridge still failed check 5 in that form) and ended every
+  level of `core_reset_end` and of its long form within the figure, but in
+  RTL simulation it left `ask` unknown after power-up, since `port_seen` is
+  unknown at the first edge of the power-up reset. It needs a form of that
+  edge that is safe from power-up and another spare mapping, and was not
+  taken further (run record "Release 2.5's metal-only ECO").
 * No bench run times the end of the level after a core reset that meets
   the handshake of the one before; its bound (the later of R1 + 19 and R1
   + 8 clk_core + 6 clk_fab cycles) is argued from the RTL only. The run
