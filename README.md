@@ -34,16 +34,15 @@ does, and ends it as release 2.3 did, but for core resets longer than
 about a clk_fab cycle at clk_fab more than about 9 times slower than
 clk_core (a listed miss, Open points).
 
-* The fix: the bridge takes the core reset's port register, and at the
-  first clk_core edge after the port register falls (R1 + 1) the core asks
-  the fabric for the answer opposite to the one it sees. The fabric changes
-  its answer only at an edge that sets `CORE_RESET_SEEN`, as in release
-  2.4. After a core reset
-  that begins once the handshake of the one before has ended, the first
-  change ends the handshake, and the level falls no later than the later
-  of R1 + 19 clk_core and R1 + 5 clk_core + 3 clk_fab cycles, at the
-  specified clocks at R1 + 19. A core reset that meets the handshake before
-  waits for a second change (interface, Resets).
+* The fix: the bridge takes the core reset's port register, and at the first
+  clk_core edge after the port register falls (R1 + 1) the core asks the
+  fabric for the answer opposite to the one it sees. The fabric changes its
+  answer only at an edge that sets `CORE_RESET_SEEN`, as in release 2.4.
+  After a core reset that begins once the handshake of the one before has
+  ended, the first change ends the handshake, and the level falls no later
+  than the later of R1 + 19 clk_core and R1 + 5 clk_core + 3 clk_fab cycles,
+  at the specified clocks at R1 + 19. A core reset that meets the handshake
+  before waits for a second change (interface, Resets).
 * The ECO: 9 spare flops, 23 spare gates and 2 spare buffers of groups 14,
   15, 16, 17, 21 and 9, 45 nets on M2 and M3, no cell added, removed,
   moved or resized, five masks (M1, V1, M2, V2, M3). The spares left keep
@@ -445,9 +444,10 @@ failure on release 2.3's and its damaged copies (`make
 r24-stale-reset-test`), release 2.4's stale-copy run on release 2.5's RTL
 (`make r25-stale-reset`), and the run `core_reset_end` with its failure on
 release 2.4's RTL and its damaged copies (`make r25-reset-end-test`).
-From a fresh clone of `f784590`, with an empty HOME and no other
+From a fresh clone of `5557d63`, with an empty HOME and no other
 environment than PATH, it passed 10 of 10, 11 of 11, 5 of 5 and 6 of 6
-steps in 10.4 minutes here, beside release run s16.
+steps in 5.7 minutes here (10.4 minutes at `f784590`, beside release run
+s16).
 
 CI leaves out everything after placement (clock tree, routing, the ECOs of
 releases 2.3 to 2.5, the whole sign-off, the own checks of the routed
