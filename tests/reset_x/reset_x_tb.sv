@@ -1,4 +1,10 @@
 // Four-state check that no control output or register is unknown after a minimum-width reset from all-X.
+// With +powerup both resets are low from time 0 while both clocks run, as the integration notes ask
+// at power-up, instead of unknown; +fabric_first releases rst_fab_n before rst_core_n (+core_first, the
+// default, the other way round); +values also checks that every read completes OKAY with its reset
+// value, and +config=HEX gives CONFIG's. +no_scan_out leaves scan_out out of the outputs checked:
+// in a layout's netlist it follows the last flop of each scan chain, which may be a data register
+// without reset.
 `timescale 1ns/1ps
 module reset_x_tb;
 
@@ -30,6 +36,8 @@ module reset_x_tb;
   wire [7:0] scan_out;
   integer errors = 0;
   integer cycle;
+  reg [31:0] config_value;
+  reg check_values;
 
   always #0.4069 clk_core = ~clk_core;
   always #1.25 clk_fab = ~clk_fab;
@@ -69,6 +77,36 @@ module reset_x_tb;
       errors = errors + 1;
     end
   endtask
+
+  // Each reset is low for one more edge of its clock and then released.
+  task release_core;
+    begin
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+    end
+  endtask
+
+  task release_fab;
+    begin
+      @(negedge clk_fab);
+      rst_fab_n = 1'b0;
+      @(negedge clk_fab);
+      rst_fab_n = 1'b1;
+    end
+  endtask
+
+  // The reset value of each address that the check reads, or x where it has none to check.
+  function [31:0] reset_value(input [11:0] address);
+    case (address)
+      12'h010: reset_value = 32'h1;
+      12'h018: reset_value = 32'h1FF;
+      12'h020: reset_value = config_value;
+      12'hF00: reset_value = 32'h1;
+      default: reset_value = 32'h0;
+    endcase
+  endfunction
 
   task read_word(input [11:0] address, output [31:0] data, output error);
     begin
@@ -113,15 +151,23 @@ module reset_x_tb;
     addresses[10] = 12'hF00;
     addresses[11] = 12'hF04;
 
+    check_values = $test$plusargs("values");
+    if (!$value$plusargs("config=%h", config_value)) begin
+      config_value = 32'hx;
+    end
+    if ($test$plusargs("powerup")) begin
+      rst_core_n = 1'b0;
+      rst_fab_n = 1'b0;
+    end
+
     repeat (3) @(posedge clk_fab);
-    @(negedge clk_core);
-    rst_core_n = 1'b0;
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
-    @(negedge clk_fab);
-    rst_fab_n = 1'b0;
-    @(negedge clk_fab);
-    rst_fab_n = 1'b1;
+    if ($test$plusargs("fabric_first")) begin
+      release_fab;
+      release_core;
+    end else begin
+      release_core;
+      release_fab;
+    end
 
     // OUTPUTS AFTER RESET
     repeat (40) @(posedge clk_core);
@@ -132,7 +178,7 @@ module reset_x_tb;
       check_known("hreadyout", {31'b0, hreadyout});
       check_known("hresp", {31'b0, hresp});
       check_known("irq", {31'b0, irq});
-      check_known("scan_out", {24'b0, scan_out});
+      if (!$test$plusargs("no_scan_out")) check_known("scan_out", {24'b0, scan_out});
     end
 
     // REGISTERS AFTER RESET
@@ -141,12 +187,18 @@ module reset_x_tb;
       check_known("hresp", {31'b0, error});
       if (error === 1'b0) check_known("hrdata", data);
       $display("read %h = %h resp %b", addresses[index], data, error);
+      if (check_values && (error !== 1'b0 || (reset_value(addresses[index]) !== 32'hx
+          && data !== reset_value(addresses[index])))) begin
+        $display("WRONG read %h = %h resp %b, reset value %h OKAY", addresses[index], data, error,
+          reset_value(addresses[index]));
+        errors = errors + 1;
+      end
     end
 
     if (errors == 0) begin
       $display("RESET-X PASS");
     end else begin
-      $display("RESET-X FAIL: %0d unknown values", errors);
+      $display("RESET-X FAIL: %0d %0s", errors, check_values ? "unknown or wrong values" : "unknown values");
       $error("unknown values after reset");
     end
     $finish;
