@@ -113,6 +113,12 @@ r24-equivalence-final-test:
 r24-reset-x r24-reset-x-test:
 	$(MAKE) --no-print-directory $(patsubst r24-%,%,$@) $(R24_LAYOUT)
 
+# The four-state reset of the final netlist (sim.mk), which release 2.4's netlist passes and
+# release 2.5's fails (make r25-reset-x-netlist). On demand, outside make ci and the release.
+.PHONY: r24-reset-x-netlist
+r24-reset-x-netlist:
+	$(MAKE) --no-print-directory reset-x-netlist $(R24_LAYOUT)
+
 r24-latency:
 	BUILD_DIR=$(abspath $(R24_CHECKS_BUILD))/latency RTL_DIR=$(abspath $(R24))/src/rtl \
 	  TB_FILE=$(abspath $(R24))/src/tb/dpd_lse_tb.sv scripts/measure_latency

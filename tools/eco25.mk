@@ -78,7 +78,7 @@ R25_LAYOUT = BUILD=$(R25_CHECKS_BUILD) RUN=$(R25_RUN) LAYOUT_DEF=$(R25_RUN)/fina
 R25_OWN_CHECKS := r25-equivalence-final r25-equivalence-final-test r25-reset-x r25-reset-x-test r25-latency r25-slvt \
   r25-check-floorplan r25-scan-flush r25-scan-flush-test r25-power-ratio r25-power-ratio-test r25-spares \
   r25-stale-reset r25-reset-end r24-reset-end-fails r25-reset-end-test r25-bridge-proof r23-bridge-fails
-.PHONY: r25-own-checks $(R25_OWN_CHECKS)
+.PHONY: r25-own-checks $(R25_OWN_CHECKS) r25-reset-x-netlist
 
 r25-own-checks:
 	@test -f $(R25_RUN)/final.gds || { echo "no fixed layout: make r25-layout first"; exit 1; }
@@ -135,6 +135,14 @@ r25-check-floorplan: FLOW_SETTINGS = grade25/flow/config.mk grade22/flow/config.
 
 r25-scan-flush r25-scan-flush-test:
 	$(MAKE) --no-print-directory $(patsubst r25-%,%,$@) $(R25_LAYOUT)
+
+# LISTED MISS: THE FOUR-STATE RESET OF THE FINAL NETLIST
+# The reset bench on release 2.5's final netlist, after a power-up as the integration notes give
+# it (sim.mk). It fails: the handshake registers have no reset, so every read of the core window
+# waits with hreadyout, hresp and hrdata unknown. It runs on demand, outside make ci and the
+# release; release 2.4's netlist passes it (make r24-reset-x-netlist).
+r25-reset-x-netlist:
+	$(MAKE) --no-print-directory reset-x-netlist $(R25_LAYOUT)
 
 # The bridge's handshake registers have no reset, so that they keep the handshake across a core
 # reset, and a four-state netlist simulation never gives them a value where the RTL's if

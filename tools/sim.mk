@@ -55,6 +55,28 @@ SIM_CELL_MODELS := $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,R L 
 $(SIM_CELLS)/cells_primitives.v: scripts/sim_cells.py
 	python3 scripts/sim_cells.py $(STDCELL_MODELS) $(SIM_CELLS)
 
+# FOUR-STATE RESET OF THE FINAL NETLIST
+# The reset bench on the layout's netlist with the kit's cell models, every register unknown
+# at the start. Both resets are low from time 0 while both clocks run, as the integration notes
+# ask at power-up, and are released core first and then fabric first. Every read must complete
+# OKAY with its reset value; CONFIG holds K and E of the design's NUM_BASIS. scan_out is left
+# out: in functional mode it follows the last flop of each chain, which may be a data register
+# without reset.
+RESET_X_NETLIST_DIR = $(CHECKS)/reset_x
+RESET_X_CONFIG ?= 1405
+RESET_X_ORDERS := core_first fabric_first
+
+.PHONY: reset-x-netlist
+reset-x-netlist: $(LAYOUT_NETLIST) $(SIM_CELLS)/cells_primitives.v
+	@status=0 ; for order in $(RESET_X_ORDERS); do \
+	  folder=$(RESET_X_NETLIST_DIR)/$$order ; mkdir -p $$folder ; \
+	  ( cd $$folder && $(POPPY) sim --top reset_x_tb -nospecify --threads $(THREADS) \
+	    $(abspath tests/reset_x/reset_x_tb.sv $(LAYOUT_NETLIST) $(MACRO_MODELS) $(SIM_CELL_MODELS)) \
+	    +powerup +values +no_scan_out +config=$(RESET_X_CONFIG) +$$order > run.log 2>&1 ) ; code=$$? ; \
+	  echo "$$order:" ; grep "^UNKNOWN\|^WRONG\|^TIMEOUT" $$folder/run.log | head -4 ; grep "RESET-X" $$folder/run.log | tail -1 ; \
+	  if ! grep -q "RESET-X PASS" $$folder/run.log || [ $$code -ne 0 ]; then status=1; fi ; \
+	done ; exit $$status
+
 # SCAN FLUSH
 # scan_flush NETLIST,FOLDER: trace the chains, write the shift bench, run it
 SCAN_DIR := $(CHECKS)/scan
