@@ -123,3 +123,5 @@ d44,dpd_lse_1475_r25,drc,,,,,0,,,,"signoff run --only drc --seed 4: 47 windows, 
 d45,dpd_lse_1475_r25,drc,,,,,0,,,,"signoff run --only drc --seed 5: 47 windows, pass; with the sign-off draw 156 of 234 windows, 24 of the fix's 28"
 s16,dpd_lse_1475_r22,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"make release-25 from a fresh clone of f784590: release 2.2; final DEF SHA-256 of s14's manifest; signoff run --release SIGNOFF PASS (30 checks); 75.26 mW; own checks pass; views built and checked"
 s16,dpd_lse_1475_r25,signoff,26.8,0.0,9.6,,0,9253.5,58175,,"ECO on s16's release 2.2: signoff run --release SIGNOFF PASS (31 checks, frozen, 0 cells changed, 45 nets, release 2.4's bridge caught as a fault); 75.25 mW; own checks 18 of 18; views built and checked after c5e2a27 (the views' power run stopped the release run at c5e2a27's parent)"
+x1,dpd_lse_1475_r24,reset-x-netlist,,,,,,,,,"make r24-reset-x-netlist at 499a369 on release 2.4's final netlist rebuilt by make r24-layout: both resets low from time 0, core first and fabric first: RESET-X PASS, every read OKAY with its reset value"
+x2,dpd_lse_1475_r25,reset-x-netlist,,,,,,,,,"make r25-reset-x-netlist at 499a369 on release 2.5's final netlist rebuilt by make r25-layout: RESET-X FAIL in both orders, 36 unknown or wrong values, every core-window read times out with hresp and hrdata unknown (listed miss)"

@@ -32,7 +32,11 @@ answers of its handshake, far longer after every core reset than release
 has taken it from a sample that follows the core reset, as release 2.4
 does, and ends it as release 2.3 did, but for core resets longer than
 about a clk_fab cycle at clk_fab more than about 9 times slower than
-clk_core (a listed miss, Open points).
+clk_core (a listed miss, Open points). Open defect: release 2.5's handshake
+registers have no reset, so a four-state simulation of its final netlist
+hangs on the first read of the core window unless it gives them a start
+value; `make r25-reset-x-netlist` fails, and no mend that passes the bridge
+proof was found (Open points).
 
 * The fix: the bridge takes the core reset's port register, and at the first
   clk_core edge after the port register falls (R1 + 1) the core asks the
@@ -282,11 +286,29 @@ within its 32% cap. No timing exception was added.
   + 8 clk_core + 6 clk_fab cycles) is argued from the RTL only. The run
   `core_reset_end` does not catch a bound looser than release 2.3's
   figure by less than a clk_fab cycle.
-* Release 2.5's handshake registers have no reset, so a four-state
-  simulation of its netlist leaves them unknown and fails. The own power
-  check and the views' power run start every register without a reset at
-  a random value (seed 25); release run s16 first stopped in the views for
-  want of that start.
+* **Open defect.** Release 2.5's handshake registers have no reset, so a
+  four-state simulation of its final netlist leaves them unknown after the
+  power-up resets, in either release order, and every read of the core
+  window waits with `hreadyout`, `hresp` and `hrdata` unknown.
+  `make r25-reset-x-netlist` (the reset bench on the final netlist, both
+  resets low from time 0, every read checked against its reset value)
+  fails on it with 36 unknown or wrong values in each order, and `make
+  r24-reset-x-netlist` passes on release 2.4's netlist; both run on demand.
+  The RTL check (`make r25-reset-x`) passes, as the RTL's `if` statements
+  take an unknown as false. No mend was found: every change tried in the
+  work tree that gives the handshake a known state from the two resets
+  failed check 5 of the bridge proof, where a fabric reset meets a core
+  reset (run record "Release 2.5: four-state reset of the final netlist").
+  So there is no release 2.6, and a four-state netlist simulation must give
+  the five registers a start value (integration notes, Releases 2.2 to
+  2.5). The own power check and the views' power run start every register
+  without a reset at a random value (seed 25); release run s16 first
+  stopped in the views for want of that start.
+* In functional mode `scan_out` follows the last flop of each scan chain,
+  and two of release 2.2's chains, which releases 2.4 and 2.5 keep, end in
+  registers without a reset, so `scan_out[1:0]` is unknown after reset in
+  a four-state netlist simulation. The netlist check leaves `scan_out` out;
+  the RTL, which ties it to 0 before the chains exist, does not show it.
 * Release 2.5 ends the handshake at the first change of the answer on the
   strength of its own record (`reset_shown`) that the handshake before has
   ended. From an unknown power-up or scan state that record and the
