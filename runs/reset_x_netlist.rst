@@ -103,7 +103,11 @@ fabric must give ``answer`` one:
   ``answer`` at 0 and takes no ask until its flush has ended): release 1.1's flush can
   end on the core's answer to an earlier flush that a second fabric reset cut, so the
   fabric takes ask again while samples of an ask that the core made between the two
-  flushes are still on their way.
+  flushes are still on their way. With a line from the core that shows the pause,
+  which the fabric must see low after its flush rose and high after it ended before
+  it takes ask again, and with two changes after every pause, the core can still run
+  for a few edges between a flush that a fabric reset cut and the next one, and the
+  fabric then takes two asks of that run that precede the last core reset.
 
 In each case the value that makes the four-state start known is a change that no
 sample after the core reset made, and where a fabric reset meets a core reset, which
