@@ -466,10 +466,11 @@ failure on release 2.3's and its damaged copies (`make
 r24-stale-reset-test`), release 2.4's stale-copy run on release 2.5's RTL
 (`make r25-stale-reset`), and the run `core_reset_end` with its failure on
 release 2.4's RTL and its damaged copies (`make r25-reset-end-test`).
-From a fresh clone of `5557d63`, with an empty HOME and no other
+From a fresh clone of `d0fe2b5`, with an empty HOME and no other
 environment than PATH, it passed 10 of 10, 11 of 11, 5 of 5 and 6 of 6
-steps in 5.7 minutes here (10.4 minutes at `f784590`, beside release run
-s16).
+steps in 7.7 minutes here, beside bridge proofs in the work tree (5.7
+minutes at `5557d63`). CI does not run the four-state check of a final
+netlist, which needs a routed layout.
 
 CI leaves out everything after placement (clock tree, routing, the ECOs of
 releases 2.3 to 2.5, the whole sign-off, the own checks of the routed
